@@ -1,0 +1,517 @@
+PMEM interface
+==============
+
+This is what PMEM shows at its ports and registers. The design behind it is in doc/specification.rst, the word, bank and slot tables in doc/bank_mapping.rst, and the timing constraints in doc/constraints.rst. Cycles are ``clk`` cycles unless a ``pclk`` cycle is named, and a transfer happens at the rising edge that ends the cycle in which both of its handshake signals are high.
+
+Top ports
+---------
+
+The budget is the part of the period that the neighbour uses, given as input or output delay against the mean clock arrival of PMEM's registers. Inputs are modelled as driven by ``BUFx4_ASAP7_75t_R`` and outputs as loaded with 4 fF. In shift mode every port gets 4 ns of its 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 7 8 7 8 44
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - budget
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     -
+     - core reset, active low, asserted asynchronously
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - west
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - west
+     -
+     - APB reset, active low, asserted asynchronously
+   * - ``seq_cmd``
+     - in
+     - 64
+     - clk
+     - west
+     - 450 ps
+     - command, see Command format
+   * - ``seq_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - 450 ps
+     - command valid
+   * - ``seq_ready``
+     - out
+     - 1
+     - clk
+     - west
+     - 450 ps
+     - command accepted in this cycle when ``seq_valid`` is high
+   * - ``bf_rd_data``
+     - out
+     - 512
+     - clk
+     - south
+     - 650 ps
+     - read beat, lane p in bits 64p+63:64p, slot 2p in the low and slot 2p+1 in the high 32 bits
+   * - ``bf_rd_valid``
+     - out
+     - 1
+     - clk
+     - south
+     - 650 ps
+     - a read beat is on ``bf_rd_data``
+   * - ``bf_wb_data``
+     - in
+     - 512
+     - clk
+     - south
+     - 650 ps
+     - write-back beat, same slot layout
+   * - ``bf_wb_valid``
+     - in
+     - 1
+     - clk
+     - south
+     - 650 ps
+     - a write-back beat is on ``bf_wb_data``
+   * - ``fd_fill_data``
+     - in
+     - 256
+     - clk
+     - north
+     - 550 ps
+     - fill beat, coefficient 8c+q in bits 32q+31:32q
+   * - ``fd_fill_valid``
+     - in
+     - 1
+     - clk
+     - north
+     - 550 ps
+     - a fill beat is offered
+   * - ``fd_fill_ready``
+     - out
+     - 1
+     - clk
+     - north
+     - 550 ps
+     - PMEM takes a fill beat
+   * - ``fd_drain_data``
+     - out
+     - 256
+     - clk
+     - north
+     - 550 ps
+     - drain beat, same layout as fill
+   * - ``fd_drain_valid``
+     - out
+     - 1
+     - clk
+     - north
+     - 550 ps
+     - a drain beat is offered
+   * - ``fd_drain_ready``
+     - in
+     - 1
+     - clk
+     - north
+     - 550 ps
+     - the network port takes a drain beat
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - west
+     - 5 ns
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - west
+     - 5 ns
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - west
+     - 5 ns
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - west
+     - 5 ns
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - 1
+     - pclk
+     - west
+     - 5 ns
+     - access completes in this cycle
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - west
+     - 5 ns
+     - error response, valid with ``apb_pready``
+   * - ``scan_in``
+     - in
+     - 10
+     - clk, bit 1 pclk
+     - west
+     - 500 ps
+     - chain inputs: 0 top ``clk`` flops, 1 top ``pclk`` flops, 2+b bank b
+   * - ``scan_out``
+     - out
+     - 10
+     - clk, bit 1 pclk
+     - west
+     - 500 ps
+     - chain outputs, same numbering
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - west
+     - 500 ps
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - clk
+     - west
+     - 500 ps
+     - test enable of every clock gate, 0 in functional mode
+
+Every input is captured in a register next to its pin, and each output comes straight from a register. The outputs that start a transfer (``seq_ready``, ``bf_rd_valid``, ``fd_fill_ready``, ``fd_drain_valid``, ``apb_pready``) are ANDed after their register with the output of their domain's reset synchronizer, so they are low at any edge at which that domain is in reset.
+
+Partition ports
+---------------
+
+``pmem_bank`` has all its pins on one edge, which faces the band in all eight placements. All ports are in ``clk``. Every input is registered at the partition edge (the bank input register) and each output comes from a register. Directions are from the bank, and the budgets are in doc/constraints.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 7 61
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - clock, and the core reset already synchronized (active low)
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - scan chain input, shift enable, clock-gate test enable
+   * - ``scan_out``
+     - out
+     - 1
+     - chain output (tied low in RTL, stitched by the flow)
+   * - ``bank_id``
+     - in
+     - 3
+     - static strap, 0 to 7
+   * - ``rd_valid``
+     - in
+     - 1
+     - compute read beat
+   * - ``rd_kind``
+     - in
+     - 2
+     - 0 forward, 1 inverse, 2 automorphism
+   * - ``rd_macro``
+     - in
+     - 2
+     - ``{poly, copy}`` of the source copy
+   * - ``rd_beat``
+     - in
+     - 8
+     - beat n
+   * - ``rd_pair``
+     - in
+     - 10
+     - pair index m_c of the bank's column (automorphism only)
+   * - ``pass_galois``
+     - in
+     - 13
+     - g, stable during an automorphism pass
+   * - ``pass_modulus``
+     - in
+     - 32
+     - q of the pass's polynomial, stable during the pass
+   * - ``wr_macro``
+     - in
+     - 2
+     - destination ``{poly, copy}``
+   * - ``wr_lo_valid``, ``wr_hi_valid``
+     - in
+     - 1 each
+     - compute write of the low or high half
+   * - ``wr_lo_row``, ``wr_hi_row``
+     - in
+     - 8 each
+     - row of each half
+   * - ``wr_lo_data``, ``wr_hi_data``
+     - in
+     - 32 each
+     - data of each half
+   * - ``fill_valid``, ``fill_macro``, ``fill_row``, ``fill_data``
+     - in
+     - 1, 2, 8, 64
+     - fill write of one word
+   * - ``drain_valid``, ``drain_macro``, ``drain_row``
+     - in
+     - 1, 2, 8
+     - drain read of one word
+   * - ``rd_data_valid``
+     - out
+     - 1
+     - NTT read data, 3 cycles after the beat is in the bank input register
+   * - ``rd_data_auto``
+     - out
+     - 1
+     - automorphism read data (halves negated, with destinations), 4 cycles after
+   * - ``rd_data``
+     - out
+     - 64
+     - read word
+   * - ``rd_lo_dest``, ``rd_hi_dest``
+     - out
+     - 11 each
+     - destination word of each half (automorphism)
+   * - ``drain_data_valid``, ``drain_data``
+     - out
+     - 1, 64
+     - drain read data, 3 cycles after the request is in the bank input register
+   * - ``pair_busy``
+     - out
+     - 1
+     - a pairing-buffer entry is valid, or a compute write is in the bank's pipeline
+   * - ``pair_overflow``
+     - out
+     - 1
+     - sticky, an insertion found no free entry (must never happen)
+
+The top never sends a compute read, a drain read and a fill write for the same macro in one cycle. The bank's port rules and the pairing buffer are in doc/specification.rst (Macro port and pairing buffer).
+
+Command format
+--------------
+
+=======  ==========  ============================================================
+bits     field       meaning
+=======  ==========  ============================================================
+3:0      opcode      1 forward stage, 2 inverse stage, 3 automorphism, 4 fill, 5 drain
+4        poly        0 for P0, 1 for P1
+11:8     stage       1 to 12, checked for opcodes 1 and 2
+28:16    galois      Galois element g, checked odd for opcode 3
+others               ignored
+=======  ==========  ============================================================
+
+A command is bad when its opcode is 0 or 6 to 15, when an NTT stage has a stage field outside 1 to 12, or when an automorphism has an even g. A bad command is accepted as soon as PMEM has decoded it, without waiting for anything else. It changes no pointer, pass or transfer and sets ``ERROR.bad_command``. The stage field of a good NTT command and the g field of a fill or drain are not used.
+
+Handshakes
+----------
+
+Command port
+~~~~~~~~~~~~
+
+A command is accepted at the edge at which ``seq_valid`` and ``seq_ready`` are both high. The sender must keep ``seq_valid`` high and ``seq_cmd`` stable from the first cycle it offers a command until that edge. PMEM samples the port each cycle, decodes the sample in the next, and raises ``seq_ready`` for one cycle only when the command can start with its fixed latency. An idle PMEM therefore accepts a command in the fourth cycle it is offered. Commands are accepted strictly in order, and a command that has to wait blocks the ones behind it. If the sender breaks the stability rule, PMEM may act on either command.
+
+Read beats
+~~~~~~~~~~
+
+The butterfly array takes every beat, so the read port has no ready. For an NTT stage accepted in cycle c, ``bf_rd_valid`` is high from cycle c+8 to c+263 and beat n is on ``bf_rd_data`` in cycle c+8+n. The figure is the same for all banks and slots, whether the stage followed the previous one back to back or after a wait. ``bf_rd_data`` is undefined while ``bf_rd_valid`` is low. Slot contents for each beat are in doc/bank_mapping.rst (South port, Forward NTT stage, Inverse NTT stage). An automorphism pass, a fill and a drain show nothing on the read port.
+
+Write-back beats
+~~~~~~~~~~~~~~~~
+
+PMEM takes every ``bf_wb_valid`` cycle. The rules are:
+
+* Write-backs come in read-beat order, one ``bf_wb_valid`` cycle per read beat.
+* The butterfly latency ``L_bf`` of a beat is its ``bf_wb_valid`` cycle minus its ``bf_rd_valid`` cycle. It may be any value from 0 to 24 and may change from beat to beat as long as the order holds. The butterfly array is planned at 6.
+* A read is outstanding from its ``bf_rd_valid`` cycle until its write-back has been taken, so a write-back in the same cycle as its read (``L_bf`` = 0) is legal.
+* A ``bf_wb_valid`` cycle with no read outstanding is dropped without effect on any copy and sets ``ERROR.stray_writeback``.
+* A missing write-back leaves its pass with writes pending. Every later command that must wait for that pass then waits until ``rst_n``.
+
+Throughput: NTT stages on one polynomial run back to back without a gap as long as 9 + ``L_bf`` is at most ``PAIR_DEPTH``, which holds up to ``L_bf`` = 7 at all accepted depths (16 to 26). For a larger latency each stage boundary waits max(0, 9 + ``L_bf`` - ``PAIR_DEPTH``) cycles, so twelve stages take ``ntt_cycles`` = 3,072 + 11 max(0, 9 + ``L_bf`` - ``PAIR_DEPTH``) cycles from the first to the last read beat, with correct data. The derivation is in doc/specification.rst (Exact gate).
+
+Fill port
+~~~~~~~~~
+
+A beat is taken at the edge at which ``fd_fill_valid`` and ``fd_fill_ready`` are both high. ``fd_fill_ready`` is high only while a fill is active and beats remain, and a fill takes exactly 512 beats, beat c carrying coefficients 8c to 8c+7 with coefficient 8c+q in bits 32q+31:32q. With ``fd_fill_valid`` held high a fill takes one beat per cycle. The sender may lower ``fd_fill_valid`` between beats at any time. ``fd_fill_valid`` outside a fill has no effect.
+
+Drain port
+~~~~~~~~~~
+
+A beat is handed over at the edge at which ``fd_drain_valid`` and ``fd_drain_ready`` are both high. A drain offers exactly 512 beats in the fill layout and order. Once ``fd_drain_valid`` is high, PMEM keeps it high and ``fd_drain_data`` stable until the beat is handed over. ``fd_drain_ready`` may be low for any number of cycles, and no beat is lost or repeated. With ``fd_drain_ready`` held high a drain delivers one beat per cycle after a start-up of a few cycles.
+
+APB port
+~~~~~~~~
+
+The APB port follows APB3, with a setup phase (``apb_psel`` high, ``apb_penable`` low) and an access phase that lasts until ``apb_pready`` is high. The master holds address, direction and write data until then. ``apb_pready`` is high for one cycle per access, and ``apb_prdata`` and ``apb_pslverr`` are valid only in that cycle (``apb_prdata`` is 0 otherwise and for writes).
+
+Each access crosses into ``clk`` as a four-phase handshake, and the registers live in the core:
+
+* When the handshake is idle, an access completes after 4 wait states (``apb_pready`` in the fifth access-phase cycle).
+* An access that follows another one directly waits for the previous acknowledge to fall first, and completes after 5 wait states.
+* A late resolution in a synchronizer can add one more, so no access takes more than 6 wait states.
+* While the ``pclk`` side sees the core in reset, an access completes after 1 wait state with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. This also ends an access that was waiting when the core went into reset.
+
+The core acts on a write in one ``clk`` cycle while the access is in its wait states, and a read returns the register value of that cycle.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte offsets from 0. Unused bits read as 0 and ignore writes. An address other than the five below, including an unaligned one, completes with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. A write to ``STATUS`` has no effect and no error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 9 8 7 67
+
+   * - offset
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``MOD0``
+     - RW
+     - 0
+     - 31:0 modulus q of P0. A pass on P0 takes the value held when it is accepted.
+   * - 0x004
+     - ``MOD1``
+     - RW
+     - 0
+     - 31:0 modulus q of P1, likewise.
+   * - 0x008
+     - ``LAYOUT``
+     - RW
+     - 0
+     - 0 ``cur[P0]``, 1 ``cur[P1]`` (0 is copy A, 1 is copy B). Each bit follows the copy pointer. A write changes a bit only while that polynomial is idle, and an attempt to change the bit of a busy polynomial leaves it and sets ``ERROR.layout_refused``.
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 compute busy (a pass running or with writes pending), 1 fill busy (accepted, last write not yet in the macros), 2 drain busy (accepted, last beat not yet handed over), 3 a command is held at the port and not yet accepted
+   * - 0x010
+     - ``ERROR``
+     - RW1C
+     - 0
+     - 0 ``bad_command``, 1 ``stray_writeback``, 2 ``layout_refused``, 3 ``pair_overflow``. Writing 1 clears a bit, and a bit that is set by an event in the cycle of its clear stays set.
+
+A polynomial is idle when it has no compute pass running or with writes pending, no active fill or drain, and no command accepted in the current cycle. A command that waits at the port does not make its polynomial busy.
+
+PMEM uses the modulus only to negate wrapped coefficients in automorphism passes (x to q-x, with 0 kept), so NTT stages don't depend on it. Coefficients must be below q, and PMEM does not check this. ``ERROR.pair_overflow`` is set when a bank first raises its own sticky ``pair_overflow``, and it must never be seen set.
+
+Resets at the ports
+-------------------
+
+The effect of each reset on the core and the minimum lengths (``rst_n`` at least 32 ``clk`` cycles, ``presetn`` at least 4 ``pclk`` cycles) are in doc/specification.rst (Resets). At the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - while
+     - the ports show
+   * - ``rst_n`` is low
+     - ``seq_ready``, ``bf_rd_valid``, ``fd_fill_ready`` and ``fd_drain_valid`` are low at each edge. ``seq_valid``, ``bf_wb_valid``, ``fd_fill_valid`` and ``fd_drain_ready`` are ignored. APB accesses complete with an error.
+   * - the core leaves reset
+     - on the second rising ``clk`` edge after ``rst_n`` rises. A command held at the port is accepted once, no earlier than the fourth cycle after that. The copy pointers are A and all registers hold their reset values.
+   * - the ``pclk`` side still sees the core in reset
+     - until the second rising ``pclk`` edge after ``rst_n`` rises. APB accesses that reach their first access-phase cycle in this time complete with an error.
+   * - ``presetn`` is low
+     - ``apb_pready`` is low, and the APB inputs are ignored. The bridge leaves reset on the second rising ``pclk`` edge after ``presetn`` rises, and an access whose setup phase comes after that is served normally. All ``clk`` ports carry on.
+
+Where requests meet
+-------------------
+
+The outcome is fixed wherever two requests meet on one address, copy or resource. Where the order is free, the table says so and gives every allowed outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - case
+     - outcome
+   * - compute pass on P accepted, then a drain of P
+     - The drain waits until every write of the pass is in the macros and returns the pass's result.
+   * - drain of P reading, then a compute pass on P
+     - The pass waits until the drain has issued its last read of the macros, then reads the same copy the drain returned. The drained data are the copy as it was when the drain was accepted.
+   * - fill of P, then a drain of P
+     - The drain waits until the fill's 512th write is in the macros and returns the filled data, with any pause between the two.
+   * - drain of P, then a fill of P
+     - The fill may start at once and overlap the drain, because it writes the other copy. The drain returns the old data, and the filled copy becomes current when the fill ends.
+   * - fill of P, then a compute pass on P
+     - The pass waits until the fill's last write is in the macros and reads the filled data.
+   * - compute pass on P, then a fill of P
+     - The fill waits until the pass has no writes pending and then writes the pass's source copy. When the fill ends, the filled copy is current, and the pass's result stays in the other copy.
+   * - drain of P reading copy X, then a fill of P whose destination is X
+     - The fill waits until the drain has issued its last read. This arises when an earlier fill of P made the other copy current while the drain was running.
+   * - two fills, or two drains
+     - In command order. The second waits for the engine, which for a drain is free once its last read is issued, while its skid buffer still empties.
+   * - compute pass on P and a fill or drain of the other polynomial
+     - Run alongside each other, with no effect on each other's timing or data.
+   * - two compute passes on different polynomials
+     - The second waits until every write of the first is in the macros.
+   * - NTT stage after an NTT stage on the same polynomial
+     - Back to back when the gate allows, else after the gate's wait. The new stage reads the previous stage's result.
+   * - automorphism pass before or after any compute pass
+     - The later pass waits until every write of the earlier one is in the macros.
+   * - bad command while passes or transfers run
+     - Accepted at once. Nothing else changes, and the command behind it is treated as if the bad one had not been sent.
+   * - ``LAYOUT`` write while the polynomial is busy
+     - The bit keeps its value and ``ERROR.layout_refused`` is set. A bit written with its current value is no change and is never refused. The other polynomial's bit is changed if that one is idle.
+   * - ``LAYOUT`` write while a command on that polynomial waits at the port
+     - The write is applied, and the command later uses the new pointer.
+   * - ``LAYOUT`` write and the accept of a command on that polynomial in the same ``clk`` cycle
+     - The write is refused, and the command uses the old pointer. The bench can't choose that cycle from the APB side, so it checks that the bit was either changed before the accept (no error) or refused (error set).
+   * - ``MOD0`` or ``MOD1`` write during a pass on that polynomial
+     - The running pass keeps its modulus and the next pass takes the new one. A write in the accept cycle itself leaves the old value to the pass.
+   * - ``ERROR`` clear and a new event on the same bit in one cycle
+     - The bit stays set.
+   * - two writes to one row in the pairing buffer
+     - They merge into one entry. A half that is already present is replaced, so the newer write wins.
+   * - compute write and a read of the same row in one cycle
+     - The read has the port. A complete held entry for that row is returned to the read and written into the macro in the same cycle.
+   * - write-back arriving during reset
+     - Ignored, with no flag.
+   * - write-back after reset with no read outstanding
+     - Dropped and ``ERROR.stray_writeback`` set. This happens when ``rst_n`` was shorter than its minimum, or when the butterfly array returns more beats than it was sent.
+   * - command offered during reset
+     - Not accepted. The sender keeps it, and PMEM accepts it once after reset.
+   * - APB access during a core reset
+     - Completes with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect.
+   * - ``presetn`` during an APB access
+     - The access is abandoned and never completes. A write may or may not have taken effect.
+   * - ``rst_n`` during a pass, fill or drain
+     - All of it stops at once. The copy pointers return to A, and the destination copy keeps whatever was written before the reset.

@@ -1,0 +1,405 @@
+PMEM specification
+==================
+
+PMEM is the coefficient store of one NTT cluster. It holds two polynomials, P0 and P1, of 4,096 32-bit residues each, and keeps each polynomial in two copies, A and B. The data sit in 32 single-port ``fakeram_256x64`` macros. Eight identical bank partitions (``pmem_bank``, instances ``u_bank0`` to ``u_bank7``) hold four macros each, one per polynomial and copy. The top level (``pmem``) holds the 8x8 read and write crossbars, the command decoder and pass sequencer, the fill and drain datapath, and the APB registers.
+
+The butterfly array of the cluster sits on the south edge. In each cycle of a pass PMEM sends it 16 coefficients (eight butterflies) and takes 16 coefficients back. While one polynomial runs NTT stages or automorphism passes, the other can be filled and drained through the north port at 8 coefficients per cycle.
+
+The two copies come from the out-of-place form of the constant-geometry NTT in section 1.2 (Algorithm 1) of "Accelerating homomorphic ReLU via segmented lookup table and dynamic CG-NTT reuse". Section 2.2 of the same paper notes that this form needs twice the storage, one polynomial for the input and one for the output. We use the constant-geometry address pattern, in which butterfly k of each stage reads coefficients k and k+2048 and writes coefficients 2k and 2k+1. Because that pattern is the same in all twelve stages, the address generation has no stage-dependent strides. Section 2.1 of "A Survey of the Hardware Implementations for Improving Performance of Fully Homomorphic Encryption" explains how the NTT turns the negacyclic products of the ring into element-wise products, and its section 2.2 names the NTT and its inverse among the longest operations of a scheme, which is why PMEM is built around these passes.
+
+Port names, widths, the command format, the registers and the outcome of each collision are in doc/interface.rst. The per-beat tables and the crossbar selects are in doc/bank_mapping.rst, which is generated from the reference model. The budgets and constraints are in doc/constraints.rst.
+
+Data flow
+---------
+
+Every pass reads all 2,048 words of the polynomial's current copy in 256 beats, one word from each bank per beat, and writes the other copy. When the pass is done, the other copy becomes the current one. A word holds two coefficients, and a beat moves 16 coefficients each way.
+
+An NTT stage sends the read words through the read crossbar to the south port, and the butterfly array returns the results one beat per read beat, in order, a latency ``L_bf`` later (planned 6 cycles). The write crossbar puts them into the other copy. An automorphism pass has no south traffic. Each bank reads a word, computes where its two halves go, negates the halves that wrap, and the write crossbar carries the halves straight to their destination banks.
+
+The macros have no write mask, so only complete 64-bit words can be written. Each bank therefore has a write pairing buffer that holds automorphism halves until their partners arrive, holds writes whose macro is busy with a read, and forwards held words to reads of the same row.
+
+Fill writes the non-current copy of a polynomial from the north port, and drain reads the current copy out through it. Fill and drain bypass the crossbars, because fill lane j serves only banks j and j+4.
+
+Data layout and bank mapping
+----------------------------
+
+Word w (0 to 2047) of a copy holds coefficient 2w in bits 31:0 (``lo``) and coefficient 2w+1 in bits 63:32 (``hi``). Its place is::
+
+    bank(w) = w[2:0] xor {w[10], 2'b00}
+    row(w)  = w[10:3]
+
+The upper half of the polynomial is rotated by four banks, so words w and w+1024 always sit in banks b and b xor 4. Bank b lies in column b mod 4. Banks 0 to 3 form the north row (west to east) and banks 4 to 7 the south row. Inside a bank the macro is selected by ``{poly, copy}``: 0 is P0A, 1 is P0B, 2 is P1A and 3 is P1B.
+
+For example, word 13 (coefficients 26 and 27) lies in bank 5 at row 1, and word 1037 in bank 1 at row 129. Fill, drain and all compute passes use this one mapping. The rotation keeps the eight words of a beat in eight different banks for all the patterns below, which the reference model proves.
+
+Passes
+------
+
+A compute pass accepted in cycle c issues beat n (0 to 255) in cycle c+n. Its read data are on the south port in cycle c+8+n, and the write-back of beat n arrives in cycle c+8+n+``L_bf``. The per-beat words, rows, slots and crossbar selects of the patterns below are tabulated in doc/bank_mapping.rst.
+
+Forward NTT stage
+~~~~~~~~~~~~~~~~~
+
+Beat n carries butterflies k = 8n to 8n+7. Butterfly k reads coefficients k and k+2048, which makes the beat read words 4n+i and 1024+4n+i (i = 0 to 3). In bank b the read is::
+
+    side = b >> 2
+    word = 4n + (b mod 4)          when side = n mod 2  (row n >> 1)
+    word = 1024 + 4n + (b mod 4)   otherwise            (row 128 + (n >> 1))
+
+Butterfly k returns coefficients 2k and 2k+1, which form word k of the other copy. Beat n therefore writes words 8n to 8n+7, bank b taking word 8n + (b xor 4[n >= 128]) at row n.
+
+For example, beat 1 reads words 4 to 7 from banks 4 to 7 at row 0 and words 1028 to 1031 from banks 0 to 3 at row 128. It writes words 8 to 15 into banks 0 to 7 at row 1. Twelve forward stages take coefficients in natural order to the negacyclic NTT in bit-reversed order.
+
+Inverse NTT stage
+~~~~~~~~~~~~~~~~~
+
+The inverse stage is the transpose. Beat n reads words 8n to 8n+7, bank b taking word 8n + (b xor 4[n >= 128]) at row n. Butterfly k = 8n+p thus gets coefficients 2k and 2k+1 as one word. It writes coefficients k and k+2048. In column c the write goes to::
+
+    word 4n + c          in the bank with (b >> 2) = n mod 2   (row n >> 1)
+    word 1024 + 4n + c   in the other bank of the column       (row 128 + (n >> 1))
+
+For example, beat 129 reads words 1032 to 1039 at row 129, word 1036 from bank 0 and word 1032 from bank 4. It writes words 516 to 519 into banks 4 to 7 at row 64 and words 1540 to 1543 into banks 0 to 3 at row 192.
+
+Because a butterfly's two inputs sit in the same half of two words in one pattern and in the two halves of one word in the other, both crossbars work at half-word grain. The read crossbar applies the forward swizzle and the write crossbar the inverse one.
+
+Automorphism
+~~~~~~~~~~~~
+
+An automorphism pass with odd Galois element g (1 to 8191) moves coefficient i to position t = i g mod 8192 when t is below 4096, and to t-4096 negated otherwise. Negation maps x to q-x and keeps 0, where q is the modulus of the pass's polynomial. In word form, source word W sends its halves to::
+
+    t = W g mod 4096         lo to word t[10:0], negated when t[11] = 1
+    u = (2t + g) mod 8192    hi to word u[11:1], negated when u[12] = 1
+
+With h = g^-1 mod 8192 and e = (h-1)/2, the low half of word m and the high half of word m+e complete one destination word, and word m+1024 lands 1024 words after word m. We therefore read pairs (m, m+1024) and walk along the chains m, m+E, m+2E and so on, with E = e mod 1024. Let v be the number of trailing zeros of E (v = 10 when E = 0) and C = 2^v the number of chains, each of length L = 1024/C. The four pairs of beat n are:
+
+======  ===========================================================
+chains  pair indices of beat n
+======  ===========================================================
+C = 1   m = (4n + s) E mod 1024, s = 0 to 3
+C = 2   m = r + (2n + s) E mod 1024, r and s = 0 or 1
+C = 4   m = r + n E mod 1024, r = 0 to 3
+C >= 8  m = 4a + i + j E mod 1024, a = n / L, j = n mod L, i = 0 to 3
+======  ===========================================================
+
+Each slot keeps one value of m mod 4 over the whole pass and therefore belongs to one column. The sequencer keeps a pair index m_c per column. It starts at m_c(0) and adds a fixed step every beat: (4/C) E for C up to 4, and E for C of 8 or more, with 4 more at the start of each new group of chains ((n+1) mod L = 0). Bank b of column c reads word W = m_c when m_c mod 8 = b and W = m_c + 1024 otherwise, at row W[10:3].
+
+Every beat reads eight distinct banks, and every destination bank receives exactly one low and one high half in every beat. The model proves both for all 4,096 odd g, together with the fact that each destination word is written exactly once.
+
+Take g = 5 as an example. Then h = 3277, e = 1638, E = 614 and C = 2. Beat 0 reads pairs m = 0, 614, 1 and 615 (columns 0, 2, 1 and 3), and the step is 2E mod 1024 = 204.
+
+====  ======  ===  ======================  ======================
+bank  word W  row  lo goes to word         hi goes to word
+====  ======  ===  ======================  ======================
+0     0       0    0 (bank 0)              2 (bank 2)
+1     1       0    5 (bank 5)              7 (bank 7)
+2     1638    204  2046 (bank 2), negated  0 (bank 0)
+3     1639    204  3 (bank 3)              5 (bank 5)
+4     1024    128  1024 (bank 4)           1026 (bank 6)
+5     1025    128  1029 (bank 1)           1031 (bank 3)
+6     614     76   1022 (bank 6), negated  1024 (bank 4), negated
+7     615     76   1027 (bank 7), negated  1029 (bank 1), negated
+====  ======  ===  ======================  ======================
+
+Words 0, 5, 1024 and 1029 are complete after this beat and are written at once. The other eight halves wait in their banks' pairing buffers. For any g a bank holds at most three entries, and at most two of them wait for a partner (doc/bank_mapping.rst gives the peak for each chain count).
+
+Fill and drain
+~~~~~~~~~~~~~~
+
+Fill beat c (0 to 511) carries coefficients 8c to 8c+7, and lane j of the north port is word 4c+j. It goes to bank (4(c mod 2) + j) xor 4[c >= 256] at row c >> 1. Drain reads the same words in the same order. For example, beat 1 writes words 4 to 7 into banks 4 to 7 at row 0, beat 256 writes words 1024 to 1027 into banks 4 to 7 at row 128, and beat 511 writes words 2044 to 2047 into banks 0 to 3 at row 255. Lane j stays in column j throughout.
+
+Macro port and pairing buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top guarantees that compute reads, drain reads and fill writes never meet on one macro (see Commands and ordering). In each cycle each macro serves, in this order:
+
+1. A compute read. If a complete buffer entry holds the same macro and row, the read returns that entry and the macro writes it in the same cycle, which frees the entry (forwarding). Otherwise the macro reads.
+2. A drain read.
+3. A fill write.
+4. A compute write, taken from the oldest complete entry of this macro, or else from a complete word arriving in this cycle.
+
+Arrivals that can't be written in their cycle, and automorphism halves without their partner, go into the buffer. An arrival whose macro and row match an entry merges into it, and a half that is already present is replaced, so the newer write wins. The buffer has ``PAIR_DEPTH`` entries (24 planned, 16 to 26 accepted). An insertion that finds no free entry sets the bank's sticky ``pair_overflow``, which the gate below rules out.
+
+Commands and ordering
+---------------------
+
+Acceptance
+~~~~~~~~~~
+
+PMEM samples ``seq_cmd`` into a register each cycle and decodes it there. It raises ``seq_ready`` (a register) only in a cycle in which the command it holds can start with the fixed latency, and commands leave the port strictly in order. A compute command accepted in cycle c therefore always has its beat 0 on the south port in cycle c+8, whether it followed the previous pass back to back or after a wait. A waiting command blocks the port. A bad command (unknown opcode, stage outside 1 to 12 for an NTT stage, even g) is accepted as soon as it has been decoded and does nothing but set ``ERROR.bad_command``.
+
+PMEM's addressing is the same in every stage, so the stage number serves only as a check. A stage outside 1 to 12 means the sequencer has lost count (stage 13 after stage 12 would pair each word with itself), and such a command never counts as a stage.
+
+Copy pointers and ownership
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each polynomial P has a current-copy pointer cur[P] (``LAYOUT`` bits 0 and 1, A after reset). Commands reserve copies in command order, because they are accepted in order. The rules are:
+
+* A compute pass on P reads cur[P] and writes the other copy. It flips cur[P] in the cycle in which it issues its last read beat, so a pass that follows back to back reads the new data.
+* A compute pass on P starts only when no fill of P is active and no drain of P is still reading. Its source copy then has no other reader and its destination no other writer.
+* A fill of Q starts when the fill engine is free, no compute pass on Q is running or has writes pending, and no drain of Q still reads the copy the fill would write. It latches the non-current copy of Q as its destination, and flips cur[Q] to it once its 512th write is in the macros.
+* A drain of Q starts when the drain engine is free, no compute pass on Q is running or has writes pending, and no fill of Q is active. It latches cur[Q] at its start. A drain behind a fill therefore waits for the fill and returns the filled data. A fill accepted after a drain may overlap it, since it writes the other copy.
+* Fill and drain of one polynomial run alongside compute passes on the other, and fill and drain run alongside each other.
+
+The second rule closes a hazard in which a drain held off by back-pressure still reads the source copy when a compute pass on the same polynomial starts. Both would then read one single-port macro in the same cycle.
+
+Boundaries and waits
+~~~~~~~~~~~~~~~~~~~~
+
+Between two NTT stages on one polynomial, in either direction, each word is read at least 128 beats after it was written (doc/bank_mapping.rst lists the distance for each pair of stage kinds). Such a stage can therefore start back to back, as soon as the exact gate below allows, and its reads find the late write-backs of the previous stage either in the macros or in the pairing buffers.
+
+Every other boundary waits until every write of the earlier pass is in the macros, that is, until nothing is in flight and all banks' ``pair_busy`` are low. This covers an automorphism pass on either side of the boundary, a pass on the other polynomial (the crossbars and the south port are shared), and a compute pass after a fill or drain of its polynomial.
+
+Exact gate
+~~~~~~~~~~
+
+When a stage follows a stage on the same polynomial back to back, the write-backs of the running stage that arrive after the new stage's first read go to the copy that the new stage reads in each cycle. Each bank takes one word per beat and must hold these late write-backs until the new stage reads their rows and frees them by forwarding.
+
+The gate decides in the cycle before the accept (d = c2-1 for an accept in c2), because ``seq_ready`` is a register. It counts the write-backs of the running stage that will reach the bank input register no earlier than the new stage's first read. Write-backs not yet registered at the south pin count as late, those already inside PMEM's write pipeline are timed exactly, and read beats not yet issued count as late. The new stage starts when the count is at most ``PAIR_DEPTH``, and otherwise the gate waits cycle by cycle until it is. Entries still held for the new stage's destination copy are not counted. Each of them is freed by forwarding when the running stage reads its row, which happens at least 128 beats after it was written, and any others drain once reads of that copy stop.
+
+With the running stage accepted in c1, its beat n returns in cycle c1+8+n+``L_bf``. Back to back means c2 = c1+256, so d = c1+255, and the write-backs not yet registered at d are those with c1+8+n+``L_bf`` >= d, that is n >= 247-``L_bf``. Every write-back registered before d reaches its bank before the new first read. The count is therefore::
+
+    count = 9 + L_bf
+
+and each cycle of waiting lowers it by one, so each stage boundary stalls for max(0, 9 + ``L_bf`` - ``PAIR_DEPTH``) cycles. The count is one higher than the entries a bank actually needs (8 + ``L_bf``), because the write-back on the pin in the decision cycle is still written before the new stage's first read.
+
+Take ``L_bf`` = 6 and the first stage accepted in cycle 0. Its write-backs arrive in cycles 14 to 269, and the gate decides in cycle 255. Beats 0 to 240 have returned by then and beats 241 to 255 have not, which gives a count of 15. That is within all accepted depths. The second stage is accepted in cycle 256, and depths 16 to 26 all run the twelve stages in exactly 3,072 beats. The largest latency without a stall is 7 cycles at ``PAIR_DEPTH`` 16 (count 16) and 15 cycles at the built depth of 24. At ``L_bf`` = 24 and depth 24 the count is 33, the gate waits 9 cycles at each of the 11 boundaries, and the transform takes 3,171 cycles with correct data. The model's simulation of all eight banks agrees for all latencies from 0 to 24 (doc/bank_mapping.rst, section Stage boundaries).
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a two-flop synchronizer in its own domain. The synchronizer flops are the only flops with an asynchronous reset. All others reset synchronously, because the ASAP7 scan flops have none. Every clock gate is enabled while its domain is in reset, which gives each synchronously reset flop clock edges during reset.
+
+Every output that starts a transfer (``seq_ready``, ``bf_rd_valid``, ``fd_fill_ready``, ``fd_drain_valid``, ``apb_pready``) comes from a register next to its pin and is then ANDed with the output of its domain's reset synchronizer. That output goes low at the first moment of reset, so no port accepts or offers a transfer at any clock edge at which the logic behind it is in reset. Inputs that start a transfer are ignored during that time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Clears all core state: the registers (``MOD0``, ``MOD1``, ``LAYOUT``, ``ERROR``), the copy pointers, running passes and the command held at the port (the sender still offers it), fill and drain, the pairing buffers, the skid buffer, flags and counts. Write-backs that arrive during reset are ignored. The pclk side sees the core in reset through a synchronizer clocked by ``pclk`` and asserted by ``rst_n``, and answers all APB accesses in that time with an error and no effect. The macros keep whatever was written last, and a pass cut off by reset leaves its destination copy partly written.
+   * - ``presetn`` alone
+     - Clears only the APB bridge. An access in progress is abandoned, and a write in progress may or may not take effect. The core, its registers and all core ports carry on.
+   * - both
+     - Clears everything. The two domains leave reset independently, and the APB side keeps answering with errors until it sees the core out of reset.
+
+Minimum lengths:
+
+* ``rst_n`` must stay low for at least 32 ``clk`` cycles. The butterfly array is not reset with PMEM and returns the write-back of the last beat that PMEM offered up to 24 cycles later (the largest supported ``L_bf``). All of these must arrive while PMEM is still in reset, because a stale write-back that arrives after the next pass's first read would be taken as that pass's write-back. 32 cycles cover the 24 with 8 to spare. They also cover the bridge's withdrawal of an APB request that the core might still act on, which takes one ``pclk`` cycle (10 ``clk`` cycles) plus the core's two-flop request synchronizer. After a shorter reset, a stale write-back that arrives with no read outstanding is dropped and sets ``ERROR.stray_writeback``, but one that arrives after the next pass has started can't be told apart from a real one.
+* ``presetn`` must stay low for at least 4 ``pclk`` cycles. The bridge drops its request at the first edge in reset, the core drops its acknowledge within three ``clk`` cycles, and the acknowledge crosses back through two ``pclk`` flops. After three edges both sides of the handshake are idle, and the fourth is margin for the release.
+
+Both synchronizers release on the second rising edge of their clock after the reset input rises.
+
+Clocks and modes
+----------------
+
+``clk`` runs at 1.0 GHz and is timed at SS, 0.63 V and 100 C with 30 ps setup and 10 ps hold uncertainty and 5% OCV. ``pclk`` runs at 100 MHz and is asynchronous to ``clk``. The only crossings are the APB handshake (a four-phase request and acknowledge, each through a two-flop synchronizer, with the request data held stable while the request is high) and the reset synchronizers. The crossing paths are bounded to one ``clk`` period, as doc/constraints.rst gives with its reasons.
+
+======  =====================  =====================  ===========  ===========
+mode    ``clk``                ``pclk``               ``scan_en``  ``test_mode``
+======  =====================  =====================  ===========  ===========
+func    1.0 GHz                100 MHz                0            0
+shift   100 MHz                100 MHz                1            1
+======  =====================  =====================  ===========  ===========
+
+Scan and clock gating
+---------------------
+
+Both levels have full scan with mux-D scan flops (ASAP7 ``SDFH``). These have only an inverted output, and the chains invert at each flop. Chains are stitched by location after the first global placement and never mix clock domains, since a ``pclk`` launch into a ``clk`` capture would race in shift once the ``clk`` tree is balanced to the partitions. There are ten chains: chain 0 holds the top's ``clk`` flops, chain 1 the top's ``pclk`` flops, and chain 2+b bank b's flops, which the top passes from its pins to the partition and back. The reset synchronizers are not on a chain, and ``rst_n`` and ``presetn`` are held high during shift.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``pmem_clock_gate`` wrapper, at both levels. The wrapper's enable is ``enable | ~rst_n``, so gated registers are clocked during reset and their synchronous reset acts, and ``test_mode`` drives the gate's test enable so that every gate is open in shift.
+
+Floorplan
+---------
+
+The top outline is about 444 by 296 um (3:2), with its long side on the south edge, facing the butterfly array. From south to north it stacks a south strip for the butterfly port registers, the south row of partitions (banks 4 to 7), the crossbar band, the north row (banks 0 to 3) and a north strip for the fill and drain port registers. A west column holds the command port, decoder, sequencer, APB bridge and registers, and the synchronizers, next to their pins.
+
+Partition size
+~~~~~~~~~~~~~~
+
+A partition holds four macros of 16.72 by 42 um, 2,809 um2 in all, and is sized for 53% utilization with its logic. The height follows from the two macros stacked on each side wall. They sit against the far edge on a 2.16 um grid, the common step of the 0.27 um rows and the 48 nm M4 tracks, so each macro pin lands on a track. Two macros take 2 by 42 um plus 1.2 um between them, and a strip of about 26 um along the band-facing edge holds the port registers, which gives a die height of 112.05 um (415 rows). With the west stack placed MY and the east stack R0, all four pin edges (M4) face the middle column, where address generation, negation and the pairing buffer sit. The rows next to the macro pins are kept at low density for the hold buffers that the macro inputs will need.
+
+The width then follows from the area:
+
+=============  ======  ================  =================  ==============
+basis          cells   logic area (um2)  area at 53% (um2)  partition (um)
+=============  ======  ================  =================  ==============
+plan estimate  20,000  about 2,850       10,700             96 by 112
+trial netlist  8,756   1,727             8,560              77 by 112
+=============  ======  ================  =================  ==============
+
+In the plan's estimate about 2,600 cells are scan flops at 0.36 um2 (24 buffer entries of 76 bits, and the port and pipeline registers) and the other 17,400 average about 0.11 um2. The trial netlist has 3,048 flops, close to that count, but far less combinational logic, and the bank flow uses a die of 76.9 by 112.05 um (53.7%).
+
+A north-row partition is placed R0 with its pins on its south edge, and a south-row partition MX with the same pins facing north, so all eight placements see the same boundary and one constraint set holds for all of them.
+
+Band width
+~~~~~~~~~~
+
+The band's height is set by the horizontal wires at its middle cut, between columns 1 and 2, where all buses that span the width cross:
+
+===================================================================  ===========
+wires at the middle cut                                              count
+===================================================================  ===========
+bank read data, 8 banks by 64 (read crossbar and automorphism loop)  512
+write-back lanes, 8 lanes by 64                                      512
+automorphism destinations, 16 halves by 11 bits                      176
+pass broadcast, pair indices of the east columns, transfer control   about 100
+total                                                                about 1,300
+===================================================================  ===========
+
+Horizontal wires in the band run on M4 (48 nm pitch) and M6 (64 nm pitch), which give 20.8 plus 15.6 = 36.5 tracks per um of band height. M2 is left to the cells and M8 carries power. About 6% of M4 and M6 is lost to the via stacks of the power grid (an estimate), which leaves about 34.3 tracks per um. A 54 um band has about 1,850 free tracks, of which the buses take about 70%. The rest is left for the crossbar's local wiring. A 40 um band would have about 1,370 and be 95% full. The band's cell utilization is low, because its height is set by wiring.
+
+Heights and widths
+~~~~~~~~~~~~~~~~~~
+
+======================================  ===========
+south to north                          height (um)
+======================================  ===========
+south strip, butterfly port registers   10
+south row of partitions                 112
+crossbar band                           54
+north row of partitions                 112
+north strip, fill and drain registers   8
+total, equal to the outline             296
+======================================  ===========
+
+The stack fills the outline exactly, so the band takes what the partitions and strips leave, and that is no less than the wiring needs.
+
+Across the width the outline holds the west column (30 um), four partitions of width w with three gaps of 8 um (within the 10 um channel limit) and 6 um at the east edge, 60 + 4w in all. With the plan's 96 um partitions that is 444 um, and partition b of each row starts at x = 30 + 104 (b mod 4). The gaps carry no logic, and the band is a placement region of the top, not a channel between partitions.
+
+With the trial netlist's 77 um partitions the same rule gives 368 by 296 um, which is no longer 3:2. Keeping 444 um would need gaps of about 33 um, beyond the channel limit, or an empty west column of about 105 um. The outline of about 3:2, partitions at 53% and channels of at most 10 um can all hold only with a lower partition (about 86 by 100 um, with a 14 um port strip, for a top of about 404 by 272 um). This choice is open until the top floorplan is drawn, and the figures in the rest of this section hold for either outline unless they name the width.
+
+The south strip holds 1,026 port flops, about 370 um2 in 4,440 um2 at the plan's width. The north strip holds 516 port flops next to the drain skid buffer and is the fuller of the two, at about 40%.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+=============  =====================================================================
+edge           top pins
+=============  =====================================================================
+south          ``bf_rd_data``, ``bf_rd_valid``, ``bf_wb_data``, ``bf_wb_valid``
+north          ``fd_fill_*``, ``fd_drain_*``
+west           ``clk``, ``rst_n``, ``seq_*``, ``pclk``, ``presetn``, ``apb_*``, ``scan_*``, ``test_mode``
+=============  =====================================================================
+
+South pins are placed in lane order under the columns (lanes 2c and 2c+1 under column c), with the rule in doc/integration.rst. Pins on the north and south edges are on M5 and those on the west edge on M4, each on a routing track.
+
+A partition has 402 pins on its band-facing edge, on M5. Inputs lie west of the clock pin in the order the data arrive (fill, write-back, read command and pass settings, control) and outputs east of it (read data, destinations, drain data, status). At 77 um the edge has about 1,600 M5 tracks. Partitions route on M2 to M6 and have their supply pins on M6. The top routes up to M7 and carries its lane data across the partitions on M7, which the partitions leave free. Each column sends 256 bits across the south partition and 128 across the north one, against about 1,200 M7 tracks over a 77 um partition.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the west edge and runs as an H-tree along the band to four column taps. Each tap feeds the clock pins of the north and south partitions of its column, the band registers of that column and its part of the strips. The top tree is balanced against the partitions' insertion delay as given by their timing views. ``pclk`` feeds only the west column.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+A partition has M1 and M2 rails under the cell rows, vertical M5 straps and horizontal M6 straps, which are also its supply pins. The macros' M4 supply pins connect to the M5 straps above them. The top has M1 and M2 rails in the band and the strips, vertical M5 and M7 straps, and its main grid on M8 (horizontal) and M9 (vertical). There are no horizontal straps below M8 in the band, because M4 and M6 there are kept for the crossbar buses. Over each partition the M8 straps drop through M7 via pads onto the partition's M6 straps.
+
+Supply comes from a bump array with each rail's bumps on a grid of at most 50 um pitch, VSS offset by half a pitch from VDD in both directions, about 54 bumps per rail. Sign-off models them as pad-sized source points on M9.
+
+The static IR-drop limit is 2.5% per rail, and the drops of the two levels add. We give the partition 0.5% (3.2 mV at 0.63 V) and the top 2.0% (12.6 mV). Scaled from recorded figures, the top mesh at about 2 W/mm2 (with 3 mW in each of the 32 macros, 96 mW) gives about 1.6% with pad-sized sources, and a partition about 0.2%. These are estimates until sign-off has run on both levels.
+
+Read latency
+~~~~~~~~~~~~
+
+Every bank and every slot has the same register chain from the accept in cycle c to the south port. Each row of the table is a register that loads at the end of the given cycle.
+
+=====  ===================================  ======================  ==========================================================
+cycle  register                             placed in               path into it
+=====  ===================================  ======================  ==========================================================
+c      command register                     west column             ``seq_cmd`` pins, 450 ps outside
+c+1    broadcast register                   west end of the band    decode, copy rules and gate
+c+2    bank input register                  partition, band edge    broadcast along the band, buffered
+c+3    row register into the macro          partition, middle       rotation and row select
+c+4    macro input                          macro                   address setup, 50 ps
+c+5    bank output register                 partition, band edge    macro access, 218 ps, about 100 um
+c+6    band lane register                   band, lane's column     read crossbar, up to the full band width
+c+7    south output register                south strip             M7 across the south partition, about 125 um
+=====  ===================================  ======================  ==========================================================
+
+Beat 0 is on ``bf_rd_data`` in cycle c+8, two cycles inside the 10-cycle limit. The macro figures come from a typical-only model and are estimates, which is why the constraints derate the macro by 10%. The longest single-cycle wires are the broadcast and the crossbar buses across the band.
+
+South edge
+~~~~~~~~~~
+
+The butterfly array uses 650 ps of each cycle on both directions, which leaves 350 ps inside PMEM. With 30 ps of setup uncertainty, 320 ps remain. On the output side the south output register (``SDFHx1``, RVT, SS) takes about 85 ps from clock to output into the pin buffer, and a ``BUFx4`` takes about 45 ps into the 4 fF port load, about 130 ps in all. About 190 ps remain for the register's clock offset from the tree's mean arrival and for the wire to the pin. On the input side the pin buffer and the setup of the south input register take about 80 ps and leave about 240 ps. No logic fits between these registers and the pins. The 1,024 crossbar bits therefore converge on the band lane registers one cycle earlier, and only register-to-pin wiring lies inside the 350 ps.
+
+Verification
+------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/pmem_model.py`` holds the bank mapping, the schedules of all passes, the crossbar selects and the automorphism maps, and computes expected data, including a direct negacyclic NTT to compare the forward result against. ``python3 model/pmem_model.py check`` proves, exhaustively:
+
+* the mapping, with eight distinct banks in each beat of all passes, fill and drain,
+* the automorphism rules above for all 4,096 odd g, with the pairing-buffer occupancy per g,
+* the distance of at least 128 beats at every NTT stage boundary,
+* the exact gate, with all eight banks simulated cycle by cycle for ``L_bf`` from 0 to 24,
+* the forward transform against the direct NTT, and the round trip, through the bank rows and crossbars.
+
+It also writes doc/bank_mapping.rst (``python3 model/pmem_model.py mapping-doc``).
+
+Pairing-buffer model
+~~~~~~~~~~~~~~~~~~~~
+
+``make model`` runs a Murphi model (``model/pair_buffer.m``) of one bank's pairing buffer, macro port and the sequencer gate, cycle by cycle, with the stalls and bypasses described above and nothing more. It is cut to the smallest size at which requests collide: four rows, two copies, two buffer entries and a butterfly latency of 0 to 2, with NTT stages and automorphism passes whose halves arrive in the same beat, one beat early or one beat late. It checks that no write is lost, that a newer write to a half wins, that a row has at most one entry, that only complete words reach the macro, and that the model never deadlocks. It leaves out the other seven banks, fill and drain (which never share a macro with compute traffic), the crossbars and the real sizes, which the reference model covers. Each counterexample it finds becomes a testbench run.
+
+Testbench
+~~~~~~~~~
+
+``tb/pmem_tb.sv`` is self-checking and written from this specification and doc/interface.rst. Its butterfly model computes the constant-geometry butterflies with a latency set by ``+latency=N`` (default 6). Each run is selected with ``+test=NAME``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it does
+   * - ``workload``
+     - Twelve forward and twelve inverse stages on P0, five automorphism passes, and concurrent fill and drain of P1. Prints the figures below and gives the activity for power.
+   * - ``ntt``
+     - A full forward transform compared with a direct negacyclic NTT, then the inverse back to the input.
+   * - ``automorphism``
+     - Passes for g = 3, 5, 17, 4097 and 8191 (chain counts 1, 2, 8 and 1024, and g = -1), compared with the index map.
+   * - ``latency``
+     - Accept to data for every pass kind and bank, back to back and after each kind of boundary wait.
+   * - ``fill_drain``
+     - Concurrent fill and drain with random drain back-pressure, and data checked both ways.
+   * - ``fill_drain_pause``
+     - A fill followed by a drain of the same polynomial, 0 and 200 cycles after the fill's last beat.
+   * - ``drain_hold``
+     - A drain held off for 2,000 cycles while a fill of the same polynomial finishes, then a compute pass on it.
+   * - ``drain_stage``
+     - A drain of P0 in progress, then a forward stage on P0.
+   * - ``errors``
+     - Every error case: unknown opcode, stage 0 and 13, even g, a stray write-back, a refused ``LAYOUT`` change, an unmapped APB address.
+   * - ``registers``
+     - Register access, reset values, write-one-to-clear and access timing.
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic with valid held high at every port and the butterfly model left running, then a command offered in the first cycle after reset.
+   * - ``reset_apb``
+     - ``presetn`` alone in mid-access, then an access in the first cycle after reset.
+   * - ``reset_both``
+     - Both resets together from an unknown (four-state) start, checking that no control output is unknown after reset.
+   * - ``reset_random``
+     - Each reset and both at their minimum lengths from a random start state, asserted in each cycle of an APB transfer.
+
+The ``workload`` run prints:
+
+=======================  ==================================================================  ======
+figure                   meaning                                                             target
+=======================  ==================================================================  ======
+``ntt_cycles``           first to last read beat of the twelve-stage transform               3,072
+``read_latency``         accept to beat 0 on the south port, worst bank (planned 8)          10
+``read_latency_spread``  largest difference in read latency between banks                    0
+=======================  ==================================================================  ======
+
+``ntt_cycles`` is also run at ``PAIR_DEPTH`` 16 and 26. A scan shift simulation on the stitched netlist runs a pattern through each chain, and shift-mode hold is part of sign-off.
+
+Status
+~~~~~~
+
+The design is at the trial-netlist stage. ``python3 model/pmem_model.py check`` passes all ten of its proofs, and the gate and occupancy figures above are its results. The pairing-buffer model and the testbench have not yet been run on the RTL, and their results are recorded in runs/ as they are made, like the layout figures. Figures above that rest on the typical-only SRAM model or on cell estimates are marked as estimates.
