@@ -1,0 +1,56 @@
+# pmem_bank, scan shift mode (ps, fF)
+
+# Shift clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM has a typical view only, so its delays are derated by 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# Test controls
+# Shift selects the scan input of every flop and opens every clock gate, so both controls are held at 1.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+if {![info exists ::writing_timing_views] || !$::writing_timing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Band ports
+set band_outside 4000
+set band_inputs [get_ports {
+    rd_valid rd_kind* rd_macro* rd_beat* rd_pair* pass_galois* pass_modulus*
+    wr_macro* wr_lo_valid wr_lo_row* wr_lo_data* wr_hi_valid wr_hi_row* wr_hi_data*
+    fill_valid fill_macro* fill_row* fill_data*
+    drain_valid drain_macro* drain_row*
+    rst_n bank_id*
+}]
+set_input_delay {*}$core -max $band_outside $band_inputs
+set_input_delay {*}$core -min 0 $band_inputs
+set band_outputs [get_ports {rd_data* rd_lo_dest* rd_hi_dest* drain_data* pair_busy pair_overflow}]
+set_output_delay {*}$core -max $band_outside $band_outputs
+set_output_delay {*}$core -min 0 $band_outputs
+
+# Scan chain ends
+# The chain runs to the top's pins, so its outside share is the top's 4 ns plus 1 ns of top wiring.
+set scan_outside 5000
+set_input_delay {*}$core -max $scan_outside [get_ports scan_in]
+set_input_delay {*}$core -min 0 [get_ports scan_in]
+set_output_delay {*}$core -max $scan_outside [get_ports scan_out]
+set_output_delay {*}$core -min 0 [get_ports scan_out]

@@ -1,0 +1,71 @@
+{
+  "top": "pmem_bank",
+  "files": [
+    "rtl/pmem_pkg.sv",
+    "rtl/pmem_clock_gate.sv",
+    "rtl/pmem_sram.sv",
+    "rtl/pmem_bank_addr.sv",
+    "rtl/pmem_bank_negate.sv",
+    "rtl/pmem_bank_pair.sv",
+    "rtl/pmem_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "pmem_tb",
+    "files": [
+      "rtl/pmem_pkg.sv",
+      "rtl/pmem_sync.sv",
+      "rtl/pmem_reset_sync.sv",
+      "rtl/pmem_apb.sv",
+      "rtl/pmem_regs.sv",
+      "rtl/pmem_cmd.sv",
+      "rtl/pmem_auto_sched.sv",
+      "rtl/pmem_seq.sv",
+      "rtl/pmem_rd_xbar.sv",
+      "rtl/pmem_wr_xbar.sv",
+      "rtl/pmem_fill.sv",
+      "rtl/pmem_drain.sv",
+      "rtl/pmem.sv",
+      "tb/pmem_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pmem_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pmem_bank/config.mk",
+    "sdc": [
+      "constraints/pmem_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

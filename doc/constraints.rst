@@ -1,0 +1,242 @@
+Timing constraints
+==================
+
+PMEM is timed at two levels. The top level ``pmem`` holds the crossbar band, the sequencer, the fill and drain path and the APB registers, and it places the bank partition ``pmem_bank`` eight times, as ``u_bank0`` to ``u_bank7``. Each level has one constraint file for each mode, written in the units of the ASAP7 libraries (ps and fF).
+
+====================================  =====  ==========
+file                                  level  mode
+====================================  =====  ==========
+``constraints/pmem.func.sdc``         top    functional
+``constraints/pmem.shift.sdc``        top    scan shift
+``constraints/pmem_bank.func.sdc``    bank   functional
+``constraints/pmem_bank.shift.sdc``   bank   scan shift
+====================================  =====  ==========
+
+The limits that these files must meet are the specification's, in ``signoff/pmem.limits.toml`` for the top. The partition budgets below are ours and stand in ``signoff/pmem_bank.toml``.
+
+Clocks and modes
+----------------
+
+The core clock ``clk`` runs at 1.0 GHz and is timed at SS, 0.63 V and 100 C. The APB clock ``pclk`` runs at 100 MHz and is asynchronous to it. The partition sees only ``clk``. In scan shift the tester drives both clocks at 100 MHz, and the two stay asynchronous there too, because every chain stays within one clock.
+
+========  =====  ===========  ============  =================  ================
+clock     level  func period  shift period  setup uncertainty  hold uncertainty
+========  =====  ===========  ============  =================  ================
+``clk``   both   1000 ps      10000 ps      30 ps              10 ps
+``pclk``  top    10000 ps     10000 ps      30 ps              10 ps
+========  =====  ===========  ============  =================  ================
+
+The two modes differ only in their clocks, their port budgets and the test controls, which are held by case analysis in both.
+
+=====  ===========  =============  ===============================================
+mode   ``scan_en``  ``test_mode``  meaning
+=====  ===========  =============  ===============================================
+func   0            0              normal operation, clock gates enabled by logic
+shift  1            1              every flop shifts, every clock gate is open
+=====  ===========  =============  ===============================================
+
+Every file derates cells and nets by 5% early and late for on-chip variation. The SRAM ``fakeram_256x64`` has a typical timing view only, so its delays are derated by 10% each way instead. Every input, clocks included, is driven by ``BUFx4_ASAP7_75t_R``, and every output drives 4 fF.
+
+Clock tree and port delays
+--------------------------
+
+All port delays count from the mean clock arrival at the registers of the level, not from the clock pin. Each file sources the sign-off helper ``/opt/signoff/sdc.tcl`` after its clocks, case analysis, derates and loads, and takes the clock argument of every port delay from ``at_mean_arrival``. Before the clock tree is built the helper gives plain ``-clock clk``, so the budget counts from the ideal edge. After the tree it adds a ``-reference_pin`` at the register whose arrival is nearest the mean at every corner.
+
+The flow reads the same file twice. It reads it at the start with ideal clocks, and again between clock tree synthesis and timing repair, after setting ``::clock_tree_built`` to 1. Each file then also marks its clocks propagated. Because OpenSTA can't replace a port delay that has a reference pin, a file gives each port exactly one clock, and a session must not read the file a third time after the tree.
+
+Two Tcl variables change what a file sets. Both are unset at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - effect when set to 1
+   * - ``free_test_controls``
+     - ``scan_en`` and ``test_mode`` are left free in the functional files, so the flow builds the scan enable tree and repairs hold on the shift paths
+   * - ``writing_timing_views``
+     - the partition files set no driving cell, so the partition's timing views don't count the clock port's driver into every arc
+
+Top-level budgets
+-----------------
+
+The specification gives the outside share of every interface. The rest of the cycle, less the 30 ps setup uncertainty, is left for the path from the pin to its register or from the register to the pin. Every top port is registered next to its pin, so the inside share only has to cover a clock-to-output, a port buffer and a few microns of wire. On the kit's cells at SS (RVT, with the 5% derate) a flop's clock-to-output is 79 ps, and a ``BUFx4`` stage driving about 37 um of wire takes 57 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - outside
+     - inside
+   * - ``bf_wb_data``, ``bf_wb_valid`` (in), ``bf_rd_data``, ``bf_rd_valid`` (out)
+     - south
+     - ``clk``
+     - 650 ps
+     - 320 ps
+   * - ``seq_cmd``, ``seq_valid`` (in), ``seq_ready`` (out)
+     - west
+     - ``clk``
+     - 450 ps
+     - 520 ps
+   * - ``fd_fill_data``, ``fd_fill_valid``, ``fd_drain_ready`` (in), ``fd_fill_ready``, ``fd_drain_data``, ``fd_drain_valid`` (out)
+     - north
+     - ``clk``
+     - 550 ps
+     - 420 ps
+   * - ``apb_*``
+     - west
+     - ``pclk``
+     - 5000 ps
+     - 4970 ps
+   * - ``scan_in``, ``scan_out`` except bit 1, ``scan_en`` and ``test_mode`` when free
+     - any
+     - ``clk``
+     - 500 ps
+     - 470 ps
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - any
+     - ``pclk``
+     - 500 ps
+     - 9470 ps
+
+The south edge is the tight one. Its butterfly array keeps 650 ps for its modular reduction, which leaves 350 ps inside and 320 ps after uncertainty. A south output register gives 79 ps of clock-to-output and one port buffer about 60 ps, so the path needs about 140 ps of the 320 ps, provided the registers stand in the south strip right at the pins. The west sequencer port keeps 450 ps and the north fill and drain port 550 ps, which leave 550 ps and 450 ps inside. APB gets 5 ns of the 10 ns ``pclk`` cycle.
+
+Scan chain 1 holds the ``pclk`` flops, so ``scan_in[1]`` and ``scan_out[1]`` count from ``pclk``. All other chains are in ``clk``. In scan shift every port gets 4 ns outside, against ``clk`` or ``pclk`` as in functional mode.
+
+The minimum delay is 0 ps on every port. That treats a path from the neighbour's register as if it could arrive right at the clock edge, so the flow repairs hold at the port registers without relying on the neighbour's clock-to-output.
+
+Partition budgets
+-----------------
+
+Every partition port is registered at both ends (the bank input and output registers inside, the band registers outside), so each port path runs from a register on one side to a register on the other, across the channel and, for outputs, through a crossbar. We split the cycle so that each side keeps a margin of a few hundred picoseconds, a little more for the top.
+
+For an input, the outside part starts at a band register of the column. Its clock-to-output is 79 ps, and the wire to the farthest partition pin that it serves runs across up to about 100 um of band and a channel of at most 10 um. Three ``BUFx4`` stages carry it in 172 ps, so the outside path takes about 250 ps. The inside part runs from the pin to the input register, a few microns and perhaps one buffer, plus a setup time of up to 30 ps, so about 90 ps.
+
+For an output, the inside part is the output register's clock-to-output and its port buffer, about 140 ps. The outside part carries the same 110 um of wire (about 180 ps) and then the read or write crossbar, whose 16-way select takes three gate levels (an ``AO22``, an ``OR4`` and an ``OR2`` take 184 ps together at SS), before the band register's setup. That adds up to about 380 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - outside
+     - inside
+     - estimated need outside, inside
+   * - band inputs: ``rd_valid``, ``rd_kind``, ``rd_macro``, ``rd_beat``, ``rd_pair``, ``pass_*``, ``wr_*``, ``fill_*``, ``drain_valid``, ``drain_macro``, ``drain_row``, ``bank_id``
+     - func
+     - 600 ps
+     - 370 ps
+     - 250 ps, 90 ps
+   * - band outputs: ``rd_data*``, ``rd_lo_dest``, ``rd_hi_dest``, ``drain_data*``, ``pair_busy``, ``pair_overflow``
+     - func
+     - 600 ps
+     - 370 ps
+     - 380 ps, 140 ps
+   * - ``rst_n``
+     - func
+     - 400 ps
+     - 570 ps
+     - 250 ps, 280 ps before wiring
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - func
+     - 700 ps
+     - 270 ps
+     - 500 ps and the top's wiring, 140 ps
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 5000 ps
+     - 4970 ps
+     -
+   * - all other ports
+     - shift
+     - 4000 ps
+     - 5970 ps
+     -
+
+A 600 ps outside share leaves the top 350 ps of margin on the inputs and 220 ps on the outputs, and the partition 280 ps and 230 ps. The top gets the larger share because its wires cross the crowded band and its column taps carry the skew between the band registers and the partition's clock pin.
+
+``rst_n`` is the exception to the even split. It is already synchronous, but it feeds the synchronous reset of every register in the partition without an input register of its own, so the partition needs time for a reset tree of about 3,000 sinks. On the synthesized partition the reset takes 280 ps from the pin to the farthest register before any wiring. It gets 570 ps inside, and the top must launch it from a register in the band next to the column, which keeps the outside part at the 250 ps of the other inputs. A single reset synchronizer at the west end could not reach the east columns within 400 ps.
+
+``bank_id`` is a static strap that the top ties to the partition's number. It is registered at the edge like the other inputs and timed with their budget, and it is not held by case analysis, so the partition is timed for every value and not for one placement.
+
+The scan chain of a partition runs to the top's own scan pins (chain ``2+b`` for bank ``b``), and so do the top's scan enable and test mode. Their outside share is the top's 500 ps budget plus 200 ps of top wiring from the partition pin to the top pin, which holds when the top places the pins of a chain at the edge next to its column. In shift it is the top's 4 ns plus 1 ns. A free ``scan_en`` in the flow has 270 ps inside for its tree, and the sign-off modes hold it at a constant, so its own transition is not timed in either mode.
+
+Why the budgets hold in every placement
+---------------------------------------
+
+One constraint set serves all eight placements, because each placement presents the same boundary to the band.
+
+- The north row is placed R0 with its pins on its south edge, and the south row MX with the same pins facing north. The mirror keeps every pin-to-register distance inside the partition, and all eight copies are the same layout, so the inside delays are the same in all of them.
+- Each column has its own band registers and clock tap, which serve the north and the south partition of that column. The farthest pin that a band register serves is at most about 100 um of band and 10 um of channel away in every placement, and the outside share covers that worst case. A nearer placement has more margin, never less.
+- The budgets count from the mean clock arrival at the partition's registers. The top balances its column taps against the insertion delay that the partition's timing view gives, so the band registers and the partition's registers see the same mean arrival at each column. Sign-off also holds the port registers close to that mean, and the margins above cover what is left of the skew.
+- No case analysis in the partition files depends on the placement. ``bank_id`` is timed like data.
+
+Exceptions
+----------
+
+Every exception in the four files has its reason written beside it. There is no clock group and no false path that covers setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - files
+     - reason
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
+     - func
+     - functional mode has scan shift off and the clock gates' test enable low
+   * - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
+     - shift
+     - shift selects the scan input of every flop and opens every clock gate
+   * - ``set_max_delay -ignore_clock_latency 1000`` from ``rst_n`` and ``presetn``
+     - top
+     - both resets assert asynchronously and are released through synchronizers, so their assertion is only bounded, to one ``clk`` period across the die
+   * - ``set_false_path -hold`` from ``rst_n`` and ``presetn``
+     - top
+     - only the synchronizers see the raw edge
+   * - ``set_max_delay -ignore_clock_latency 1000`` from ``pclk`` to ``clk`` and from ``clk`` to ``pclk``
+     - top
+     - the APB handshake holds its request data stable while the request is high, so one ``clk`` period lets the data settle before the synchronized request or acknowledge uses it
+   * - ``set_false_path -hold`` between ``pclk`` and ``clk``, both ways
+     - top
+     - hold is cut across the two-flop synchronizers
+
+The APB bound is one ``clk`` period (1 ns, the longest ``set_max_delay`` that the specification allows). The synchronized request reaches the core logic two ``clk`` edges after it is first sampled, so the held data has at least one more period than the bound gives it. The same bound applies toward ``pclk``, whose 10 ns period leaves far more room. Shift keeps the functional bounds, because the handshake paths stay in the netlist there.
+
+The sign-off configuration names the same crossings for the structural check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scheme
+     - registers or ports
+     - modes
+   * - synchronizer
+     - ``u_apb.request`` (into ``clk``), ``u_regs.acknowledge`` (into ``pclk``)
+     - both
+   * - qualified
+     - ``u_apb.request_write``, ``u_apb.request_address``, ``u_apb.request_data`` (by the synchronized request), ``u_regs.response_data``, ``u_regs.response_error`` (by the synchronized acknowledge)
+     - both
+   * - reset
+     - ``rst_n``, ``presetn``
+     - func, and a separate entry for shift
+
+The APB input registers double as the request data, since the APB master holds address, direction and write data until ``apb_pready``. The reset synchronizers are left off the scan chains and have no test bypass, so both resets reach only their synchronizers in shift as well. The shift entry stays separate so that it can change on its own if scan ever adds a bypass.
+
+Flat timing
+-----------
+
+Each level is signed off alone, the top with the partition's timing views, which leave out the paths inside the partition. Flat timing joins them. It reads each level's final netlist, links the top, reads the top's parasitics and each partition's parasitics under its instance (``read_spef -path u_bank3``, and so on), and applies the top's constraint file of each mode at the slow and fast corners. It checks setup and hold on every path, and then holds each placement to the partition budgets. Times are counted from the mean clock arrival at that placement's registers, and the uncertainty is counted once, inside the partition.
+
+- Input pins: the late arrival at the pin is at most the outside share (600 ps, 400 ps for ``rst_n``, 700 ps for the scan and test pins), and the early arrival is at least 0.
+- Output pins: the required time at the pin, counted back from the band register that captures it, is at least the inside share (370 ps, 270 ps for ``scan_out``). That is the same as saying that the part from the pin to the band register, with its setup time, takes at most 600 ps. The hold requirement at the pin is at most 0.
+
+For example, a path from ``u_bank6/rd_data[17]`` to its band lane register meets the budget when the pin-to-register part takes at most 600 ps, whatever slack the whole path has. A placement that misses its budget while the whole path passes is still reported, because the partition's own sign-off assumed the budget.
+
+What has been checked
+---------------------
+
+The early sign-off run (``signoff run CONFIG --early NETLIST``) has been run on synthesized netlists of both levels, with ideal clocks and no parasitics. It checks the four files against the limits, looks for unconstrained paths and unbounded crossings, and checks that every exception has a reason and matches paths, in both modes at the slow, typical and fast corners. For the top, the partition was given timing views written from its synthesized netlist, so that the paths into the partitions were judged too. The crossings were checked on a floorplan of the synthesized top with the same views, with a one-flop stand-in for the partition's scan chain.
+
+Slack, clock latencies, the reference pins chosen after the tree and the budgets counted from the measured mean arrival are judged only by a whole run on the routed layouts. Those, and the flat timing above, have not been run yet.

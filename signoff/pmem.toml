@@ -1,0 +1,73 @@
+include = "signoff/pmem.limits.toml"
+design = "design.json"
+
+# Where the partition's views are; an early run can point it at another set with -D
+[vars]
+bank_views = "build/pmem_bank/final"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "pmem_bank"
+lef = "$bank_views/pmem_bank.lef"
+gds = "$bank_views/final.gds"
+lib = { slow = "$bank_views/pmem_bank_SS.lib", typical = "$bank_views/pmem_bank_TT.lib", fast = "$bank_views/pmem_bank_FF.lib" }
+
+[files]
+synth = "build/pmem/synth/synth.v"
+def = "build/pmem/final/final.def"
+gds = "build/pmem/final/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pmem.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pmem.shift.sdc"]
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_regs.acknowledge"]
+reason = "request and acknowledge of the four-phase APB handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_address", "u_apb.request_data", "u_regs.response_data", "u_regs.response_error"]
+reason = "the request data is held while the request is high, and the response while the acknowledge is high, and each is used only behind the synchronized request or acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through two-flop synchronizers in clk and pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "the reset synchronizers stay off the scan chains and have no bypass, so in shift both resets still reach only them"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = [
+    "seq_cmd[5]", "seq_cmd[6]", "seq_cmd[7]", "seq_cmd[12]", "seq_cmd[13]", "seq_cmd[14]", "seq_cmd[15]", "seq_cmd[29]",
+    "seq_cmd[30]", "seq_cmd[31]", "seq_cmd[32]", "seq_cmd[33]", "seq_cmd[34]", "seq_cmd[35]", "seq_cmd[36]", "seq_cmd[37]",
+    "seq_cmd[38]", "seq_cmd[39]", "seq_cmd[40]", "seq_cmd[41]", "seq_cmd[42]", "seq_cmd[43]", "seq_cmd[44]", "seq_cmd[45]",
+    "seq_cmd[46]", "seq_cmd[47]", "seq_cmd[48]", "seq_cmd[49]", "seq_cmd[50]", "seq_cmd[51]", "seq_cmd[52]", "seq_cmd[53]",
+    "seq_cmd[54]", "seq_cmd[55]", "seq_cmd[56]", "seq_cmd[57]", "seq_cmd[58]", "seq_cmd[59]", "seq_cmd[60]", "seq_cmd[61]",
+    "seq_cmd[62]", "seq_cmd[63]"
+]
+reason = "the command format leaves these bits unused, and the specification says they are ignored"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top chains are stitched after placement, and the clock gates' test enable is low in functional use"
