@@ -1,0 +1,180 @@
+# PMEM: synthesis and layout of the bank partition and the top level
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := ci
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS := 8
+export THREADS
+
+include tools/tools.mk
+-include model/model.mk
+-include tb/bench.mk
+
+LEVELS := pmem_bank pmem
+
+# Sources and constraints of each level
+json_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+rtl_pmem_bank := $(call json_files,designs/pmem_bank.json)
+rtl_pmem := $(call json_files,design.json)
+
+sdc_pmem_bank := $(ROOT)/constraints/pmem_bank.func.sdc
+sdc_pmem := $(ROOT)/constraints/pmem.func.sdc
+
+# Macros as synthesis sees them
+# The top reads the bank as a black box with the timing view written from
+# the placed bank.
+sram_lib := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+sram_lef := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+bank_views := $(BUILD)/pmem_bank/views
+macro_libs_pmem_bank := $(sram_lib)
+macro_lefs_pmem_bank := $(sram_lef)
+blackboxes_pmem_bank :=
+macro_libs_pmem := $(sram_lib) $(bank_views)/pmem_bank_SS.lib
+macro_lefs_pmem := $(sram_lef) $(bank_views)/pmem_bank.lef
+blackboxes_pmem := pmem_bank
+
+# Layout flow (ORFS)
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin and stays out.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+orfs_settings = NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+  SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth/synth.v SDC_FILE=$(sdc_$(1))
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/orfs \
+  $(call orfs_settings,$(1)) $(FLOW_TOOLS)
+results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+
+# Content stamps
+# A stamp is rewritten only when the content of its inputs changes, so a
+# stage is redone for a real change and never for a newer date.
+# $(1): files, $(2): settings
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' "$(subst ",,$(2))"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
+endef
+
+# Settings of one stage: the lines of config.mk under its heading (a
+# comment of one word), and those ahead of the first heading
+config_part = <(awk 'BEGIN {keep = 1} /^\# [A-Za-z]+$$/ {keep = ($$0 ~ /^\# ($(2))$$/)} keep' flow/$(1)/config.mk)
+
+.PHONY: FORCE
+FORCE:
+
+floorplan_scripts := $(addprefix flow/common/,pin_row.tcl scan_swap.tcl stage_report.tcl)
+place_scripts := $(addprefix flow/common/,scan_stitch.tcl place_repair.tcl stage_report.tcl)
+
+# Synthesis
+$(BUILD)/pmem/synth/inputs.sha: $(bank_views)/pmem_bank_SS.lib
+$(BUILD)/%/synth/inputs.sha: FORCE
+	$(call write_stamp,$(rtl_$*) $(sdc_$*) $(macro_libs_$*) $(macro_lefs_$*) tools/synth.tcl tools/tools.mk \
+	  $(call config_part,$*,Synthesis),$(blackboxes_$*) $(call orfs_settings,$*))
+
+$(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha
+	@echo "synthesis of $*"
+	env DESIGN=$* RTL_FILES='$(rtl_$*)' SDC_FILE=$(sdc_$*) SYNTH_DIR=$(@D) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIBS='$(macro_libs_$*)' \
+	  MACRO_LEFS='$(macro_lefs_$*)' BLACKBOXES='$(blackboxes_$*)' \
+	  $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(call orfs,$*) do-yosys do-1_synth > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
+	grep -h "FLOW-040" $(@D)/synth.log
+
+# Floorplan: die, pins, scan swap, macros, taps and grid
+$(BUILD)/%/floorplan/inputs.sha: $(BUILD)/%/synth/synth.v FORCE
+	$(call write_stamp,$< $(sdc_$*) $(macro_libs_$*) $(macro_lefs_$*) $(wildcard flow/$*/*.tcl) $(floorplan_scripts) \
+	  $(call config_part,$*,Synthesis|Floorplan),$(call orfs_settings,$*))
+
+$(BUILD)/%/floorplan/floorplan.def: $(BUILD)/%/floorplan/inputs.sha
+	@echo "floorplan of $*"
+	$(call orfs,$*) do-floorplan > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
+	$(call stage_report,$*,floorplan,2_floorplan.odb)
+
+# Placement: global placement, scan stitch, repair and legal placement
+$(BUILD)/%/place/inputs.sha: $(BUILD)/%/floorplan/floorplan.def FORCE
+	$(call write_stamp,$(call results,$*)/2_floorplan.odb $(sdc_$*) $(macro_libs_$*) $(place_scripts) \
+	  $(call config_part,$*,Placement),$(call orfs_settings,$*))
+
+$(BUILD)/%/place/place.def: $(BUILD)/%/place/inputs.sha
+	@echo "placement of $*"
+	$(call orfs,$*) do-place > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
+	$(call stage_report,$*,place,3_place.odb)
+
+# Stage report, DEF and netlist of a saved database
+# $(1): level, $(2): stage, $(3): database
+define stage_report
+	$(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/stage_report.tcl \
+	  RUN_LOG_NAME_STEM=report_$(2) STAGE=$(2) STAGE_ODB=$(3) STAGE_DIR=$(@D) \
+	  > $(@D)/report.log 2>&1 || { tail -30 $(@D)/report.log; exit 1; }
+	cat $(@D)/summary.txt
+endef
+
+# Views of the placed bank for the top: abstract and timing at the slow corner (SS)
+$(bank_views)/pmem_bank_SS.lib: $(BUILD)/pmem_bank/place/place.def flow/common/write_views.tcl
+	@mkdir -p $(@D)
+	$(call orfs,pmem_bank) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views VIEW_SOURCE=3_place.odb VIEW_CORNER=SS VIEW_DIR=$(@D) \
+	  > $(@D)/views.log 2>&1 || { tail -30 $(@D)/views.log; exit 1; }
+$(bank_views)/pmem_bank.lef: $(bank_views)/pmem_bank_SS.lib
+views-pmem_bank: $(bank_views)/pmem_bank_SS.lib
+.PHONY: views-pmem_bank
+
+# Levels and stages by name
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/synth.v))
+$(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/floorplan/floorplan.def))
+$(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place/place.def))
+.PHONY: $(foreach stage,synth floorplan place,$(addprefix $(stage)-,$(LEVELS)))
+
+# Checks of a placed level
+# An unconstrained endpoint, a constraint that matches nothing, a placement
+# fault (an illegal macro among them) or an unconnected supply fails, and so
+# does any miss of the floorplan and scan targets.
+check-%: $(BUILD)/%/place/place.def
+	@report=$(BUILD)/$*/place; status=0; \
+	value() { awk -v key=$$1 '$$1 == key {print $$2}' $$report/summary.txt; }; \
+	for key in unconstrained_endpoints unconnected_supply_pins supply_grid_faults placement_violations; do \
+	  if [ "$$(value $$key)" != 0 ]; then echo "FAIL $*: $$key $$(value $$key)"; status=1; fi; \
+	done; \
+	if grep -E "STA-0(363|364|365|366|367|471)|not found" $$report/report.log; then \
+	  echo "FAIL $*: the constraints name objects that do not exist"; status=1; fi; \
+	python3 scripts/check_floorplan.py --config flow/$*/config.mk --def $$report/place.def \
+	  --platform $(PLATFORM_DIR) --limits signoff/$*.limits.toml $(check_lefs_$*) || status=1; \
+	exit $$status
+
+check_lefs_pmem := --lef $(bank_views)/pmem_bank.lef
+
+ci: check-pmem_bank
+.PHONY: ci
+
+# Equivalence of the last CI netlist with the RTL
+equivalence: $(BUILD)/pmem_bank/place/place.def
+	$(EQUIVALENCE) pmem_bank $(BUILD)/pmem_bank/place/pmem_bank_eq \
+	  $(BUILD)/pmem_bank/place/place.v $(BUILD)/pmem_bank/synth/stages \
+	  '$(rtl_pmem_bank)' '$(macro_libs_pmem_bank)'
+.PHONY: equivalence
+
+# Layout pictures
+# Drawn from the DEF by the open tool at a scale that shows single cells,
+# then cut to 32 colours to stay small.
+image_width_pmem_bank := 900
+image_width_pmem := 1800
+images: $(foreach level,$(LEVELS),doc/images/$(level)_place.png)
+doc/images/%_place.png: $(BUILD)/%/place/place.def flow/common/save_image.tcl
+	QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(ROOT)/flow/$*/config.mk WORK_HOME=$(BUILD)/$*/orfs \
+	  $(call orfs_settings,$*) run RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl \
+	  RUN_LOG_NAME_STEM=image DEF_FILE=$< IMAGE=$(BUILD)/$*/place/layout.png \
+	  IMAGE_WIDTH=$(image_width_$*) > $(BUILD)/$*/place/image.log 2>&1
+	convert $(BUILD)/$*/place/layout.png -colors 32 -strip PNG8:$@
+.PHONY: images
+
+clean-%:
+	rm -rf $(BUILD)/$*
+.PHONY: $(addprefix clean-,$(LEVELS))
