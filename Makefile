@@ -16,6 +16,7 @@ export THREADS
 
 include tools/tools.mk
 -include model/model.mk
+-include model/murphi.mk
 -include tb/bench.mk
 
 LEVELS := pmem_bank pmem
