@@ -1,0 +1,180 @@
+// Core-side register file and the clk end of the APB handshake. A rising request performs
+// one access, which loads the response registers and raises the acknowledge, and the
+// acknowledge falls again with the request. Layout writes are passed on to the command unit,
+// which owns the copy pointers and decides whether each change is allowed.
+module pmem_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        request,
+  input  logic        request_write,
+  input  logic [11:0] request_address,
+  input  logic [31:0] request_data,
+  output logic        acknowledge,
+  output logic [31:0] response_data,
+  output logic        response_error,
+  output logic [31:0] modulus0,
+  output logic [31:0] modulus1,
+  output logic        layout_write,
+  output logic [1:0]  layout_data,
+  input  logic [1:0]  layout,
+  input  logic [3:0]  status,
+  input  logic        bad_command,
+  input  logic        stray_writeback,
+  input  logic        layout_refused,
+  input  logic [7:0]  pair_overflow
+);
+
+  import pmem_pkg::*;
+
+  // Request from pclk
+  logic request_sync;
+  logic access;
+  logic write_access;
+
+  pmem_sync u_request_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (request),
+    .data_out (request_sync)
+  );
+
+  assign access = request_sync && !acknowledge;
+  assign write_access = access && request_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acknowledge <= 1'b0;
+    end
+    else begin
+      acknowledge <= request_sync;
+    end
+  end
+
+  // Address decode
+  logic select_modulus0;
+  logic select_modulus1;
+  logic select_layout;
+  logic select_status;
+  logic select_error;
+  logic mapped;
+
+  assign select_modulus0 = request_address == ADDR_MOD0;
+  assign select_modulus1 = request_address == ADDR_MOD1;
+  assign select_layout = request_address == ADDR_LAYOUT;
+  assign select_status = request_address == ADDR_STATUS;
+  assign select_error = request_address == ADDR_ERROR;
+  assign mapped = select_modulus0 || select_modulus1 || select_layout || select_status || select_error;
+
+  // Moduli
+  logic modulus0_clk;
+  logic modulus1_clk;
+
+  pmem_clock_gate u_modulus0_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (write_access && select_modulus0),
+    .test_mode (test_mode),
+    .gclk      (modulus0_clk)
+  );
+
+  pmem_clock_gate u_modulus1_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (write_access && select_modulus1),
+    .test_mode (test_mode),
+    .gclk      (modulus1_clk)
+  );
+
+  always_ff @(posedge modulus0_clk) begin
+    if (!rst_n) begin
+      modulus0 <= '0;
+    end
+    else begin
+      modulus0 <= request_data;
+    end
+  end
+
+  always_ff @(posedge modulus1_clk) begin
+    if (!rst_n) begin
+      modulus1 <= '0;
+    end
+    else begin
+      modulus1 <= request_data;
+    end
+  end
+
+  // Layout change request
+  assign layout_write = write_access && select_layout;
+  assign layout_data = request_data[1:0];
+
+  // Sticky errors, write one to clear. A flag raised in the cycle of its clear stays set.
+  logic [7:0] overflow_seen;
+  logic       overflow_rise;
+  logic [3:0] error_q;
+  logic [3:0] error_set;
+  logic [3:0] error_clear;
+
+  assign overflow_rise = |(pair_overflow & ~overflow_seen);
+  assign error_set[ERR_BAD_COMMAND] = bad_command;
+  assign error_set[ERR_STRAY_WRITEBACK] = stray_writeback;
+  assign error_set[ERR_LAYOUT_REFUSED] = layout_refused;
+  assign error_set[ERR_PAIR_OVERFLOW] = overflow_rise;
+  assign error_clear = (write_access && select_error) ? request_data[3:0] : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow_seen <= '0;
+      error_q <= '0;
+    end
+    else begin
+      overflow_seen <= pair_overflow;
+      error_q <= (error_q & ~error_clear) | error_set;
+    end
+  end
+
+  // Response
+  logic [31:0] read_value;
+  logic        response_clk;
+
+  always_comb begin
+    read_value = '0;
+    if (!request_write) begin
+      if (select_modulus0) begin
+        read_value = modulus0;
+      end
+      if (select_modulus1) begin
+        read_value = modulus1;
+      end
+      if (select_layout) begin
+        read_value[1:0] = layout;
+      end
+      if (select_status) begin
+        read_value[3:0] = status;
+      end
+      if (select_error) begin
+        read_value[3:0] = error_q;
+      end
+    end
+  end
+
+  pmem_clock_gate u_response_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (access),
+    .test_mode (test_mode),
+    .gclk      (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!rst_n) begin
+      response_data <= '0;
+      response_error <= 1'b0;
+    end
+    else begin
+      response_data <= read_value;
+      response_error <= !mapped;
+    end
+  end
+
+endmodule
