@@ -151,8 +151,21 @@ check-%: $(BUILD)/%/place/place.def
 
 check_lefs_pmem := --lef $(bank_views)/pmem_bank.lef
 
-ci: check-pmem_bank
-.PHONY: ci
+# Continuous integration
+# The bench, the bank flow through placement with its checks and the
+# equivalence proof, and the early sign-off of both levels: the bank on its
+# placed DEF, the top on its synthesized netlist with the placed bank's views.
+SIGNOFF := signoff
+ci_function = build/signoff/ci
+ci: ci-function ci-flow ci-early
+ci-function:
+	$(SIGNOFF) run signoff/pmem.toml -j $(THREADS) --only lock,design,bench --out $(ci_function)/pmem
+	$(SIGNOFF) run signoff/pmem_bank.toml -j $(THREADS) --only lock,design --out $(ci_function)/pmem_bank
+ci-flow: check-pmem_bank equivalence
+ci-early: $(BUILD)/pmem_bank/place/place.def $(BUILD)/pmem/synth/synth.v
+	$(SIGNOFF) run signoff/pmem_bank.toml -j $(THREADS) --early build/pmem_bank/place/place.def --out $(ci_function)/pmem_bank.early
+	$(SIGNOFF) run signoff/pmem.toml -j $(THREADS) --early build/pmem/synth/synth.v --out $(ci_function)/pmem.early
+.PHONY: ci ci-function ci-flow ci-early
 
 # Equivalence of the last CI netlist with the RTL
 equivalence: $(BUILD)/pmem_bank/place/place.def

@@ -3,7 +3,7 @@ design = "design.json"
 
 # Where the partition's views are; an early run can point it at another set with -D
 [vars]
-bank_views = "build/pmem_bank/final"
+bank_views = "build/pmem_bank/views"
 
 [[macro]]
 name = "fakeram_256x64"
