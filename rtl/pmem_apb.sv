@@ -32,6 +32,8 @@ module pmem_apb (
   } state_t;
 
   // Input registers
+  // An access starts from its access phase (psel with penable), so a setup phase alone never
+  // starts a request.
   logic select_q;
 
   always_ff @(posedge pclk) begin
@@ -42,7 +44,7 @@ module pmem_apb (
       request_data <= '0;
     end
     else begin
-      select_q <= apb_psel;
+      select_q <= apb_psel & apb_penable;
       request_write <= apb_pwrite;
       request_address <= apb_paddr;
       request_data <= apb_pwdata;

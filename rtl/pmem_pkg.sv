@@ -1,7 +1,7 @@
 package pmem_pkg;
 
   // Pairing-buffer depth, accepted range 16 to 26
-  localparam int PAIR_DEPTH = 24;
+  localparam int PAIR_DEPTH = 26;
 
   // Command opcodes
   localparam logic [3:0] OP_FORWARD = 4'd1;
