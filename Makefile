@@ -117,15 +117,27 @@ define stage_report
 	cat $(@D)/summary.txt
 endef
 
-# Views of the placed bank for the top: abstract and timing at the slow corner (SS)
-$(bank_views)/pmem_bank_SS.lib: $(BUILD)/pmem_bank/place/place.def flow/common/write_views.tcl
+# Views of the placed bank for the top: abstract, and timing at the slow
+# (SS), typical (TT) and fast (FF) corners
+# Each corner is written in a session of its own with the flow's libraries
+# of that corner, since a session with several corners gives every view the
+# slow clock-to-output.
+view_corners := SS TT FF
+flow_corner_SS := WC
+flow_corner_TT := TC
+flow_corner_FF := BC
+$(bank_views)/pmem_bank_%.lib: $(BUILD)/pmem_bank/place/place.def flow/common/write_views.tcl
 	@mkdir -p $(@D)
-	$(call orfs,pmem_bank) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl \
-	  RUN_LOG_NAME_STEM=views VIEW_SOURCE=3_place.odb VIEW_CORNER=SS VIEW_DIR=$(@D) \
-	  > $(@D)/views.log 2>&1 || { tail -30 $(@D)/views.log; exit 1; }
+	$(call orfs,pmem_bank) CORNER=$(flow_corner_$*) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$* VIEW_SOURCE=3_place.odb VIEW_CORNER=$* VIEW_DIR=$(@D) \
+	  > $(@D)/views_$*.log 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }
 $(bank_views)/pmem_bank.lef: $(bank_views)/pmem_bank_SS.lib
-views-pmem_bank: $(bank_views)/pmem_bank_SS.lib
+views-pmem_bank: $(foreach corner,$(view_corners),$(bank_views)/pmem_bank_$(corner).lib)
 .PHONY: views-pmem_bank
+
+# The top is synthesized against the slow view alone, but its sign-off reads
+# all three.
+$(BUILD)/pmem/synth/synth.v: | $(bank_views)/pmem_bank_TT.lib $(bank_views)/pmem_bank_FF.lib
 
 # Levels and stages by name
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/synth.v))

@@ -9,3 +9,12 @@ pmem,3,place,74.0,0.0,-5.4,0.0875,,4533.5,28578,port buffers with registers and 
 pmem,4,place,44.5,0.0,-5.1,0.0820,,4527.7,28511,new RTL (5848 registers); the SRAM view is read at the top so that the SRAM derate names a cell; SLVT 2.6%
 pmem_bank,2,groute,40.5,0.0,,0,,1810.8,9682,trial global route of the placed database outside the flow (no clock tree); M3 27% and M4 24% used
 pmem,4,groute,45.0,0.0,,40,,4527.7,28511,trial global route of the placed database outside the flow (no clock tree); 40 tracks over on 40 edges at most 1 each; M4 13% and M7 14% used
+pmem_bank,3,synth,-18.8,-33.4,,,,1691.3,10355,PAIR_DEPTH 26: 3249 registers and 78 clock gates; the partition is resized from this netlist
+pmem_bank,3,place,75.3,0.0,-9.9,,,2083.1,11743,92.016 x 99.36 um at 53.6% (scan flops estimated short by 57 um2); hold strips drawn after the taps; SLVT 6.5%
+pmem_bank,4,place,65.0,0.0,-11.1,0.0996,,2092.2,11740,92.88 x 99.36 um at 53.1%; SLVT 4.5%; 78 clock gates placed
+pmem_bank,4,groute,50.5,0.0,,0,,2092.2,11740,trial global route of the placed database outside the flow (no clock tree); M4 30% and M6 20% used
+pmem,5,place,69.8,0.0,-4.0,0.0860,,4723.8,29677,outline 408.672 x 273.24 um; new APB RTL (18404 cells at synthesis); the bank grid rounded the west end down one step (10.368 um); SLVT 1.5%
+pmem,6,place,93.0,0.0,-5.2,0.0913,,4744.8,29780,west end 10.8 um as drawn; SLVT 2.2%
+pmem,7,synth,-67.9,-547.2,,,,3015.3,18492,synthesis against the 92.88 x 99.36 um bank view; 15 clock gates
+pmem,7,place,71.2,0.0,-4.5,0.0929,,4726.2,29914,outline 412.128 x 273.24 um (3:2) with the 53.1% bank; channels 8.208 um; SLVT 3.3%
+pmem,7,groute,85.9,0.0,,61,,4726.2,29914,trial global route of the placed database outside the flow (no clock tree); 61 tracks over on 61 edges (at most 3) in the middle of the band; M4 24% and M7 16% used

@@ -8,6 +8,8 @@ import sys
 import tomllib
 
 EPSILON = 1e-4
+CHANNEL_LIMIT_UM = 10.0
+OUTLINE_RATIO = (1.5, 0.05)
 ORIENTATIONS = {'N': 'R0', 'S': 'R180', 'FN': 'MY', 'FS': 'MX',
                 'W': 'R90', 'E': 'R270', 'FW': 'MX90', 'FE': 'MY90'}
 
@@ -116,6 +118,7 @@ def main():
     lefs = [options.platform + '/lef/asap7sc7p5t_28_%s_1x_220121a.lef' % vt for vt in ('L', 'R', 'SL')]
     lefs += [options.platform + '/lef/fakeram_256x64.lef'] + options.lef
     sizes = read_lef_sizes(lefs)
+    block_sizes = read_lef_sizes(options.lef)
     die, components, pins, nets = read_def(options.def_file)
     check = Check()
 
@@ -158,6 +161,21 @@ def main():
             a, b = boxes[first], boxes[second]
             check.expect(a[2] <= b[0] or b[2] <= a[0] or a[3] <= b[1] or b[3] <= a[1],
                          '%s overlaps %s' % (first, second))
+
+    # Partitions: channels between neighbours in a row, and the outline
+    # The space between the two rows is the crossbar band, which holds rows
+    # of cells and is no channel.
+    partitions = {n: b for n, b in boxes.items() if macros[n]['master'] in block_sizes}
+    channels = row_channels(partitions)
+    for gap, first, second in channels:
+        check.expect(gap <= CHANNEL_LIMIT_UM + EPSILON,
+                     'channel of %.3f um between %s and %s, the limit is %.1f um'
+                     % (gap, first, second, CHANNEL_LIMIT_UM))
+    if partitions:
+        ratio = (die[2] - die[0]) / (die[3] - die[1])
+        check.expect(abs(ratio - OUTLINE_RATIO[0]) <= OUTLINE_RATIO[1],
+                     'outline %.3f x %.3f um is %.3f:1, not about %.1f:1 with the long side south'
+                     % (die[2] - die[0], die[3] - die[1], ratio, OUTLINE_RATIO[0]))
 
     # Cells: none inside a macro keep-out, and the utilization near its target
     cell_area = 0.0
@@ -289,11 +307,28 @@ def main():
 
     print('%s: utilization %.3f, %d macros, %d pins, %d scan flops'
           % (options.def_file, utilization, len(macros), len(pins), len(scan_flops)))
+    if partitions:
+        print('outline %.3f x %.3f um, %d partitions, widest channel %.3f um'
+              % (die[2] - die[0], die[3] - die[1], len(partitions),
+                 max([gap for gap, _, _ in channels], default=0.0)))
     for fault in check.faults[:40]:
         print('FAIL ' + fault)
     if len(check.faults) > 40:
         print('FAIL ... and %d more' % (len(check.faults) - 40))
     return 1 if check.faults else 0
+
+
+def row_channels(boxes):
+    """Gap from each box to its nearest neighbour east of it in the same row."""
+    channels = []
+    for name, box in sorted(boxes.items()):
+        east = [(other[0] - box[2], second) for second, other in boxes.items()
+                if second != name and other[0] >= box[2] - EPSILON and
+                min(box[3], other[3]) - max(box[1], other[1]) > EPSILON]
+        if east:
+            gap, neighbour = min(east)
+            channels.append((gap, name, neighbour))
+    return channels
 
 
 def is_output(master, pin):

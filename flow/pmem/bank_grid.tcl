@@ -13,7 +13,9 @@ proc bank_place {index} {
   set step 0.432
   set gap $::env(BANK_GAP)
   set east [expr {[$core xMax] / double($dbu) - $::env(BANK_EAST_MARGIN)}]
-  set west_x [expr {floor(($east - 4 * $width - 3 * $gap) / $step) * $step}]
+  # The small term keeps a west end that is an exact number of steps from
+  # rounding down a step.
+  set west_x [expr {floor(($east - 4 * $width - 3 * $gap) / $step + 1e-6) * $step}]
   set south_y [expr {[$core yMin] / double($dbu) + $::env(TOP_SOUTH_STRIP)}]
   set north_y [expr {$south_y + $height + $::env(TOP_BAND)}]
   set x [expr {$west_x + ($index % 4) * ($width + $gap)}]

@@ -20,12 +20,14 @@ export ADDITIONAL_LIBS = $(BANK_VIEWS)/pmem_bank_SS.lib $(PLATFORM_DIR)/lib/NLDM
 
 # Floorplan
 # South to north: the butterfly strip, banks 4 to 7 (MX), the crossbar
-# band, banks 0 to 3 (R0) and the fill/drain strip, 298.62 um in all at
-# 3:2. The bank rows are pushed east, 8.208 um apart, and the command port,
-# APB registers and synchronizers take the west end.
-export DIE_AREA              = 0 0 447.984 298.62
-export CORE_AREA             = 0.432 1.08 447.552 297.54
-export FLOORPLAN_UTILIZATION = 0.54
+# band, banks 0 to 3 (R0) and the fill/drain strip, 273.24 um in all. The
+# width follows at 3:2 (runs/pmem_bank_3.rst). The bank rows are pushed east,
+# 8.208 um apart, and the command port, APB registers and synchronizers
+# take a west end of 10.8 um. The banks fill most of the core, so the
+# starting utilization is set by the outline, not chosen.
+export DIE_AREA              = 0 0 412.128 273.24
+export CORE_AREA             = 0.432 1.08 411.696 272.16
+export FLOORPLAN_UTILIZATION = 0.70
 export TOP_SOUTH_STRIP       = 10.26
 export TOP_BAND              = 54.0
 export BANK_GAP              = 8.208

@@ -16,11 +16,13 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Floorplan
-# The two SRAM stacks set the height (415 rows), and the width gives 53%
-# starting utilization with the scan flops in. The width is a multiple of
-# 0.432 um, so the top can place the bank with its pins on the M5 tracks.
-export DIE_AREA              = 0 0 76.896 112.05
-export CORE_AREA             = 0.216 1.08 76.68 111.51
+# The width gives 53% starting utilization with the scan flops in, and the
+# height brings the top to 3:2 (runs/pmem_bank_3.rst). The two SRAM stacks
+# sit against the north edge and leave an 11 um strip for the port
+# registers. The width is a multiple of 0.432 um, so the top can place the
+# bank with its pins on the M5 tracks.
+export DIE_AREA              = 0 0 92.88 99.36
+export CORE_AREA             = 0.216 1.08 92.664 98.82
 export FLOORPLAN_UTILIZATION = 0.53
 export FOOTPRINT_TCL         = $(BANK_FLOW)/pins.tcl
 export PIN_SIDES             = bottom:*
@@ -37,6 +39,7 @@ export MACRO_ROWS_HALO_X     = 1.512
 export MACRO_ROWS_HALO_Y     = 0.54
 export MACRO_HOLD_STRIP      = 5.0
 export MACRO_HOLD_DENSITY    = 40
+export POST_TAPCELL_TCL      = $(BANK_FLOW)/hold_strips.tcl
 export PDN_TCL               = $(BANK_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6

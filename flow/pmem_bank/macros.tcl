@@ -44,20 +44,3 @@ foreach name $macros place $places {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   [$block findInst $name] setPlacementStatus FIRM
 }
-
-# Room for hold buffers at the SRAM pins
-# The rows right next to the pin edges are kept at low density, so the
-# buffers that hold repair puts on each SRAM input later find room beside
-# the pins. The strips begin behind the end caps of the cut rows, which the
-# legalizer refuses to find under a blockage.
-set endcap [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]
-set keepout [expr {$::env(MACRO_ROWS_HALO_X) + 2.0 * $endcap / $dbu}]
-set strip $::env(MACRO_HOLD_STRIP)
-set density $::env(MACRO_HOLD_DENSITY)
-set stack_top [expr {$north_y + $height}]
-set west_edge [expr {$west_x + $width + $keepout}]
-set east_edge [expr {$east_x - $keepout}]
-create_blockage -region [list $west_edge $south_y [expr {$west_edge + $strip}] $stack_top] \
-  -max_density $density
-create_blockage -region [list [expr {$east_edge - $strip}] $south_y $east_edge $stack_top] \
-  -max_density $density
