@@ -204,3 +204,4 @@ doc/images/%_place.png: $(BUILD)/%/place/place.def flow/common/save_image.tcl
 clean-%:
 	rm -rf $(BUILD)/$*
 .PHONY: $(addprefix clean-,$(LEVELS))
+-include flow/stages.mk

@@ -18,3 +18,6 @@ pmem,6,place,93.0,0.0,-5.2,0.0913,,4744.8,29780,west end 10.8 um as drawn; SLVT 
 pmem,7,synth,-67.9,-547.2,,,,3015.3,18492,synthesis against the 92.88 x 99.36 um bank view; 15 clock gates
 pmem,7,place,71.2,0.0,-4.5,0.0929,,4726.2,29914,outline 412.128 x 273.24 um (3:2) with the 53.1% bank; channels 8.208 um; SLVT 3.3%
 pmem,7,groute,85.9,0.0,,61,,4726.2,29914,trial global route of the placed database outside the flow (no clock tree); 61 tracks over on 61 edges (at most 3) in the middle of the band; M4 24% and M7 16% used
+pmem_bank,5,cts,8.1,0.0,28.1,,,2312.5,14042,skew bound 25 ps, SRAM clock pins on the register tree, repair at slow and fast; fast-corner hold +8.6 ps
+pmem_bank,5,route,23.5,0.0,8.8,0,0,2352.5,14357,extracted, both corners (hold is the fast corner's); router violations 1374 to 0 by iteration 5; antenna 0
+pmem_bank,5,signoff,27.9,0.0,9.3,0,0,2352.5,14357,sign-off run: every layout, timing and deck check passes; coverage 85.7% of branches, mutants 14 of 30 and 11 of 20 (one bench run only)

@@ -1,0 +1,19 @@
+# Abstract and timing view of a routed partition, one corner a session
+# With several corners loaded, every view takes the slow clock-to-output,
+# which hides hold misses at the top. The constraints are read without the
+# input drivers, since the model would count the clock port's driver into
+# every arc.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+set ::clock_tree_built 1
+set ::writing_timing_views 1
+read_sdc $::env(CONSTRAINTS_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(VIEW_SPEF)
+
+set name $::env(DESIGN_NAME)
+write_timing_model -library_name ${name}_$::env(VIEW_CORNER) $::env(VIEW_DIR)/${name}_$::env(VIEW_CORNER).lib
+if {$::env(VIEW_CORNER) eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+}

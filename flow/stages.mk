@@ -1,0 +1,100 @@
+# Stages after placement: clock tree, routing, finishing and the final views
+# Read by the project Makefile, whose stamps, settings and ORFS call it
+# shares. Each level has its own settings in flow/LEVEL/post_place.mk.
+
+include tools/stages.mk
+
+POST_LEVELS := pmem_bank
+
+orfs_post = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/post_place.mk WORK_HOME=$(BUILD)/$(1)/orfs \
+  $(call orfs_settings,$(1)) CONSTRAINTS_SDC=$(sdc_$(1)) $(FLOW_TOOLS) $(POST_PLACE_TOOLS)
+post_settings = $(call orfs_settings,$(1)) $(POST_PLACE_TOOLS)
+
+# Settings of one stage: the lines of post_place.mk under its heading
+post_part = <(awk 'BEGIN {keep = 1} /^\# [A-Za-z]+$$/ {keep = ($$0 ~ /^\# ($(2))$$/)} keep' flow/$(1)/post_place.mk)
+
+post_scripts := flow/common/corner_report.tcl
+cts_scripts := flow/common/cts.tcl flow/common/post_cts.tcl $(post_scripts)
+
+# Report of a saved database at both corners
+# $(1): level, $(2): stage, $(3): database, $(4): placement or extracted
+define corner_report
+	$(call orfs_post,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/corner_report.tcl \
+	  RUN_LOG_NAME_STEM=report_$(2) STAGE=$(2) STAGE_ODB=$(3) STAGE_DIR=$(@D) STAGE_PARASITICS=$(4) \
+	  > $(@D)/report.log 2>&1 || { tail -30 $(@D)/report.log; exit 1; }
+	cat $(@D)/summary.txt
+endef
+
+# Clock tree and timing repair at both corners
+$(BUILD)/%/cts/inputs.sha: $(BUILD)/%/place/place.def FORCE
+	$(call write_stamp,$(call results,$*)/3_place.odb $(sdc_$*) $(macro_libs_$*) $(cts_scripts) \
+	  $(call post_part,$*,Corners|Clock),$(call post_settings,$*))
+
+$(BUILD)/%/cts/cts.def: $(BUILD)/%/cts/inputs.sha
+	@echo "clock tree of $*"
+	rm -f $(@D)/cts.def $(@D)/cts.v
+	$(call orfs_post,$*) do-cts > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
+	$(call corner_report,$*,cts,4_cts.odb,placement)
+
+# Global and detailed routing, antenna repair and fill
+$(BUILD)/%/route/inputs.sha: $(BUILD)/%/cts/cts.def FORCE
+	$(call write_stamp,$(call results,$*)/4_cts.odb $(sdc_$*) $(macro_libs_$*) $(post_scripts) \
+	  $(call post_part,$*,Corners|Routing),$(call post_settings,$*))
+
+$(BUILD)/%/route/route.def: $(BUILD)/%/route/inputs.sha
+	@echo "routing of $*"
+	rm -f $(@D)/route.def $(@D)/route.v $(@D)/route.spef
+	$(call orfs_post,$*) do-route > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
+	$(call corner_report,$*,route,5_route.odb,extracted)
+
+# Final database, extraction, GDS and report
+# The report and the views read the flow's own extraction, once for each
+# corner.
+$(BUILD)/%/final/inputs.sha: $(BUILD)/%/route/route.def FORCE
+	$(call write_stamp,$(call results,$*)/5_route.odb $(sdc_$*) $(macro_libs_$*) $(post_scripts) \
+	  $(call post_part,$*,Corners|Finishing),$(call post_settings,$*))
+
+$(BUILD)/%/final/final.def: $(BUILD)/%/final/inputs.sha
+	@echo "finishing of $*"
+	rm -f $(@D)/final.*
+	$(call orfs_post,$*) do-finish do-gds > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
+	cp $(call results,$*)/6_final.gds $(@D)/final.gds
+	cp $(call results,$*)/6_final.v $(@D)/final.v
+	cp $(call results,$*)/6_final.spef $(@D)/final.spef
+	cp $(call results,$*)/6_final.sdc $(@D)/final.sdc
+	cp $(call results,$*)/6_final.def $(@D)/final.def
+	$(call corner_report,$*,final,6_final.odb,extracted)
+$(BUILD)/%/final/final.gds: $(BUILD)/%/final/final.def
+
+# Abstract and timing views of the routed level
+# One session a corner, each with that corner's libraries alone.
+view_corners := SS:WC TT:TC FF:BC
+define final_view
+$(BUILD)/$(1)/final/views/$(1)_$(2).lib: $(BUILD)/$(1)/final/final.def flow/common/final_views.tcl
+	@mkdir -p $$(@D)
+	$$(call orfs_post,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/final_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(2) CORNERS= CORNER=$(3) VIEW_CORNER=$(2) VIEW_DIR=$$(@D) \
+	  VIEW_SPEF=$(BUILD)/$(1)/final/final.spef \
+	  > $$(@D)/views_$(2).log 2>&1 || { tail -30 $$(@D)/views_$(2).log; exit 1; }
+endef
+$(foreach level,$(POST_LEVELS),$(foreach corner,$(view_corners),\
+  $(eval $(call final_view,$(level),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))))))
+$(foreach level,$(POST_LEVELS),$(eval $(BUILD)/$(level)/final/views/$(level).lef: $(BUILD)/$(level)/final/views/$(level)_SS.lib))
+
+# Layout picture of the routed level
+$(BUILD)/%/final/layout.png: $(BUILD)/%/final/final.def flow/common/save_image.tcl
+	QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(ROOT)/flow/$*/config.mk WORK_HOME=$(BUILD)/$*/orfs \
+	  $(call orfs_settings,$*) run RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl \
+	  RUN_LOG_NAME_STEM=image_final DEF_FILE=$< IMAGE=$@ \
+	  IMAGE_WIDTH=$(image_width_$*) > $(@D)/image.log 2>&1
+
+# Levels and stages by name
+$(foreach level,$(POST_LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/cts/cts.def))
+$(foreach level,$(POST_LEVELS),$(eval route-$(level): $(BUILD)/$(level)/route/route.def))
+$(foreach level,$(POST_LEVELS),$(eval final-$(level): $(BUILD)/$(level)/final/final.def))
+$(foreach level,$(POST_LEVELS),$(eval views-final-$(level): \
+  $(foreach corner,SS TT FF,$(BUILD)/$(level)/final/views/$(level)_$(corner).lib)))
+$(foreach level,$(POST_LEVELS),$(eval image-final-$(level): $(BUILD)/$(level)/final/layout.png))
+.PHONY: $(foreach stage,cts route final views-final image-final,$(addprefix $(stage)-,$(POST_LEVELS)))
