@@ -176,7 +176,7 @@ ci-function:
 ci-flow: check-pmem_bank equivalence
 ci-early: $(BUILD)/pmem_bank/place/place.def $(BUILD)/pmem/synth/synth.v
 	$(SIGNOFF) run signoff/pmem_bank.toml -j $(THREADS) --early build/pmem_bank/place/place.def --out $(ci_function)/pmem_bank.early
-	$(SIGNOFF) run signoff/pmem.toml -j $(THREADS) --early build/pmem/synth/synth.v --out $(ci_function)/pmem.early
+	$(SIGNOFF) run signoff/pmem.toml -j $(THREADS) -D bank_views=build/pmem_bank/views --early build/pmem/synth/synth.v --out $(ci_function)/pmem.early
 .PHONY: ci ci-function ci-flow ci-early
 
 # Equivalence of the last CI netlist with the RTL

@@ -1,9 +1,10 @@
 include = "signoff/pmem.limits.toml"
 design = "design.json"
 
-# Where the partition's views are; an early run can point it at another set with -D
+# Where the partition's views are; CI's early run points them at the placed bank's with -D
 [vars]
-bank_views = "build/pmem_bank/views"
+bank_views = "build/pmem_bank/final/views"
+bank_gds = "build/pmem_bank/final/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -11,7 +12,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "pmem_bank"
 lef = "$bank_views/pmem_bank.lef"
-gds = "$bank_views/final.gds"
+gds = "$bank_gds"
 lib = { slow = "$bank_views/pmem_bank_SS.lib", typical = "$bank_views/pmem_bank_TT.lib", fast = "$bank_views/pmem_bank_FF.lib" }
 
 [files]
