@@ -321,7 +321,7 @@ Partition ports
      - 1
      - sticky, an insertion found no free entry (must never happen)
 
-The top never sends a compute read, a drain read and a fill write for the same macro in one cycle. The bank's port rules and the pairing buffer are in doc/specification.rst (Macro port and pairing buffer).
+The top never sends a compute read, a drain read and a fill write for the same macro in one cycle. NTT and automorphism read data leave through the same output register (``rd_data``), and automorphism data take one cycle longer, so the top never sends an NTT read beat within two cycles after an automorphism read beat. The boundary waits guarantee this, because a pass next to an automorphism pass starts only when every write of the earlier pass is in the macros. The bank's port rules and the pairing buffer are in doc/specification.rst (Macro port and pairing buffer).
 
 Command format
 --------------
@@ -362,7 +362,7 @@ PMEM takes every ``bf_wb_valid`` cycle. The rules are:
 * A ``bf_wb_valid`` cycle with no read outstanding is dropped without effect on any copy and sets ``ERROR.stray_writeback``.
 * A missing write-back leaves its pass with writes pending. Every later command that must wait for that pass then waits until ``rst_n``.
 
-Throughput: NTT stages on one polynomial run back to back without a gap as long as 9 + ``L_bf`` is at most ``PAIR_DEPTH``, which holds up to ``L_bf`` = 7 at all accepted depths (16 to 26). For a larger latency each stage boundary waits max(0, 9 + ``L_bf`` - ``PAIR_DEPTH``) cycles, so twelve stages take ``ntt_cycles`` = 3,072 + 11 max(0, 9 + ``L_bf`` - ``PAIR_DEPTH``) cycles from the first to the last read beat, with correct data. The derivation is in doc/specification.rst (Exact gate).
+Throughput: NTT stages on one polynomial run back to back without a gap as long as 9 + ``L_bf`` is at most ``PAIR_DEPTH``, which holds up to ``L_bf`` = 17 at the built depth of 26 and up to 7 at all accepted depths (16 to 26). For a larger latency each stage boundary waits max(0, 9 + ``L_bf`` - ``PAIR_DEPTH``) cycles, so twelve stages take ``ntt_cycles`` = 3,072 + 11 max(0, 9 + ``L_bf`` - ``PAIR_DEPTH``) cycles from the first to the last read beat, with correct data. The derivation is in doc/specification.rst (Exact gate).
 
 Fill port
 ~~~~~~~~~
@@ -377,14 +377,13 @@ A beat is handed over at the edge at which ``fd_drain_valid`` and ``fd_drain_rea
 APB port
 ~~~~~~~~
 
-The APB port follows APB3, with a setup phase (``apb_psel`` high, ``apb_penable`` low) and an access phase that lasts until ``apb_pready`` is high. The master holds address, direction and write data until then. ``apb_pready`` is high for one cycle per access, and ``apb_prdata`` and ``apb_pslverr`` are valid only in that cycle (``apb_prdata`` is 0 otherwise and for writes).
+The APB port follows APB3, with a setup phase (``apb_psel`` high, ``apb_penable`` low) and an access phase that lasts until ``apb_pready`` is high. The master holds address, direction and write data until then. ``apb_pready`` is high for one cycle per access, and ``apb_prdata`` and ``apb_pslverr`` are valid only in that cycle (``apb_prdata`` is 0 otherwise and for writes). PMEM starts an access from its access phase (``apb_psel`` and ``apb_penable`` both high), so a setup phase alone starts nothing.
 
 Each access crosses into ``clk`` as a four-phase handshake, and the registers live in the core:
 
-* When the handshake is idle, an access completes after 4 wait states (``apb_pready`` in the fifth access-phase cycle).
-* An access that follows another one directly waits for the previous acknowledge to fall first, and completes after 5 wait states.
-* A late resolution in a synchronizer can add one more, so no access takes more than 6 wait states.
-* While the ``pclk`` side sees the core in reset, an access completes after 1 wait state with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. This also ends an access that was waiting when the core went into reset.
+* Every access completes after exactly 5 wait states (``apb_pready`` in the sixth access-phase cycle), whether the handshake was idle or the access follows another one directly. The first access-phase cycle is registered, the next raises the request, the acknowledge returns from the core within about 3 ns, two cycles carry it through its synchronizer, and one more registers ``apb_pready``.
+* The count holds with ``clk`` at ten times ``pclk``. Each handshake edge then returns at least 5 ns before the ``pclk`` edge that samples it, so a late resolution in the core's request synchronizer costs one ``clk`` cycle and never a wait state, and the previous access's acknowledge has fallen before the next access raises its request.
+* While the ``pclk`` side sees the core in reset, an access completes after 2 wait states with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. An access that is waiting for its acknowledge when the core goes into reset completes in the same way, in the ``pclk`` cycle after the one in which ``rst_n`` falls.
 
 The core acts on a write in one ``clk`` cycle while the access is in its wait states, and a read returns the register value of that cycle.
 
@@ -448,9 +447,9 @@ The effect of each reset on the core and the minimum lengths (``rst_n`` at least
    * - the core leaves reset
      - on the second rising ``clk`` edge after ``rst_n`` rises. A command held at the port is accepted once, no earlier than the fourth cycle after that. The copy pointers are A and all registers hold their reset values.
    * - the ``pclk`` side still sees the core in reset
-     - until the second rising ``pclk`` edge after ``rst_n`` rises. APB accesses that reach their first access-phase cycle in this time complete with an error.
+     - until the second rising ``pclk`` edge after ``rst_n`` rises. An APB access whose second access-phase cycle falls in this time completes with an error.
    * - ``presetn`` is low
-     - ``apb_pready`` is low, and the APB inputs are ignored. The bridge leaves reset on the second rising ``pclk`` edge after ``presetn`` rises, and an access whose setup phase comes after that is served normally. All ``clk`` ports carry on.
+     - ``apb_pready`` is low, and the APB inputs are ignored. The bridge leaves reset on the second rising ``pclk`` edge after ``presetn`` rises. An access phase held after that edge is served normally, even when the master held it through the reset. All ``clk`` ports carry on.
 
 Where requests meet
 -------------------
@@ -503,6 +502,10 @@ The outcome is fixed wherever two requests meet on one address, copy or resource
      - They merge into one entry. A half that is already present is replaced, so the newer write wins.
    * - compute write and a read of the same row in one cycle
      - The read has the port. A complete held entry for that row is returned to the read and written into the macro in the same cycle.
+   * - a half arrives for a row in the cycle in which that row's entry is forwarded to a read
+     - The read gets the entry as it was before the arrival. The entry takes the newer half, stays in the buffer and is written again when its macro is next free. The passes never produce this case.
+   * - a compute read of a row whose only buffer entry is incomplete
+     - The read returns the macro's old data, and the entry waits for its partner. The passes never produce this case.
    * - write-back arriving during reset
      - Ignored, with no flag.
    * - write-back after reset with no read outstanding
@@ -512,6 +515,6 @@ The outcome is fixed wherever two requests meet on one address, copy or resource
    * - APB access during a core reset
      - Completes with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect.
    * - ``presetn`` during an APB access
-     - The access is abandoned and never completes. A write may or may not have taken effect.
+     - The access is abandoned, and a write may or may not have taken effect. A master that still holds the access phase when the bridge leaves reset has it served from the start, as a new access. Otherwise the access never completes.
    * - ``rst_n`` during a pass, fill or drain
      - All of it stops at once. The copy pointers return to A, and the destination copy keeps whatever was written before the reset.

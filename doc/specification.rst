@@ -117,7 +117,7 @@ The top guarantees that compute reads, drain reads and fill writes never meet on
 3. A fill write.
 4. A compute write, taken from the oldest complete entry of this macro, or else from a complete word arriving in this cycle.
 
-Arrivals that can't be written in their cycle, and automorphism halves without their partner, go into the buffer. An arrival whose macro and row match an entry merges into it, and a half that is already present is replaced, so the newer write wins. The buffer has ``PAIR_DEPTH`` entries (24 planned, 16 to 26 accepted). An insertion that finds no free entry sets the bank's sticky ``pair_overflow``, which the gate below rules out.
+Arrivals that can't be written in their cycle, and automorphism halves without their partner, go into the buffer. An arrival whose macro and row match an entry merges into it, and a half that is already present is replaced, so the newer write wins. The buffer has ``PAIR_DEPTH`` entries, 26 as built (``rtl/pmem_pkg.sv``) in an accepted range of 16 to 26. An insertion that finds no free entry sets the bank's sticky ``pair_overflow``, which the gate below rules out. Two cases that the passes never produce have a fixed outcome all the same, and doc/interface.rst (Where requests meet) gives them: an arrival that merges into an entry in the cycle in which that entry is forwarded, and a read of a row whose only entry is incomplete.
 
 Commands and ordering
 ---------------------
@@ -162,7 +162,7 @@ With the running stage accepted in c1, its beat n returns in cycle c1+8+n+``L_bf
 
 and each cycle of waiting lowers it by one, so each stage boundary stalls for max(0, 9 + ``L_bf`` - ``PAIR_DEPTH``) cycles. The count is one higher than the entries a bank actually needs (8 + ``L_bf``), because the write-back on the pin in the decision cycle is still written before the new stage's first read.
 
-Take ``L_bf`` = 6 and the first stage accepted in cycle 0. Its write-backs arrive in cycles 14 to 269, and the gate decides in cycle 255. Beats 0 to 240 have returned by then and beats 241 to 255 have not, which gives a count of 15. That is within all accepted depths. The second stage is accepted in cycle 256, and depths 16 to 26 all run the twelve stages in exactly 3,072 beats. The largest latency without a stall is 7 cycles at ``PAIR_DEPTH`` 16 (count 16) and 15 cycles at the built depth of 24. At ``L_bf`` = 24 and depth 24 the count is 33, the gate waits 9 cycles at each of the 11 boundaries, and the transform takes 3,171 cycles with correct data. The model's simulation of all eight banks agrees for all latencies from 0 to 24 (doc/bank_mapping.rst, section Stage boundaries).
+Take ``L_bf`` = 6 and the first stage accepted in cycle 0. Its write-backs arrive in cycles 14 to 269, and the gate decides in cycle 255. Beats 0 to 240 have returned by then and beats 241 to 255 have not, which gives a count of 15. That is within all accepted depths. The second stage is accepted in cycle 256, and depths 16 to 26 all run the twelve stages in exactly 3,072 beats. The largest latency without a stall is ``PAIR_DEPTH`` - 9 cycles, which is 7 at depth 16 and 17 at the built depth of 26. At ``L_bf`` = 24 and depth 26 the count is 33, the gate waits 7 cycles at each of the 11 boundaries, and the transform takes 3,149 cycles with correct data. The RTL's gate counts exactly these 9 + ``L_bf`` write-backs. The model's simulation of all eight banks gives the same stalls at depths 16 and 24 for every latency from 0 to 24, and 3,072 beats at every depth from 16 to 26 at ``L_bf`` = 6 (doc/bank_mapping.rst, section Stage boundaries).
 
 Resets
 ------
@@ -213,23 +213,69 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``pmem_clock_gate`` wrapper, at
 Floorplan
 ---------
 
-The top outline is about 444 by 296 um (3:2), with its long side on the south edge, facing the butterfly array. From south to north it stacks a south strip for the butterfly port registers, the south row of partitions (banks 4 to 7), the crossbar band, the north row (banks 0 to 3) and a north strip for the fill and drain port registers. A west column holds the command port, decoder, sequencer, APB bridge and registers, and the synchronizers, next to their pins.
+The top outline is 412.128 by 273.24 um (1.508:1), with its long side on the south edge, facing the butterfly array. From south to north it stacks a south strip for the butterfly port registers, the south row of partitions (banks 4 to 7), the crossbar band, the north row (banks 0 to 3) and a north strip for the fill and drain port registers. A west end of 10.8 um holds the command port, the APB bridge and registers and the synchronizers, next to their pins. The decoder and the sequencer are placed in the band with the crossbars. The core reset synchronizer has a small region of its own in the middle of the band, because its output gates ``bf_rd_valid`` in the middle of the south strip and feeds all four columns. At the west end it would lie about 300 um from that gate, too far for the 350 ps that the south edge leaves inside the block.
 
-Partition size
-~~~~~~~~~~~~~~
+Sizes
+~~~~~
 
-A partition holds four macros of 16.72 by 42 um, 2,809 um2 in all, and is sized for 53% utilization with its logic. The height follows from the two macros stacked on each side wall. They sit against the far edge on a 2.16 um grid, the common step of the 0.27 um rows and the 48 nm M4 tracks, so each macro pin lands on a track. Two macros take 2 by 42 um plus 1.2 um between them, and a strip of about 26 um along the band-facing edge holds the port registers, which gives a die height of 112.05 um (415 rows). With the west stack placed MY and the east stack R0, all four pin edges (M4) face the middle column, where address generation, negation and the pairing buffer sit. The rows next to the macro pins are kept at low density for the hold buffers that the macro inputs will need.
+Both levels are sized together from the synthesized bank, since the partition's height sets the outline's height and the 3:2 outline then sets the partition's width.
 
-The width then follows from the area:
+The plan estimated 20,000 cells a partition and 16,000 at the top, about 176,000 cells placed. The estimate assumed about 2,600 scan flops and about 17,400 other cells in each bank. The bank has somewhat more registers than that (3,249), but far less other logic (about 7,100 cells). The top came out larger than its estimate, with 5,848 registers, as row B3 of doc/design_review.rst expected from its port and pipeline registers, the drain skid buffer and two crossbars in a library without a two-input multiplexer. Nothing was padded and nothing was cut to reach either figure.
 
-=============  ======  ================  =================  ==============
-basis          cells   logic area (um2)  area at 53% (um2)  partition (um)
-=============  ======  ================  =================  ==============
-plan estimate  20,000  about 2,850       10,700             96 by 112
-trial netlist  8,756   1,727             8,560              77 by 112
-=============  ======  ================  =================  ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18 18
 
-In the plan's estimate about 2,600 cells are scan flops at 0.36 um2 (24 buffer entries of 76 bits, and the port and pipeline registers) and the other 17,400 average about 0.11 um2. The trial netlist has 3,048 flops, close to that count, but far less combinational logic, and the bank flow uses a die of 76.9 by 112.05 um (53.7%).
+   * - level
+     - plan
+     - synthesis
+     - placed
+     - routed
+   * - bank, cells
+     - 20,000
+     - 10,355
+     - 11,740
+     - 14,357
+   * - bank, registers
+     - about 2,600
+     - 3,249
+     -
+     -
+   * - top, cells beside the banks
+     - 16,000
+     - 18,492
+     - 29,914
+     - in progress
+   * - top, registers
+     -
+     - 5,848
+     -
+     -
+   * - block, eight banks and the top
+     - 176,000
+     -
+     - about 123,800
+     -
+
+The bank figures are at ``PAIR_DEPTH`` 26. The first synthesis, at 24 entries, gave 8,756 cells with 3,048 registers. Placement adds port and repair buffers, taps and end caps, and the routed bank has about 2,600 cells more than the placed one, mostly the 1,878 hold buffers that repair put in after the clock tree and after global routing. The block total is 8 x 11,740 + 29,914, about 123,800 placed cells.
+
+The partition must start at 53% utilization. After the scan swap the bank netlist holds 1,985.3 um2 of standard cells beside 2,809.0 um2 of SRAMs, so the bank core needs at least 4,794.3 / 0.53 = 9,046 um2. The top stacks, from south to north, a core margin of 1.08 um, the butterfly strip (10.26 um), the south bank row, the band (54 um), the north bank row, the fill and drain strip (8.1 um) and 1.08 um again. Across it lie a core margin of 0.432 um, the west end (10.8 um), four banks with three channels of 8.208 um, the 4.32 um keep-out east of the last bank and 0.432 um. For a bank of w by h (um):
+
+.. code-block:: text
+
+   top height  H = 2h + 74.52
+   top width   W = 4w + 40.608
+   3:2         W = 1.5 H, so 4w = 3h + 71.17
+   bank core   (w - 0.432) (h - 1.62) >= 9,046 um2
+
+These give h = 99.2 um and w = 92.2 um. Rounded up to the row height (0.27 um) and to the 0.432 um step that keeps the bank pins on the top's M5 tracks, the bank is 92.88 by 99.36 um, with a core of 92.448 by 97.74 um at 53.1%, and the top is 412.128 by 273.24 um.
+
+The channels of 8.208 um stay under the 10 um limit. The keep-out of 4.32 um on each side of a bank is more than half a channel, so the channels hold no rows, and rows that short would get no taps anyway. The band between the rows holds rows of cells and is a placement region of the top, not a channel. The west end is sized for the cells it holds. In the first top placement these took 128 um2 with the buffers of the west pins, which at the placement density of 0.6 is about 4 um of the band's height. The west end gives them 6.48 um of rows (1.6 times the need) beside the 4.32 um keep-out of banks 0 and 4, 10.8 um in all.
+
+Partition
+~~~~~~~~~
+
+A partition holds four macros of 16.72 by 42 um. Two are stacked on each side wall against the north edge, on a 2.16 um grid, the common step of the 0.27 um rows and the 48 nm M4 tracks, so that every macro pin lands on a track. The rows of the macros are at y = 12.96 and 56.16 um, with 1.2 um between the two macros of a stack. That leaves a strip of about 11.3 um along the south edge, which faces the band, for the port registers, and a middle column of about 56 um between the keep-outs. With the west stack placed MY and the east stack R0, all four pin edges (M4) face the middle column, where address generation, negation and the pairing buffer sit. A strip of 5.0 um beside each stack's pins is kept at 40% density for the hold buffers of the macro inputs. The strips are drawn after the tap cells and stop at the next tap column.
 
 A north-row partition is placed R0 with its pins on its south edge, and a south-row partition MX with the same pins facing north, so all eight placements see the same boundary and one constraint set holds for all of them.
 
@@ -248,29 +294,14 @@ pass broadcast, pair indices of the east columns, transfer control   about 100
 total                                                                about 1,300
 ===================================================================  ===========
 
-Horizontal wires in the band run on M4 (48 nm pitch) and M6 (64 nm pitch), which give 20.8 plus 15.6 = 36.5 tracks per um of band height. M2 is left to the cells and M8 carries power. About 6% of M4 and M6 is lost to the via stacks of the power grid (an estimate), which leaves about 34.3 tracks per um. A 54 um band has about 1,850 free tracks, of which the buses take about 70%. The rest is left for the crossbar's local wiring. A 40 um band would have about 1,370 and be 95% full. The band's cell utilization is low, because its height is set by wiring.
+Horizontal wires in the band run on M4 (48 nm pitch) and M6 (64 nm pitch), which give 20.8 plus 15.6 = 36.5 tracks per um of band height. M2 is left to the cells and M8 carries power. About 6% of M4 and M6 is lost to the via stacks of the power grid (an estimate), which leaves about 34.3 tracks per um. A 54 um band has about 1,850 free tracks, of which the buses take about 70%. The rest is left for the crossbar's local wiring. A 40 um band would have about 1,370 and be 95% full.
 
-Heights and widths
-~~~~~~~~~~~~~~~~~~
+A trial global route of the placed top, without a clock tree, used 24% of M4 on average but found 61 tracks over, one on each of 61 gcell edges, all in the middle of the band between columns 1 and 2, where the crossbars and the sequencer meet (runs/pmem_5.rst). The routing stage has to clear them, and a lower placement density there is the first remedy.
 
-======================================  ===========
-south to north                          height (um)
-======================================  ===========
-south strip, butterfly port registers   10
-south row of partitions                 112
-crossbar band                           54
-north row of partitions                 112
-north strip, fill and drain registers   8
-total, equal to the outline             296
-======================================  ===========
+Strips
+~~~~~~
 
-The stack fills the outline exactly, so the band takes what the partitions and strips leave, and that is no less than the wiring needs.
-
-Across the width the outline holds the west column (30 um), four partitions of width w with three gaps of 8 um (within the 10 um channel limit) and 6 um at the east edge, 60 + 4w in all. With the plan's 96 um partitions that is 444 um, and partition b of each row starts at x = 30 + 104 (b mod 4). The gaps carry no logic, and the band is a placement region of the top, not a channel between partitions.
-
-With the trial netlist's 77 um partitions the same rule gives 368 by 296 um, which is no longer 3:2. Keeping 444 um would need gaps of about 33 um, beyond the channel limit, or an empty west column of about 105 um. The outline of about 3:2, partitions at 53% and channels of at most 10 um can all hold only with a lower partition (about 86 by 100 um, with a 14 um port strip, for a top of about 404 by 272 um). This choice is open until the top floorplan is drawn, and the figures in the rest of this section hold for either outline unless they name the width.
-
-The south strip holds 1,026 port flops, about 370 um2 in 4,440 um2 at the plan's width. The north strip holds 516 port flops next to the drain skid buffer and is the fuller of the two, at about 40%.
+The south strip holds the 1,026 butterfly port registers and the north strip the 516 fill and drain port registers. Each lane of 64 bits of ``bf_rd_data``, ``bf_wb_data``, ``fd_fill_data`` and ``fd_drain_data``, and the handshakes of each edge, has a region in its strip that spans only its pins and holds the lane's port buffers, its registers and the one gate between register and pin (26 regions). The regions steer global placement only and are removed before the setup repair, so that repair buffers and the clock tree may use the strips too. Without them, global placement pulls the port registers into the band next to the logic that feeds them, and their paths then cross a bank row within the 350 ps that the south edge leaves inside the block.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -283,14 +314,16 @@ north          ``fd_fill_*``, ``fd_drain_*``
 west           ``clk``, ``rst_n``, ``seq_*``, ``pclk``, ``presetn``, ``apb_*``, ``scan_*``, ``test_mode``
 =============  =====================================================================
 
-South pins are placed in lane order under the columns (lanes 2c and 2c+1 under column c), with the rule in doc/integration.rst. Pins on the north and south edges are on M5 and those on the west edge on M4, each on a routing track.
+South pins lie under the columns that feed them (lanes 2c and 2c+1 under column c), with the order in doc/integration.rst. North pins follow the same pattern, fill lane j in the western half of column j and drain lane j in the eastern half. The handshakes of both edges sit in the channel between columns 1 and 2. The west pins lie across the band, with ``clk`` in its middle, the command port north of it and the APB, reset and scan pins south of it. Pins on the north and south edges are on M5 and those on the west edge on M4, each on a routing track.
 
-A partition has 402 pins on its band-facing edge, on M5. Inputs lie west of the clock pin in the order the data arrive (fill, write-back, read command and pass settings, control) and outputs east of it (read data, destinations, drain data, status). At 77 um the edge has about 1,600 M5 tracks. Partitions route on M2 to M6 and have their supply pins on M6. The top routes up to M7 and carries its lane data across the partitions on M7, which the partitions leave free. Each column sends 256 bits across the south partition and 128 across the north one, against about 1,200 M7 tracks over a 77 um partition.
+A partition has 402 signal pins on its band-facing edge, on M5. Inputs lie west of the clock pin in the order the data arrive (fill, write-back, read command and pass settings, control) and outputs east of it (read data, destinations, drain data, status). At 92.88 um the edge has about 1,930 M5 tracks. Partitions route on M2 to M6 and have their supply pins on M6. The top routes up to M7 and carries its lane data across the partitions on M7, which the partitions leave free. Each column sends 256 bits across the south partition and 128 across the north one, against about 1,450 M7 tracks over a partition.
 
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters on the west edge and runs as an H-tree along the band to four column taps. Each tap feeds the clock pins of the north and south partitions of its column, the band registers of that column and its part of the strips. The top tree is balanced against the partitions' insertion delay as given by their timing views. ``pclk`` feeds only the west column.
+``clk`` enters on the west edge and runs as an H-tree along the band to four column taps. Each tap feeds the clock pins of the north and south partitions of its column, the band registers of that column and its part of the strips. The top tree is balanced against the partitions' insertion delay as given by their timing views. ``pclk`` feeds only the west end.
+
+Inside the partition the tree reaches all 3,249 registers, the branches behind the 78 clock gates included, with a skew bound of 25 ps. The four SRAM clock pins are taken off the clock net while the tree is built and then hung on the register tree, each with a buffer of its own. Left on the net, they would get a macro tree of their own that clocks them well ahead of the registers and costs hold buffers.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -299,7 +332,7 @@ A partition has M1 and M2 rails under the cell rows, vertical M5 straps and hori
 
 Supply comes from a bump array with each rail's bumps on a grid of at most 50 um pitch, VSS offset by half a pitch from VDD in both directions, about 54 bumps per rail. Sign-off models them as pad-sized source points on M9.
 
-The static IR-drop limit is 2.5% per rail, and the drops of the two levels add. We give the partition 0.5% (3.2 mV at 0.63 V) and the top 2.0% (12.6 mV). Scaled from recorded figures, the top mesh at about 2 W/mm2 (with 3 mW in each of the 32 macros, 96 mW) gives about 1.6% with pad-sized sources, and a partition about 0.2%. These are estimates until sign-off has run on both levels.
+The static IR-drop limit is 2.5% per rail, and the drops of the two levels add. We give the partition 0.5% (3.2 mV at 0.63 V) and the top 2.0% (12.6 mV). The routed partition drops 0.36% (2.5 mV) at 28.0 mW in sign-off (runs/pmem_bank_5.rst). For the top, scaled from recorded figures, a mesh at about 2 W/mm2 (with 3 mW in each of the 32 macros, 96 mW) gives about 1.6% with pad-sized sources, an estimate until the top's sign-off has run.
 
 Read latency
 ~~~~~~~~~~~~
@@ -309,14 +342,14 @@ Every bank and every slot has the same register chain from the accept in cycle c
 =====  ===================================  ======================  ==========================================================
 cycle  register                             placed in               path into it
 =====  ===================================  ======================  ==========================================================
-c      command register                     west column             ``seq_cmd`` pins, 450 ps outside
-c+1    broadcast register                   west end of the band    decode, copy rules and gate
+c      command register                     west end                ``seq_cmd`` pins, 450 ps outside
+c+1    broadcast register                   band                    decode, copy rules and gate
 c+2    bank input register                  partition, band edge    broadcast along the band, buffered
 c+3    row register into the macro          partition, middle       rotation and row select
 c+4    macro input                          macro                   address setup, 50 ps
-c+5    bank output register                 partition, band edge    macro access, 218 ps, about 100 um
+c+5    bank output register                 partition, band edge    macro access, 218 ps, up to about 90 um
 c+6    band lane register                   band, lane's column     read crossbar, up to the full band width
-c+7    south output register                south strip             M7 across the south partition, about 125 um
+c+7    south output register                south strip             M7 across the south partition, about 110 um
 =====  ===================================  ======================  ==========================================================
 
 Beat 0 is on ``bf_rd_data`` in cycle c+8, two cycles inside the 10-cycle limit. The macro figures come from a typical-only model and are estimates, which is why the constraints derate the macro by 10%. The longest single-cycle wires are the broadcast and the crossbar buses across the band.
@@ -342,52 +375,44 @@ Reference model
 
 It also writes doc/bank_mapping.rst (``python3 model/pmem_model.py mapping-doc``).
 
-Pairing-buffer model
-~~~~~~~~~~~~~~~~~~~~
+Pairing-buffer and command-order models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make model`` runs a Murphi model (``model/pair_buffer.m``) of one bank's pairing buffer, macro port and the sequencer gate, cycle by cycle, with the stalls and bypasses described above and nothing more. It is cut to the smallest size at which requests collide: four rows, two copies, two buffer entries and a butterfly latency of 0 to 2, with NTT stages and automorphism passes whose halves arrive in the same beat, one beat early or one beat late. It checks that no write is lost, that a newer write to a half wins, that a row has at most one entry, that only complete words reach the macro, and that the model never deadlocks. It leaves out the other seven banks, fill and drain (which never share a macro with compute traffic), the crossbars and the real sizes, which the reference model covers. Each counterexample it finds becomes a testbench run.
+``make model`` runs two Murphi models, described with their findings in doc/pairing_model.rst. ``model/pair_buffer.m`` follows one bank cycle by cycle, with its pairing buffer, its macro port and the sequencer's gate, and the stalls and bypasses described above and nothing more. It has 12 rows a copy (12 beats a pass), two copies, two buffer entries and a butterfly latency of 0 to 4 that is free for every beat, with forward and inverse stages and automorphism passes whose halves arrive in the same beat, one beat early or one beat late. It checks that every read returns the last value written, that no write is lost and a newer write wins, that a row has at most one entry, that only complete words reach the macro, that no insertion overflows, and that every command and every held write is served within a fixed number of cycles. ``model/drain_order.m`` follows compute passes, fill and drain of one polynomial as messages between the sequencer and its engines, with every relative speed of the engines and ``LAYOUT`` writes at any time, and checks the copy ownership rules above and that every command can start. Both pass.
+
+The models leave out the other polynomial, the other seven banks, the real sizes, negation and the real automorphism sequences, the crossbars and the resets. The reference model covers the real sizes and sequences. The bank model showed that the gate must count the write-back due in its decision cycle as late, which gives the count of 9 + ``L_bf`` above. It also showed that the path by which a newer half replaces a held one can't be reached by legal traffic, so it is kept and excluded from coverage.
 
 Testbench
 ~~~~~~~~~
 
-``tb/pmem_tb.sv`` is self-checking and written from this specification and doc/interface.rst. Its butterfly model computes the constant-geometry butterflies with a latency set by ``+latency=N`` (default 6). Each run is selected with ``+test=NAME``:
+``tb/pmem_tb.sv`` is self-checking and written from this specification and doc/interface.rst, and tb/README.rst describes it. Its butterfly model computes the constant-geometry butterflies with a fixed latency set by ``+bf_latency=N`` (default 6). Each run is selected with ``+test=NAME``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 24 76
 
    * - run
-     - what it does
+     - what it covers
    * - ``workload``
-     - Twelve forward and twelve inverse stages on P0, five automorphism passes, and concurrent fill and drain of P1. Prints the figures below and gives the activity for power.
-   * - ``ntt``
-     - A full forward transform compared with a direct negacyclic NTT, then the inverse back to the input.
+     - Twelve forward stages back to back, compared with a direct negacyclic NTT, and twelve inverse stages back to the input, each in exactly 3,072 cycles, while the other polynomial is filled and drained three times. Prints the figures below and gives the activity for power.
    * - ``automorphism``
-     - Passes for g = 3, 5, 17, 4097 and 8191 (chain counts 1, 2, 8 and 1024, and g = -1), compared with the index map.
+     - Passes for Galois elements with every chain count from 1 to 1,024, g = -1 among them, each compared with the index map, the first five with a fill and a drain of the other polynomial alongside, and one pass that negates modulo the second prime.
    * - ``latency``
-     - Accept to data for every pass kind and bank, back to back and after each kind of boundary wait.
-   * - ``fill_drain``
-     - Concurrent fill and drain with random drain back-pressure, and data checked both ways.
-   * - ``fill_drain_pause``
-     - A fill followed by a drain of the same polynomial, 0 and 200 cycles after the fill's last beat.
-   * - ``drain_hold``
-     - A drain held off for 2,000 cycles while a fill of the same polynomial finishes, then a compute pass on it.
-   * - ``drain_stage``
-     - A drain of P0 in progress, then a forward stage on P0.
+     - Accept to data across every kind of boundary (back to back, after an automorphism, a fill, a drain and a pass on the other polynomial) and at butterfly latencies 6 and 24.
    * - ``errors``
-     - Every error case: unknown opcode, stage 0 and 13, even g, a stray write-back, a refused ``LAYOUT`` change, an unmapped APB address.
-   * - ``registers``
-     - Register access, reset values, write-one-to-clear and access timing.
-   * - ``reset_core``
-     - ``rst_n`` alone in mid-traffic with valid held high at every port and the butterfly model left running, then a command offered in the first cycle after reset.
-   * - ``reset_apb``
-     - ``presetn`` alone in mid-access, then an access in the first cycle after reset.
-   * - ``reset_both``
-     - Both resets together from an unknown (four-state) start, checking that no control output is unknown after reset.
-   * - ``reset_random``
-     - Each reset and both at their minimum lengths from a random start state, asserted in each cycle of an APB transfer.
+     - Every bad command, stray write-backs, refused and accepted ``LAYOUT`` changes, a ``LAYOUT`` write moved across a stage's accept, ``ERROR`` clears bit by bit and unmapped addresses.
+   * - ``backpressure``
+     - A drain held off for 2,000 cycles while passes on the other polynomial run and a stage on its own waits, then drains under random ready.
+   * - ``ordering``
+     - The ownership rules: a stage behind a running drain, drains behind each kind of pass, drains behind fills with 0 and 200 cycles of pause, two fills, a fill overlapping a drain, and a stage behind a fill.
+   * - ``resets``
+     - Each reset alone in mid-traffic with every valid held high, and both together in either order, then a command and an APB access in the first cycle after reset.
+   * - ``reset_ntt``
+     - A core reset of the minimum length in mid-transform while the butterfly model keeps returning beats, at latencies 6 and 24. With ``+seed=2 +verilator+rand+reset+2`` it starts from random register values.
+   * - ``reset_sweep``
+     - Each reset asserted in every ``clk`` cycle of an APB access, then an access in the first cycle after it.
 
-The ``workload`` run prints:
+The workload also runs with ``+bf_latency=0 +seed=3`` (write-backs in the cycle of their read) and with ``+bf_latency=24 +seed=4``, where stalls are allowed and the data must be exact. It prints:
 
 =======================  ==================================================================  ======
 figure                   meaning                                                             target
@@ -397,9 +422,9 @@ figure                   meaning                                                
 ``read_latency_spread``  largest difference in read latency between banks                    0
 =======================  ==================================================================  ======
 
-``ntt_cycles`` is also run at ``PAIR_DEPTH`` 16 and 26. A scan shift simulation on the stitched netlist runs a pattern through each chain, and shift-mode hold is part of sign-off.
+``make bench-depth`` runs the workload at ``PAIR_DEPTH`` 16 and 26 and requires ``ntt_cycles`` of 3,072 at both. The bench's butterfly model keeps one latency for a whole run, so the model's gate-margin case, a write-back that skips the decision cycle, is not reproduced in the bench. The count of APB wait states is not checked by the bench either. A scan shift simulation through every chain and a four-state simulation in which no control output is unknown after reset are planned as scripts of the project, and shift-mode hold is part of sign-off.
 
 Status
 ~~~~~~
 
-The design is at the trial-netlist stage. ``python3 model/pmem_model.py check`` passes all ten of its proofs, and the gate and occupancy figures above are its results. The pairing-buffer model and the testbench have not yet been run on the RTL, and their results are recorded in runs/ as they are made, like the layout figures. Figures above that rest on the typical-only SRAM model or on cell estimates are marked as estimates.
+The design is not signed off. ``python3 model/pmem_model.py check`` passes all ten of its proofs, and the gate and occupancy figures above are its results. Both Murphi models pass. The bank partition is routed, with GDS and timing views at SS, TT and FF, and its sign-off run passes every layout, timing and deck check (setup +27.9 ps at SS, hold +9.3 ps at FF, IR drop 0.36%, DRC and LVS), while the bench's branch coverage and mutant score still miss their limits. The top is placed (setup +71.2 ps) and its routing is in progress. runs/ holds every figure of both levels. The scan shift simulation, the four-state simulation and flat timing across both levels have not been run yet. Figures above that rest on the typical-only SRAM model or on cell estimates are marked as estimates.
