@@ -162,7 +162,7 @@ With the running stage accepted in c1, its beat n returns in cycle c1+8+n+``L_bf
 
 and each cycle of waiting lowers it by one, so each stage boundary stalls for max(0, 9 + ``L_bf`` - ``PAIR_DEPTH``) cycles. The count is one higher than the entries a bank actually needs (8 + ``L_bf``), because the write-back on the pin in the decision cycle is still written before the new stage's first read.
 
-Take ``L_bf`` = 6 and the first stage accepted in cycle 0. Its write-backs arrive in cycles 14 to 269, and the gate decides in cycle 255. Beats 0 to 240 have returned by then and beats 241 to 255 have not, which gives a count of 15. That is within all accepted depths. The second stage is accepted in cycle 256, and depths 16 to 26 all run the twelve stages in exactly 3,072 beats. The largest latency without a stall is ``PAIR_DEPTH`` - 9 cycles, which is 7 at depth 16 and 17 at the built depth of 26. At ``L_bf`` = 24 and depth 26 the count is 33, the gate waits 7 cycles at each of the 11 boundaries, and the transform takes 3,149 cycles with correct data. The RTL's gate counts exactly these 9 + ``L_bf`` write-backs. The model's simulation of all eight banks gives the same stalls at depths 16 and 24 for every latency from 0 to 24, and 3,072 beats at every depth from 16 to 26 at ``L_bf`` = 6 (doc/bank_mapping.rst, section Stage boundaries).
+Take ``L_bf`` = 6 and the first stage accepted in cycle 0. Its write-backs arrive in cycles 14 to 269, and the gate decides in cycle 255. Beats 0 to 240 have returned by then and beats 241 to 255 have not, which gives a count of 15. That is within all accepted depths. The second stage is accepted in cycle 256, and depths 16 to 26 all run the twelve stages in exactly 3,072 beats. The largest latency without a stall is ``PAIR_DEPTH`` - 9 cycles, which is 7 at depth 16 and 17 at the built depth of 26. At ``L_bf`` = 24 and depth 26 the count is 33, the gate waits 7 cycles at each of the 11 boundaries, and the transform takes 3,149 cycles with correct data. The RTL's gate counts exactly these 9 + ``L_bf`` write-backs. The model's simulation of all eight banks gives the same stalls at depths 16 and 26 for every latency from 0 to 24, and 3,072 beats at every depth from 16 to 26 at ``L_bf`` = 6 (doc/bank_mapping.rst, section Stage boundaries).
 
 Resets
 ------
