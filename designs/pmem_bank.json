@@ -45,7 +45,18 @@
     "seconds": 30,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=automorphism",
+      "+test=latency",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=ordering",
+      "+test=resets",
+      "+test=reset_ntt",
+      "+test=reset_sweep",
+      "+test=reset_ntt +seed=2 +verilator+rand+reset+2",
+      "+test=workload +bf_latency=0 +seed=3",
+      "+test=workload +bf_latency=24 +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1057 @@
+// Test sequences of pmem_tb, included inside the module
+
+  // Background APB reads with psel held high between accesses
+  bit apb_traffic_on = 1'b0;
+  bit apb_traffic_running = 1'b0;
+  realtime traffic_start [$];
+  realtime traffic_end [$];
+  bit traffic_done [$];
+  bit traffic_slverr [$];
+  logic [31:0] traffic_data [$];
+
+  task automatic apb_traffic(input logic [11:0] address);
+    logic [31:0] rdata;
+    bit slverr;
+    bit done;
+    bit setup_now;
+    realtime started;
+    apb_traffic_running = 1'b1;
+    setup_now = 1'b0;
+    traffic_start.delete();
+    traffic_end.delete();
+    traffic_done.delete();
+    traffic_slverr.delete();
+    traffic_data.delete();
+    while (apb_traffic_on) begin
+      if (!setup_now)
+        @(negedge pclk);
+      started = $realtime;
+      apb_access(1'b0, address, '0, rdata, slverr, done, 1'b1, 1'b1);
+      traffic_start.push_back(started);
+      traffic_end.push_back($realtime);
+      traffic_done.push_back(done);
+      traffic_slverr.push_back(slverr);
+      traffic_data.push_back(rdata);
+      setup_now = 1'b0;
+      // An APB reset aborts the access; the next one starts in the first cycle after it
+      if (!done) begin
+        wait (presetn === 1'b1);
+        setup_now = 1'b1;
+      end
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_traffic_running = 1'b0;
+  endtask
+
+  task automatic stop_apb_traffic();
+    apb_traffic_on = 1'b0;
+    wait (!apb_traffic_running);
+  endtask
+
+  // Sort the background reads by their place around a core reset
+  task automatic judge_traffic(input realtime reset_start, input realtime reset_end, input logic [31:0] value_before,
+                               input logic [31:0] value_after, input string what);
+    realtime margin;
+    int during_reset;
+    margin = pclk_period;
+    during_reset = 0;
+    for (int i = 0; i < traffic_done.size(); i++) begin
+      if (!traffic_done[i])
+        continue;
+      if (traffic_end[i] + margin < reset_start) begin
+        if (traffic_slverr[i] || traffic_data[i] !== value_before)
+          fail($sformatf("%s: read before the reset gave %08h, pslverr %b", what, traffic_data[i], traffic_slverr[i]));
+      end else if (traffic_start[i] > reset_start && traffic_end[i] + 0.5 * pclk_period < reset_end) begin
+        during_reset++;
+        if (!traffic_slverr[i])
+          fail($sformatf("%s: read during the core reset completed without pslverr", what));
+      end else if (traffic_start[i] > reset_end + 4 * pclk_period) begin
+        if (traffic_slverr[i] || traffic_data[i] !== value_after)
+          fail($sformatf("%s: read after the reset gave %08h, pslverr %b", what, traffic_data[i], traffic_slverr[i]));
+      end else if (!traffic_slverr[i] && traffic_data[i] !== value_before && traffic_data[i] !== value_after) begin
+        fail($sformatf("%s: read across the reset edge gave %08h", what, traffic_data[i]));
+      end
+    end
+    if (reset_end - reset_start > 6 * pclk_period && during_reset == 0)
+      fail($sformatf("%s: no APB access fell inside the core reset", what));
+  endtask
+
+  // Twelve forward stages, a drain of the spectrum, twelve inverse stages
+  task automatic test_workload();
+    poly_t x;
+    poly_t spectrum;
+    int first_tag;
+    int last_tag;
+    int tag;
+    int side_tags [$];
+    int forward_cycles;
+    int inverse_cycles;
+
+    program_moduli();
+    random_poly(0, x);
+    fill_source = x;
+    void'(fill_staged(0));
+    void'(fill_random(1));
+    wait_quiet();
+    direct_ntt(x, Q0, PSI0, spectrum);
+
+    // Forward transform, with P1 filled and drained alongside
+    for (int stage = 1; stage <= 12; stage++) begin
+      tag = forward(0, stage);
+      if (stage == 1)
+        first_tag = tag;
+      if (stage == 12)
+        last_tag = tag;
+      if (stage % 4 == 1)
+        side_tags.push_back(fill_random(1));
+      if (stage % 4 == 3)
+        side_tags.push_back(drain(1));
+    end
+    wait_quiet();
+    compare_model(0, spectrum, "forward transform against the direct NTT");
+    forward_cycles = pass_cycles(first_tag, last_tag);
+    foreach (side_tags[i])
+      if (accepted_at[side_tags[i]] > last_beat_at[last_tag])
+        fail("a fill or drain of P1 did not run alongside the forward transform");
+    void'(drain(0));
+    wait_quiet();
+
+    // Inverse transform back to the input
+    side_tags.delete();
+    for (int stage = 12; stage >= 1; stage--) begin
+      tag = inverse(0, stage);
+      if (stage == 12)
+        first_tag = tag;
+      if (stage == 1)
+        last_tag = tag;
+      if (stage % 4 == 0)
+        side_tags.push_back(fill_random(1));
+      if (stage % 4 == 2)
+        side_tags.push_back(drain(1));
+    end
+    wait_quiet();
+    compare_model(0, x, "inverse transform against the input");
+    inverse_cycles = pass_cycles(first_tag, last_tag);
+    foreach (side_tags[i])
+      if (accepted_at[side_tags[i]] > last_beat_at[last_tag])
+        fail("a fill or drain of P1 did not run alongside the inverse transform");
+    void'(drain(0));
+    wait_quiet();
+    check_error("the workload");
+    check_layout("the workload");
+
+    note($sformatf("forward transform %0d cycles, inverse %0d, write-backs %0d", forward_cycles, inverse_cycles,
+                   writebacks_sent));
+    // The cycle count is a figure only at the planned butterfly latency, since a slower one may stall
+    if (bf_latency <= 6)
+      $display("FIGURE ntt_cycles %0d", forward_cycles);
+    print_latency_figures();
+    if (bf_latency <= 6 && forward_cycles != 12 * BEATS)
+      fail($sformatf("forward transform took %0d cycles, not %0d", forward_cycles, 12 * BEATS));
+    if (bf_latency <= 6 && inverse_cycles != 12 * BEATS)
+      fail($sformatf("inverse transform took %0d cycles, not %0d", inverse_cycles, 12 * BEATS));
+  endtask
+
+  // Automorphisms of P0 with P1 filled and drained alongside, each checked by a drain
+  task automatic test_automorphism();
+    int galois [5];
+    int e;
+    int tag;
+    logic [31:0] status;
+
+    // Chains C = 1024, 1, 1024, 4 and 8
+    galois[0] = 1;
+    galois[1] = 8191;
+    galois[2] = 4097;
+    galois[3] = inverse_mod8192(9);
+    galois[4] = inverse_mod8192(17);
+    program_moduli();
+    void'(fill_random(0));
+    void'(fill_random(1));
+    wait_quiet();
+
+    foreach (galois[i]) begin
+      if (((galois[i] * inverse_mod8192(galois[i])) & 8191) != 1)
+        fail("bench inverse mod 8192 is wrong");
+      void'(fill_random(1));
+      tag = auto_pass(0, galois[i]);
+      void'(drain(0));
+      void'(drain(1));
+      wait_accepted(tag);
+      apb_read(REG_STATUS, status);
+      if (!status[STATUS_COMPUTE])
+        fail($sformatf("STATUS %08h shows no compute pass during the automorphism with g = %0d", status, galois[i]));
+      wait_quiet();
+      note($sformatf("automorphism g = %0d checked", galois[i]));
+    end
+
+    // Two passes back to back, then a random odd g
+    void'(auto_pass(0, 3));
+    void'(auto_pass(0, 5));
+    void'(auto_pass(0, 2 * random_below(4096) + 1));
+    void'(drain(0));
+    wait_quiet();
+
+    // Every chain count, twice: e = 2^v times an odd number gives 2^v chains, and e mod 1024 = 0 gives 1,024
+    for (int round = 0; round < 2; round++) begin
+      for (int v = 0; v <= 10; v++) begin
+        if (v == 10)
+          e = 1024 * random_below(4);
+        else
+          e = (2 * random_below(2048 >> v) + 1) << v;
+        void'(auto_pass(0, inverse_mod8192(2 * e + 1)));
+      end
+      void'(drain(0));
+      wait_quiet();
+    end
+
+    // P1 negates modulo its own prime
+    void'(fill_random(0));
+    void'(auto_pass(1, inverse_mod8192(33)));
+    void'(drain(0));
+    void'(drain(1));
+    wait_quiet();
+    check_error("automorphisms");
+    check_layout("automorphisms");
+  endtask
+
+  // Accept to first data across every kind of boundary
+  task automatic test_latency();
+    int count;
+
+    program_moduli();
+    void'(fill_random(0));
+    void'(fill_random(1));
+    wait_quiet();
+
+    // Forward and inverse back to back
+    void'(forward(0, 1));
+    void'(forward(0, 2));
+    void'(inverse(0, 2));
+    void'(inverse(0, 1));
+    void'(forward(0, 7));
+
+    // After an automorphism boundary
+    void'(auto_pass(0, 5));
+    void'(forward(0, 1));
+    void'(inverse(0, 12));
+    void'(auto_pass(0, 8191));
+    void'(inverse(0, 3));
+
+    // After a fill and after a drain of the same polynomial
+    void'(fill_random(0));
+    void'(forward(0, 4));
+    void'(drain(0));
+    void'(inverse(0, 4));
+
+    // Across polynomials, with transfers of the other one alongside
+    void'(forward(1, 1));
+    void'(forward(0, 5));
+    void'(fill_random(1));
+    void'(inverse(0, 5));
+    void'(inverse(1, 1));
+    void'(auto_pass(1, 4097));
+    void'(forward(1, 12));
+    void'(drain(0));
+    void'(forward(1, 6));
+    wait_quiet();
+    void'(drain(0));
+    void'(drain(1));
+    wait_quiet();
+
+    // Four stages of P1 back to back, so that writes held at the boundaries go to both of its copies
+    void'(fill_random(0));
+    for (int stage = 1; stage <= 4; stage++)
+      void'(forward(1, stage));
+    void'(drain(0));
+    wait_quiet();
+    void'(drain(1));
+    wait_quiet();
+
+    // The same at the largest butterfly latency, where the gate lets the buffers fill to their depth
+    bf_latency = 24;
+    for (int stage = 5; stage <= 8; stage++)
+      void'(forward(1, stage));
+    void'(inverse(1, 8));
+    void'(inverse(1, 7));
+    wait_quiet();
+    bf_latency = 6;
+    void'(drain(1));
+    wait_quiet();
+
+    count = latency_seen.size();
+    foreach (latency_seen[i])
+      if (latency_seen[i] != latency_seen[0])
+        fail($sformatf("pass %0d has read latency %0d, pass 0 has %0d", i, latency_seen[i], latency_seen[0]));
+    if (count != pass_tail || count != 26)
+      fail($sformatf("%0d passes gave read data, %0d were accepted, 26 were sent", count, pass_tail));
+    note($sformatf("%0d passes, read latency %0d", count, count != 0 ? latency_seen[0] : -1));
+    check_error("the latency passes");
+    print_latency_figures();
+  endtask
+
+  // One LAYOUT write of poly raced against a stage of poly sent offset cycles after the write's pclk edge
+  task automatic layout_race(input int poly, input int offset, output bit taken);
+    int old_copy;
+    int written_at;
+    int stage;
+    bit refused;
+    logic [1:0] layout_value;
+    logic [31:0] data;
+    old_copy = current[poly];
+    race_other = copy_data[poly][1 - old_copy];
+    race_read = -1;
+    stage = 1 + offset % 12;
+    if (!copy_known[poly][0] || !copy_known[poly][1])
+      fail($sformatf("bench lost track of a copy of P%0d before the layout race", poly));
+    layout_value = {current[1][0], current[0][0]};
+    layout_value[poly] = ~layout_value[poly];
+    @(negedge pclk);
+    fork
+      begin
+        apb_write(REG_LAYOUT, {30'd0, layout_value});
+        written_at = cycle;
+      end
+      begin
+        clock_cycles(offset);
+        race_tag = forward(poly, stage);
+      end
+    join
+    wait_quiet();
+    apb_read(REG_ERROR, data);
+    refused = data[ERR_LAYOUT_REFUSED];
+    taken = race_read == 1;
+    if (written_at > last_beat_at[race_tag])
+      fail("the layout write of the race ended after the stage");
+    else if (race_read == 2)
+      fail($sformatf("the stage of P%0d raced by a layout write at %0d cycles read neither copy", poly, offset));
+    else if (race_read == 0 && !refused)
+      fail($sformatf("a layout change of P%0d at %0d cycles was taken, but the stage read the old copy", poly, offset));
+    else if (race_read == 1 && refused)
+      fail($sformatf("a layout change of P%0d at %0d cycles was refused, but the stage read the new copy", poly,
+                     offset));
+    if (taken) begin
+      copy_data[poly][1 - old_copy] = race_other;
+      forward_stage(race_other, stage, prime(poly), root(poly), copy_data[poly][old_copy]);
+      current[poly] = old_copy;
+    end
+    race_tag = -1;
+    if ({data[31:3], data[1:0]} !== {29'd0, error_expect[1:0]} || data[ERR_PAIR_OVERFLOW])
+      fail($sformatf("ERROR %08h after a layout write at %0d cycles into the race", data, offset));
+    if (refused)
+      clear_error(4'b0100);
+    check_layout($sformatf("a layout write at %0d cycles into the race on P%0d", offset, poly));
+  endtask
+
+  // Bad commands, stray write-backs, layout changes and the register map
+  task automatic test_errors();
+    logic [63:0] bad [$];
+    logic [63:0] word;
+    logic [63:0] junk;
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit slverr;
+    bit done;
+    int tag;
+    int first;
+    int second;
+    int low;
+    int high;
+    bit taken;
+
+    program_moduli();
+    void'(fill_random(0));
+    void'(fill_random(0));
+    void'(fill_random(1));
+    void'(fill_random(1));
+    wait_quiet();
+    check_error("setup");
+
+    // Unknown opcodes, even g, stages outside 1 to 12
+    bad.push_back(command_word(4'd0, 0, 1, 1));
+    bad.push_back(command_word(4'd6, 0, 1, 1));
+    bad.push_back(command_word(4'd7, 1, 1, 1));
+    bad.push_back(command_word(4'd15, 0, 1, 1));
+    bad.push_back(command_word(OP_AUTO, 0, 1, 0));
+    bad.push_back(command_word(OP_AUTO, 0, 1, 2));
+    bad.push_back(command_word(OP_AUTO, 1, 1, 4096));
+    bad.push_back(command_word(OP_AUTO, 0, 1, 8190));
+    bad.push_back(command_word(OP_FORWARD, 0, 0));
+    bad.push_back(command_word(OP_FORWARD, 0, 13));
+    bad.push_back(command_word(OP_FORWARD, 1, 14));
+    bad.push_back(command_word(OP_FORWARD, 0, 15));
+    bad.push_back(command_word(OP_INVERSE, 0, 0));
+    bad.push_back(command_word(OP_INVERSE, 1, 13));
+    bad.push_back(command_word(OP_INVERSE, 0, 15));
+    foreach (bad[i]) begin
+      word = bad[i];
+      word[63:32] = random32();
+      tag = send(word);
+      wait_accepted(tag, 100);
+      if (accepted_at.exists(tag) && accepted_at[tag] - presented_at[tag] > 4)
+        fail($sformatf("bad command %016h waited %0d cycles at the port head", word,
+                       accepted_at[tag] - presented_at[tag]));
+      clock_cycles(20);
+      check_error($sformatf("bad command %016h", word));
+      clear_error(4'b0001);
+      check_error("clearing bad_command");
+      check_layout($sformatf("bad command %016h", word));
+    end
+    void'(drain(0));
+    void'(drain(1));
+    wait_quiet();
+
+    // A bad command between two stages takes no beat from them
+    first = forward(0, 1);
+    void'(send(command_word(OP_FORWARD, 0, 0)));
+    second = forward(0, 2);
+    void'(fill_random(1));
+    void'(send(command_word(4'd9, 1)));
+    void'(drain(1));
+    wait_quiet();
+    if (bf_latency <= 6 && pass_cycles(first, second) != 2 * BEATS)
+      fail($sformatf("a bad command between two stages cost %0d cycles", pass_cycles(first, second) - 2 * BEATS));
+    check_error("bad commands among passes");
+    clear_error(4'b0001);
+
+    // Fields outside the command format are ignored
+    word = command_word(OP_FORWARD, 0, 3);
+    word[63:29] = {random32(), 3'b101};
+    word[28:16] = 13'h1234;
+    word[15:12] = 4'hF;
+    word[7:5] = 3'b111;
+    void'(send(word));
+    word = command_word(OP_AUTO, 0, 0, 77);
+    word[63:29] = {random32(), 3'b011};
+    word[11:8] = 4'hD;
+    word[15:12] = 4'hA;
+    void'(send(word));
+    junk = {random32(), random32()};
+    word = command_word(OP_DRAIN, 0);
+    word[63:5] = junk[58:0];
+    void'(send(word));
+    wait_quiet();
+    check_error("commands with ignored fields");
+
+    // Stray write-backs: alone, a burst during a fill, right after a pass
+    stray_count = 1;
+    clock_cycles(20);
+    error_expect[ERR_STRAY_WRITEBACK] = 1'b1;
+    check_error("one stray write-back");
+    clear_error(4'b0010);
+    check_error("clearing stray_writeback");
+    tag = fill_random(1);
+    wait_accepted(tag);
+    stray_count = 5;
+    wait_quiet();
+    error_expect[ERR_STRAY_WRITEBACK] = 1'b1;
+    check_error("stray write-backs during a fill");
+    clear_error(4'b0010);
+    tag = forward(0, 4);
+    wait_accepted(tag);
+    stray_count = 1;
+    wait_quiet();
+    if (!last_writeback_at.exists(tag))
+      fail("the pass before the stray write-back sent no write-back");
+    error_expect[ERR_STRAY_WRITEBACK] = 1'b1;
+    check_error("a stray write-back after a pass");
+    clear_error(4'b0010);
+    void'(drain(0));
+    void'(drain(1));
+    wait_quiet();
+
+    // LAYOUT while idle moves the current copy
+    current[0] = 1 - current[0];
+    apb_write(REG_LAYOUT, {30'd0, current[1][0], current[0][0]});
+    check_layout("an idle layout change");
+    void'(drain(0));
+    wait_quiet();
+    current[0] = 1 - current[0];
+    apb_write(REG_LAYOUT, {30'd0, current[1][0], current[0][0]});
+    check_layout("the layout change back");
+    check_error("idle layout changes");
+
+    // LAYOUT while a pass runs: the change of its polynomial is refused
+    tag = forward(0, 5);
+    wait_accepted(tag);
+    clock_cycles(20);
+    apb_write(REG_LAYOUT, {30'd0, current[1][0], current[0][0]});
+    error_expect[ERR_LAYOUT_REFUSED] = 1'b1;
+    wait_quiet();
+    check_layout("a layout change during a stage");
+    check_error("a layout change during a stage");
+    clear_error(4'b0100);
+
+    // LAYOUT while a drain is held: an unchanged bit is no error, the idle polynomial moves
+    drain_mode = 1;
+    tag = drain(0);
+    wait_accepted(tag);
+    apb_write(REG_LAYOUT, {30'd0, current[1][0], current[0][0]});
+    check_error("a layout write that changes nothing");
+    current[1] = 1 - current[1];
+    apb_write(REG_LAYOUT, {30'd0, current[1][0], current[0][0]});
+    check_error("a layout change of the idle polynomial");
+    apb_write(REG_LAYOUT, {30'd0, current[1][0], ~current[0][0]});
+    error_expect[ERR_LAYOUT_REFUSED] = 1'b1;
+    check_error("a layout change of the draining polynomial");
+    drain_mode = 0;
+    wait_quiet();
+    check_layout("layout changes during a drain");
+    clear_error(4'b0100);
+
+    // LAYOUT while a fill of the polynomial runs
+    tag = fill_random(1);
+    wait_accepted(tag);
+    clock_cycles(20);
+    apb_write(REG_LAYOUT, {30'd0, current[1][0], current[0][0]});
+    error_expect[ERR_LAYOUT_REFUSED] = 1'b1;
+    wait_quiet();
+    check_layout("a layout change during a fill");
+    check_error("a layout change during a fill");
+    clear_error(4'b0100);
+    void'(drain(0));
+    void'(drain(1));
+    wait_quiet();
+
+    // ERROR clears only the bits written as one
+    void'(send(command_word(4'd0, 0)));
+    stray_count = 1;
+    wait_quiet();
+    error_expect = 4'b0011;
+    check_error("two error causes");
+    apb_write(REG_ERROR, 32'h0);
+    check_error("writing zero to ERROR");
+    clear_error(4'b0010);
+    check_error("clearing stray_writeback alone");
+    clear_error(4'b0001);
+    check_error("clearing bad_command");
+
+    // Register map
+    data = random32();
+    apb_write(REG_MOD0, data);
+    apb_expect(REG_MOD0, data, "MOD0 read back");
+    data = ~data;
+    apb_write(REG_MOD1, data);
+    apb_expect(REG_MOD1, data, "MOD1 read back");
+    apb_write(REG_MOD0, 32'hFFFF_FFFF);
+    apb_expect(REG_MOD0, 32'hFFFF_FFFF, "MOD0 all ones");
+    apb_write(REG_MOD0, 32'h0);
+    apb_expect(REG_MOD0, 32'h0, "MOD0 zero");
+    program_moduli();
+    for (int address = 12'h014; address < 12'h040; address += 4) begin
+      apb_read(address[11:0], rdata, 1'b1);
+    end
+    apb_read(12'h100, rdata, 1'b1);
+    apb_read(12'h800, rdata, 1'b1);
+    apb_read(12'hFFC, rdata, 1'b1);
+    apb_write(12'h014, 32'hFFFF_FFFF, 1'b1);
+    apb_write(12'h400, 32'hFFFF_FFFF, 1'b1);
+    apb_write(12'hFF0, 32'hFFFF_FFFF, 1'b1);
+    apb_access(1'b1, REG_STATUS, 32'hFFFF_FFFF, rdata, slverr, done);
+    apb_expect(REG_STATUS, 32'h0, "STATUS after a write");
+    apb_expect(REG_MOD0, Q0, "MOD0 after unmapped writes");
+    apb_expect(REG_MOD1, Q1, "MOD1 after unmapped writes");
+    check_layout("unmapped writes");
+    check_error("unmapped accesses");
+
+    // LAYOUT changes racing the acceptance of a stage. The write starts on a pclk edge, so it lands in the
+    // core at one fixed cycle, and the command is moved across it. A binary search finds the offset from
+    // which the change lands first, and every offset around it is then tried on both polynomials.
+    low = 0;
+    high = 96;
+    layout_race(0, low, taken);
+    if (taken)
+      fail("a layout change was taken although the stage came first");
+    layout_race(0, high, taken);
+    if (!taken)
+      fail("a layout change was refused although it came long before the stage");
+    while (high - low > 1) begin
+      layout_race(0, (low + high) / 2, taken);
+      if (taken)
+        high = (low + high) / 2;
+      else
+        low = (low + high) / 2;
+    end
+    note($sformatf("a layout write lands before a stage sent %0d cycles after it starts", high));
+    for (int poly = 0; poly < 2; poly++)
+      for (int offset = high - 6; offset < high + 6; offset++)
+        layout_race(poly, offset, taken);
+
+    // The data survived all of the above
+    void'(drain(0));
+    void'(drain(1));
+    wait_quiet();
+  endtask
+
+  // Drain held off for 2,000 cycles with a stage of the same polynomial behind it
+  task automatic test_backpressure();
+    int held;
+    int other_first;
+    int other_second;
+    int stage_tag;
+    int beats_before;
+    logic [31:0] status;
+
+    program_moduli();
+    void'(fill_random(0));
+    void'(fill_random(1));
+    wait_quiet();
+
+    drain_mode = 1;
+    held = drain(0);
+    other_first = forward(1, 1);
+    other_second = inverse(1, 1);
+    stage_tag = forward(0, 1);
+    wait_accepted(held);
+    beats_before = drain_beats_seen;
+    wait_accepted(other_second, 1000);
+    if (accepted_at.exists(other_first) && accepted_at[other_first] - accepted_at[held] > 20)
+      fail("a stage of P1 waited for the held drain of P0");
+    while (cycle < accepted_at[held] + 1000)
+      @(posedge clk);
+    apb_read(REG_STATUS, status);
+    if (status != 32'h0000_000C)
+      fail($sformatf("STATUS %08h with the drain held and a stage waiting, expected 0000000c", status));
+    while (cycle < accepted_at[held] + 2000)
+      @(posedge clk);
+    if (accepted_at.exists(stage_tag))
+      fail("the stage of P0 was accepted while its drain was held");
+    if (drain_beats_seen != beats_before)
+      fail("drain beats moved while fd_drain_ready was low");
+
+    // Random ready, then the stage runs on the drained copy
+    drain_mode = 2;
+    drain_percent = 50;
+    wait_quiet();
+    if (!drain_first_at.exists(held))
+      fail("the held drain gave no data");
+    else if (accepted_at[stage_tag] <= drain_first_at[held] + 255)
+      fail($sformatf("the stage of P0 was accepted %0d cycles after its drain restarted",
+                     accepted_at[stage_tag] - drain_first_at[held]));
+    void'(drain(0));
+    wait_quiet();
+
+    // Drains under sparse ready alongside compute of the other polynomial
+    drain_percent = 15;
+    void'(drain(1));
+    void'(forward(0, 2));
+    void'(forward(0, 3));
+    void'(fill_random(1));
+    void'(drain(1));
+    wait_quiet();
+    drain_percent = 85;
+    void'(drain(0));
+    void'(drain(1));
+    wait_quiet();
+    drain_mode = 0;
+    check_error("back-pressure");
+  endtask
+
+  // Order between compute passes and transfers of one polynomial
+  task automatic test_ordering();
+    int first;
+    int second;
+    int third;
+
+    program_moduli();
+    void'(fill_random(0));
+    void'(fill_random(1));
+    wait_quiet();
+
+    // A stage behind a running drain waits for it
+    first = drain(0);
+    second = forward(0, 1);
+    wait_quiet();
+    if (accepted_at[second] < accepted_at[first] + FILL_BEATS - 8)
+      fail($sformatf("the stage was accepted %0d cycles after the drain of its polynomial",
+                     accepted_at[second] - accepted_at[first]));
+
+    // A drain behind a running stage, an inverse stage and an automorphism returns their result
+    first = forward(0, 2);
+    second = drain(0);
+    wait_quiet();
+    if (drain_first_at[second] <= last_writeback_at[first])
+      fail("the drain gave data before the write-backs of the stage ahead of it were in");
+    first = inverse(0, 2);
+    second = drain(0);
+    wait_quiet();
+    if (drain_first_at[second] <= last_writeback_at[first])
+      fail("the drain gave data before the write-backs of the inverse stage ahead of it were in");
+    void'(auto_pass(0, 8191));
+    void'(drain(0));
+    wait_quiet();
+
+    // A drain behind a fill, with 0 and with 200 cycles of pause in fd_fill_valid
+    for (int pause = 0; pause <= 200; pause += 200) begin
+      first = fill_random(1, 300, pause);
+      second = drain(1);
+      wait_quiet();
+      if (drain_first_at[second] <= fill_last_at[first])
+        fail($sformatf("the drain began before the fill with %0d cycles of pause had ended", pause));
+    end
+
+    // A pause before the first fill beat, and random gaps
+    first = fill_random(1, 0, 200);
+    second = drain(1);
+    wait_quiet();
+    fill_gap_percent = 30;
+    first = fill_random(1);
+    second = drain(1);
+    wait_quiet();
+    fill_gap_percent = 0;
+
+    // Two fills in a row, then a drain of the second
+    first = fill_random(1);
+    second = fill_random(1);
+    third = drain(1);
+    wait_quiet();
+    if (accepted_at[second] < fill_last_at[first])
+      fail("the second fill was accepted while the first still took beats");
+
+    // A fill accepted behind a drain may overlap it; each returns its own data
+    void'(drain(1));
+    void'(fill_random(1));
+    void'(drain(1));
+    wait_quiet();
+
+    // A stage behind a fill reads the filled data
+    void'(fill_random(1));
+    void'(forward(1, 1));
+    void'(fill_random(0));
+    void'(inverse(0, 1));
+    void'(drain(1));
+    void'(drain(0));
+    wait_quiet();
+    check_error("ordering");
+    check_layout("ordering");
+  endtask
+
+  // Fill P1 twice so that copy A holds known data and is current
+  task automatic prepare_p1_copy_a();
+    void'(fill_random(1));
+    wait_quiet();
+    if (current[1] != 0) begin
+      void'(fill_random(1));
+      wait_quiet();
+    end
+    if (current[1] != 0 || !copy_known[1][0])
+      fail("bench could not place P1 in copy A");
+  endtask
+
+  // After a reset: a fresh fill, stages, an automorphism and drains of both polynomials
+  task automatic check_after_reset(input string what);
+    wait_quiet();
+    check_error(what);
+    check_layout(what);
+    apb_expect(REG_MOD0, modulus[0], {"MOD0 after ", what});
+    apb_expect(REG_MOD1, modulus[1], {"MOD1 after ", what});
+    program_moduli();
+    void'(fill_random(0));
+    void'(forward(0, 1));
+    void'(forward(0, 2));
+    void'(auto_pass(0, 5));
+    void'(drain(0));
+    void'(drain(1));
+    wait_quiet();
+    check_error({"passes after ", what});
+  endtask
+
+  // Core traffic for the reset cases: a stage running, a drain and a fill of P1, and a command waiting.
+  // With aligned set, the waiting command is the next stage and the caller's reset comes in the cycle of
+  // its acceptance, when seq_ready is high; otherwise it is a drain of P1 behind the fill.
+  int reset_target;
+
+  task automatic start_reset_traffic(input bit aligned, output int waiting);
+    int stage;
+    void'(fill_random(0));
+    wait_quiet();
+    void'(forward(0, 1));
+    void'(drain(1));
+    void'(fill_random(1));
+    stage = forward(0, 2);
+    waiting = aligned ? forward(0, 3) : drain(1);
+    wait_accepted(stage);
+    if (aligned)
+      while (cycle < accepted_at[stage] + BEATS - 2 - 60)
+        @(posedge clk);
+    else
+      clock_cycles(100);
+    if (!(command_busy && fill_head != fill_tail && drain_head != drain_tail && pass_head != pass_tail &&
+          fd_fill_valid && fd_drain_ready && bf_wb_valid))
+      fail("reset traffic is not running as planned");
+    reset_target = aligned ? accepted_at[stage] + BEATS : cycle + 62;
+  endtask
+
+  // Wait for the rising edge before the given cycle, so that a reset asserted next falls in it
+  task automatic wait_for_cycle(input int target);
+    while (cycle < target - 2)
+      @(posedge clk);
+  endtask
+
+  // The FILL lost with the reset is sent again for the fill data still offered
+  task automatic resume_after_core_reset(input int waiting);
+    wait_accepted(waiting, 200);
+    stop_apb_traffic();
+    if (fill_head != fill_tail)
+      void'(send(command_word(OP_FILL, 1)));
+    wait_quiet();
+  endtask
+
+  task automatic test_resets();
+    int waiting;
+    int first;
+    int last;
+    realtime reset_start;
+    realtime reset_end;
+    logic [31:0] rdata;
+    bit slverr;
+    bit done;
+
+    // Core reset alone, every valid high
+    program_moduli();
+    prepare_p1_copy_a();
+    start_reset_traffic(1'b1, waiting);
+    apb_traffic_on = 1'b1;
+    fork
+      apb_traffic(REG_MOD0);
+    join_none
+    wait_for_cycle(reset_target);
+    writeback_force = 1'b1;
+    core_reset_assert();
+    reset_start = $realtime;
+    repeat (79)
+      @(posedge clk);
+    core_reset_release();
+    reset_end = $realtime;
+    writeback_force = 1'b0;
+    resume_after_core_reset(waiting);
+    judge_traffic(reset_start, reset_end, Q0, 32'h0, "core reset alone");
+    check_after_reset("core reset alone");
+    note("core reset alone checked");
+
+    // APB reset alone during six back-to-back stages, with a write in progress
+    prepare_p1_copy_a();
+    void'(fill_random(0));
+    wait_quiet();
+    first = forward(0, 1);
+    void'(fill_random(1));
+    for (int stage = 2; stage <= 5; stage++)
+      void'(forward(0, stage));
+    void'(drain(1));
+    last = forward(0, 6);
+    wait_accepted(first + 2);
+    clock_cycles(50);
+    fork
+      apb_access(1'b1, REG_MOD1, 32'h1234_5678, rdata, slverr, done, 1'b1);
+      begin
+        @(negedge pclk);
+        #(25.0);
+        apb_reset_assert();
+      end
+    join
+    if (done)
+      fail("the APB write completed before the APB reset; the case was not exercised");
+    if (apb_psel !== 1'b1 || apb_penable !== 1'b1)
+      fail("APB access phase not held during the reset");
+    apb_reset_release_after(4);
+    apb_access(1'b0, REG_MOD0, '0, rdata, slverr, done, 1'b0, 1'b1);
+    if (!done || slverr || rdata !== Q0)
+      fail($sformatf("first access after the APB reset: done %b pslverr %b MOD0 %08h", done, slverr, rdata));
+    apb_read(REG_MOD1, rdata);
+    if (rdata !== Q1 && rdata !== 32'h1234_5678)
+      fail($sformatf("MOD1 %08h after an aborted write", rdata));
+    set_modulus(1, Q1);
+    apb_expect(REG_MOD1, Q1, "MOD1 after the APB reset");
+    wait_quiet();
+    if (bf_latency <= 6 && pass_cycles(first, last) != 6 * BEATS)
+      fail($sformatf("stages during the APB reset took %0d cycles, not %0d", pass_cycles(first, last), 6 * BEATS));
+    void'(drain(0));
+    wait_quiet();
+    check_error("APB reset alone");
+    note("APB reset alone checked");
+
+    // Both resets: together, core first, APB first
+    for (int order = 0; order < 3; order++) begin
+      prepare_p1_copy_a();
+      start_reset_traffic(order == 0, waiting);
+      apb_traffic_on = 1'b1;
+      fork
+        apb_traffic(REG_MOD0);
+      join_none
+      wait_for_cycle(reset_target);
+      writeback_force = 1'b1;
+      fork
+        begin
+          if (order == 2)
+            #(15.0);
+          core_reset_assert();
+          reset_start = $realtime;
+          repeat (31)
+            @(posedge clk);
+          core_reset_release();
+          reset_end = $realtime;
+          writeback_force = 1'b0;
+        end
+        begin
+          @(posedge clk);
+          #(0.25 * clk_period);
+          if (order == 1)
+            #(10.0);
+          apb_reset_assert();
+          apb_reset_release_after(4);
+        end
+      join
+      resume_after_core_reset(waiting);
+      judge_traffic(reset_start, reset_end, Q0, 32'h0, $sformatf("both resets, order %0d", order));
+      check_after_reset($sformatf("both resets, order %0d", order));
+      note($sformatf("both resets in order %0d checked", order));
+    end
+  endtask
+
+  // Core reset in mid-transform with the butterfly model still returning beats
+  task automatic test_reset_ntt();
+    int latencies [2];
+    int tags [$];
+    int held;
+    int sent;
+    poly_t x;
+
+    latencies = '{6, 24};
+    foreach (latencies[round]) begin
+      bf_latency = latencies[round];
+      program_moduli();
+      prepare_p1_copy_a();
+      void'(fill_random(0));
+      wait_quiet();
+      tags.delete();
+      for (int stage = 1; stage <= 12; stage++)
+        tags.push_back(forward(0, stage));
+      wait_accepted(tags[2]);
+      clock_cycles(100);
+      if (!command_busy)
+        fail("no stage was waiting at the port when the reset came");
+      held = command_now.tag;
+      sent = writebacks_sent;
+      core_reset_assert();
+      command_queue.delete();
+      repeat (31)
+        @(posedge clk);
+      if (writebacks_sent == sent)
+        fail("the butterfly model returned nothing during the reset");
+      core_reset_release();
+      wait_accepted(held, 100);
+      wait_quiet();
+      check_error($sformatf("a core reset in mid-transform at latency %0d", bf_latency));
+
+      // A new transform on fresh data, and P1 untouched
+      program_moduli();
+      random_poly(0, x);
+      fill_source = x;
+      void'(fill_staged(0));
+      void'(forward(0, 1));
+      void'(forward(0, 2));
+      void'(inverse(0, 2));
+      void'(inverse(0, 1));
+      void'(drain(0));
+      void'(drain(1));
+      wait_quiet();
+      compare_model(0, x, "round trip after the reset");
+      check_error($sformatf("passes after a core reset at latency %0d", bf_latency));
+      note($sformatf("core reset in mid-transform at butterfly latency %0d checked", bf_latency));
+    end
+    bf_latency = 6;
+  endtask
+
+  // Each reset asserted in every cycle of an APB access
+  task automatic test_reset_sweep();
+    int span;
+    realtime started;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] previous;
+    bit slverr;
+    bit done;
+    bit write;
+
+    // The sweep spans a whole access, measured here with its idle cycles before and after
+    program_moduli();
+    started = $realtime;
+    apb_read(REG_MOD0, rdata);
+    span = int'(($realtime - started) / clk_period) + 4;
+    note($sformatf("an APB access takes %0.1f ns; the reset sweeps %0d steps", $realtime - started, span));
+
+    // Core reset in every cycle of an access, writes and reads taking turns. A write hit by the reset may
+    // complete either way but never lands after it; a read gives the old value, or 0, or pslverr.
+    for (int delay = 0; delay < span; delay++) begin
+      write = delay % 2 == 0;
+      value = 32'hA5A5_0000 + delay;
+      if (!write)
+        apb_write(REG_MOD1, Q1);
+      fork
+        if (write)
+          apb_access(1'b1, REG_MOD0, value, rdata, slverr, done);
+        else
+          apb_access(1'b0, REG_MOD1, '0, rdata, slverr, done);
+        begin
+          @(negedge pclk);
+          repeat (delay)
+            @(posedge clk);
+          core_reset(32);
+        end
+      join
+      if (!done)
+        fail($sformatf("%s with a core reset %0d cycles in did not complete", write ? "write" : "read", delay));
+      else if (!write && !slverr && rdata !== Q1 && rdata !== 32'h0)
+        fail($sformatf("read with a core reset %0d cycles in gave %08h", delay, rdata));
+      repeat (4)
+        @(posedge pclk);
+      apb_expect(write ? REG_MOD0 : REG_MOD1, 32'h0,
+                 $sformatf("%s after a core reset %0d cycles into an access", write ? "MOD0" : "MOD1", delay));
+    end
+    program_moduli();
+
+    // APB reset in every cycle of an access, then an access in the first cycle after it. The aborted write
+    // has taken effect or not; the read after the reset must be exact.
+    previous = Q0;
+    for (int delay = 0; delay < span; delay++) begin
+      write = delay % 2 == 0;
+      value = 32'h5A5A_0000 + delay;
+      fork
+        begin
+          if (write)
+            apb_access(1'b1, REG_MOD0, value, rdata, slverr, done, 1'b1);
+          else
+            apb_access(1'b0, REG_MOD1, '0, rdata, slverr, done, 1'b1);
+          if (done) begin
+            @(negedge pclk);
+            apb_psel = 1'b0;
+            apb_penable = 1'b0;
+          end
+        end
+        begin
+          @(negedge pclk);
+          #(1.0 * delay + 0.3);
+          apb_reset_assert();
+        end
+      join
+      if (presetn)
+        wait (!presetn);
+      apb_reset_release_after(4);
+      apb_access(1'b0, REG_MOD0, '0, rdata, slverr, done, 1'b0, 1'b1);
+      if (!done || slverr || rdata !== previous && !(write && rdata === value))
+        fail($sformatf("first read after an APB reset %0d ns into a %s: done %b pslverr %b MOD0 %08h", delay,
+                       write ? "write" : "read", done, slverr, rdata));
+      previous = rdata;
+    end
+    apb_expect(REG_MOD1, Q1, "MOD1 after the APB reset sweep");
+
+    set_modulus(0, Q0);
+    apb_expect(REG_MOD0, Q0, "MOD0 after the sweep");
+    void'(fill_random(0));
+    void'(forward(0, 1));
+    void'(drain(0));
+    wait_quiet();
+    check_error("the reset sweep");
+  endtask
