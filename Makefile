@@ -171,7 +171,7 @@ SIGNOFF := signoff
 ci_function = build/signoff/ci
 ci: ci-function ci-flow ci-early
 ci-function:
-	$(SIGNOFF) run signoff/pmem.toml -j $(THREADS) --only lock,design,bench --out $(ci_function)/pmem
+	$(SIGNOFF) run signoff/pmem.toml -j $(THREADS) --only lock,design,bench,mutants --out $(ci_function)/pmem
 	$(SIGNOFF) run signoff/pmem_bank.toml -j $(THREADS) --only lock,design --out $(ci_function)/pmem_bank
 ci-flow: check-pmem_bank equivalence
 ci-early: $(BUILD)/pmem_bank/place/place.def $(BUILD)/pmem/synth/synth.v
