@@ -21,3 +21,7 @@ pmem,7,groute,85.9,0.0,,61,,4726.2,29914,trial global route of the placed databa
 pmem_bank,5,cts,8.1,0.0,28.1,,,2312.5,14042,skew bound 25 ps, SRAM clock pins on the register tree, repair at slow and fast; fast-corner hold +8.6 ps
 pmem_bank,5,route,23.5,0.0,8.8,0,0,2352.5,14357,extracted, both corners (hold is the fast corner's); router violations 1374 to 0 by iteration 5; antenna 0
 pmem_bank,5,signoff,27.9,0.0,9.3,0,0,2352.5,14357,sign-off run: every layout, timing and deck check passes; coverage 85.7% of branches, mutants 14 of 30 and 11 of 20 (one bench run only)
+pmem,8,place,60.6,0.0,-4.6,,,4756.6,29992,placed again after the M8 and M9 straps got 1.0 um of spacing; SLVT 2.4%
+pmem,8,cts,-105.4,-372.9,6.3,,,4977.1,35754,routed bank views; skew bound 25 ps; banks on the tree by their insertion delay; repair at slow and fast (hold is the fast corner's); 14 failing ends
+pmem,8,route,-45.5,-74.6,7.1,0,0,5493.6,41600,extracted at both corners; no neighbour cures over the banks; reserve 10% on M2 M4 M6; scan pass-through into banks 3 and 7 (-45.5 and -28 ps) and three bf_wb_data lane registers (-0.9 ps at most) fail setup
+pmem_bank,5,signoff-record,27.9,0.0,9.3,0,0,2352.5,14357,sign-off with the twelve-run bench and --record: 26 checks pass (coverage 100%); mutants 20 of 30 caught, open
