@@ -78,7 +78,7 @@ begin
   transfer.active := false;
 end;
 
--- contract rules for the command at the port
+-- ordering rules for the command at the port
 function may_start(kind: kind_t): boolean;
 begin
   switch kind
