@@ -4,12 +4,21 @@
 
 include tools/stages.mk
 
-POST_LEVELS := pmem_bank
+POST_LEVELS := pmem_bank pmem
+PARTITIONS := pmem_bank
+
+# Views that the stages after placement time each level with
+# The top reads the routed bank's views as plain files, so a top run never
+# redoes the bank. views-final-pmem_bank writes them.
+routed_bank_views := $(BUILD)/pmem_bank/final/views
+post_libs_pmem_bank := $(macro_libs_pmem_bank)
+post_libs_pmem := $(sram_lib) $(addprefix $(routed_bank_views)/,pmem_bank.lef pmem_bank_SS.lib pmem_bank_TT.lib pmem_bank_FF.lib)
 
 orfs_post = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/post_place.mk WORK_HOME=$(BUILD)/$(1)/orfs \
-  $(call orfs_settings,$(1)) CONSTRAINTS_SDC=$(sdc_$(1)) $(FLOW_TOOLS) $(POST_PLACE_TOOLS)
-post_settings = $(call orfs_settings,$(1)) $(POST_PLACE_TOOLS)
+  $(call orfs_settings,$(1)) CONSTRAINTS_SDC=$(sdc_$(1)) $(FLOW_TOOLS) $(post_tools)
+post_settings = $(call orfs_settings,$(1)) $(post_tools)
+post_tools = $(POST_PLACE_TOOLS)$(if $(POST_PLACE_TOOLS_$(1)), $(POST_PLACE_TOOLS_$(1)))
 
 # Settings of one stage: the lines of post_place.mk under its heading
 post_part = <(awk 'BEGIN {keep = 1} /^\# [A-Za-z]+$$/ {keep = ($$0 ~ /^\# ($(2))$$/)} keep' flow/$(1)/post_place.mk)
@@ -28,7 +37,7 @@ endef
 
 # Clock tree and timing repair at both corners
 $(BUILD)/%/cts/inputs.sha: $(BUILD)/%/place/place.def FORCE
-	$(call write_stamp,$(call results,$*)/3_place.odb $(sdc_$*) $(macro_libs_$*) $(cts_scripts) \
+	$(call write_stamp,$(call results,$*)/3_place.odb $(sdc_$*) $(post_libs_$*) $(cts_scripts) $(level_scripts_$*) \
 	  $(call post_part,$*,Corners|Clock),$(call post_settings,$*))
 
 $(BUILD)/%/cts/cts.def: $(BUILD)/%/cts/inputs.sha
@@ -39,7 +48,7 @@ $(BUILD)/%/cts/cts.def: $(BUILD)/%/cts/inputs.sha
 
 # Global and detailed routing, antenna repair and fill
 $(BUILD)/%/route/inputs.sha: $(BUILD)/%/cts/cts.def FORCE
-	$(call write_stamp,$(call results,$*)/4_cts.odb $(sdc_$*) $(macro_libs_$*) $(post_scripts) \
+	$(call write_stamp,$(call results,$*)/4_cts.odb $(sdc_$*) $(post_libs_$*) $(post_scripts) $(level_scripts_$*) \
 	  $(call post_part,$*,Corners|Routing),$(call post_settings,$*))
 
 $(BUILD)/%/route/route.def: $(BUILD)/%/route/inputs.sha
@@ -52,7 +61,7 @@ $(BUILD)/%/route/route.def: $(BUILD)/%/route/inputs.sha
 # The report and the views read the flow's own extraction, once for each
 # corner.
 $(BUILD)/%/final/inputs.sha: $(BUILD)/%/route/route.def FORCE
-	$(call write_stamp,$(call results,$*)/5_route.odb $(sdc_$*) $(macro_libs_$*) $(post_scripts) \
+	$(call write_stamp,$(call results,$*)/5_route.odb $(sdc_$*) $(post_libs_$*) $(post_scripts) $(level_scripts_$*) \
 	  $(call post_part,$*,Corners|Finishing),$(call post_settings,$*))
 
 $(BUILD)/%/final/final.def: $(BUILD)/%/final/inputs.sha
@@ -78,9 +87,9 @@ $(BUILD)/$(1)/final/views/$(1)_$(2).lib: $(BUILD)/$(1)/final/final.def flow/comm
 	  VIEW_SPEF=$(BUILD)/$(1)/final/final.spef \
 	  > $$(@D)/views_$(2).log 2>&1 || { tail -30 $$(@D)/views_$(2).log; exit 1; }
 endef
-$(foreach level,$(POST_LEVELS),$(foreach corner,$(view_corners),\
+$(foreach level,$(PARTITIONS),$(foreach corner,$(view_corners),\
   $(eval $(call final_view,$(level),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))))))
-$(foreach level,$(POST_LEVELS),$(eval $(BUILD)/$(level)/final/views/$(level).lef: $(BUILD)/$(level)/final/views/$(level)_SS.lib))
+$(foreach level,$(PARTITIONS),$(eval $(BUILD)/$(level)/final/views/$(level).lef: $(BUILD)/$(level)/final/views/$(level)_SS.lib))
 
 # Layout picture of the routed level
 $(BUILD)/%/final/layout.png: $(BUILD)/%/final/final.def flow/common/save_image.tcl
@@ -90,11 +99,31 @@ $(BUILD)/%/final/layout.png: $(BUILD)/%/final/final.def flow/common/save_image.t
 	  RUN_LOG_NAME_STEM=image_final DEF_FILE=$< IMAGE=$@ \
 	  IMAGE_WIDTH=$(image_width_$*) > $(@D)/image.log 2>&1
 
+# Picture for the documents, cut to 32 colours
+doc/images/%_final.png: $(BUILD)/%/final/layout.png
+	convert $< -colors 32 -strip PNG8:$@
+
 # Levels and stages by name
 $(foreach level,$(POST_LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/cts/cts.def))
 $(foreach level,$(POST_LEVELS),$(eval route-$(level): $(BUILD)/$(level)/route/route.def))
 $(foreach level,$(POST_LEVELS),$(eval final-$(level): $(BUILD)/$(level)/final/final.def))
-$(foreach level,$(POST_LEVELS),$(eval views-final-$(level): \
+$(foreach level,$(PARTITIONS),$(eval views-final-$(level): \
   $(foreach corner,SS TT FF,$(BUILD)/$(level)/final/views/$(level)_$(corner).lib)))
 $(foreach level,$(POST_LEVELS),$(eval image-final-$(level): $(BUILD)/$(level)/final/layout.png))
-.PHONY: $(foreach stage,cts route final views-final image-final,$(addprefix $(stage)-,$(POST_LEVELS)))
+.PHONY: $(foreach stage,cts route final image-final,$(addprefix $(stage)-,$(POST_LEVELS)))
+.PHONY: $(addprefix views-final-,$(PARTITIONS))
+
+# Top level
+# Its stages time the banks by their routed views, which must exist first.
+# The supply bumps are written from the final DEF for the drop analysis.
+level_scripts_pmem := flow/common/cts_blocks.tcl flow/common/upper_rc.tcl flow/common/route_reserve.tcl tools/global_route.tcl
+$(BUILD)/pmem/cts/inputs.sha: | routed-bank-views
+routed-bank-views:
+	@for file in $(post_libs_pmem); do \
+	  test -f $$file || { echo "missing $$file: make views-final-pmem_bank"; exit 1; }; done
+.PHONY: routed-bank-views
+
+$(BUILD)/pmem/final/power_sources.toml: $(BUILD)/pmem/final/final.def flow/pmem/bumps.py
+	python3 flow/pmem/bumps.py --def $< --out $@
+final-pmem: $(BUILD)/pmem/final/power_sources.toml
+image-final-pmem: doc/images/pmem_final.png

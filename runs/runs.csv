@@ -25,3 +25,4 @@ pmem,8,place,60.6,0.0,-4.6,,,4756.6,29992,placed again after the M8 and M9 strap
 pmem,8,cts,-105.4,-372.9,6.3,,,4977.1,35754,routed bank views; skew bound 25 ps; banks on the tree by their insertion delay; repair at slow and fast (hold is the fast corner's); 14 failing ends
 pmem,8,route,-45.5,-74.6,7.1,0,0,5493.6,41600,extracted at both corners; no neighbour cures over the banks; reserve 10% on M2 M4 M6; scan pass-through into banks 3 and 7 (-45.5 and -28 ps) and three bf_wb_data lane registers (-0.9 ps at most) fail setup
 pmem_bank,5,signoff-record,27.9,0.0,9.3,0,0,2352.5,14357,sign-off with the twelve-run bench and --record: 26 checks pass (coverage 100%); mutants 20 of 30 caught, open
+pmem,8,signoff,-45.8,-74.2,4.8,0,0,5493.6,41600,sign-off FAIL: slack (scan_in[5] to u_bank3 and scan_in[9] to u_bank7), ir (3.39% fed over all M9 straps), coverage 86.5%, mutants 12 of 30, levels (bank run FAIL), record (no row); drc on 236 windows, routing, lvs, grid, power and clocks pass; 246.6 mW
