@@ -3,7 +3,7 @@ PMEM integration notes
 
 PMEM is one NTT cluster's coefficient store, so the accelerator places it sixteen times. It is a hard block with eight placements of one hardened partition (``pmem_bank``) inside it. The ports, registers and protocols are in doc/interface.rst, and the floorplan and the reasons behind it in doc/specification.rst.
 
-The design is not signed off. The bank partition is routed and passes its sign-off run on every layout, timing and deck check, while its testbench coverage and mutant score are still short. The top level is placed, and its routing is in progress. The last section lists what is open, and runs/ holds the figures of every run.
+The design is not signed off. The bank partition is routed and passes its sign-off run on every layout, timing and deck check, while its testbench coverage and mutant score are still short. The top level is routed with the banks merged into its GDS, and its sign-off run still fails setup on two scan paths and the top's share of the IR drop. The last section lists what is open, and runs/ holds the figures of every run.
 
 Hand-off views
 --------------
@@ -122,7 +122,7 @@ Not yet signed off
 The design is not signed off, and these items are open:
 
 * The bank partition (92.88 by 99.36 um, 14,357 cells routed) has GDS and timing views at SS, TT and FF. Its sign-off run passes every layout, timing and deck check: setup +27.9 ps at SS, hold +9.3 ps at FF, IR drop 0.36% against its 0.5%, and DRC and LVS. It misses on the testbench's branch coverage (85.7%, at least 90%) and mutants (46.7%, 14 of 30 caught, at least 85%), with the workload as the only bench run of that configuration. The fast-corner hold margin of 9.3 ps will shrink to a few picoseconds once the bank is timed flat inside the top (runs/pmem_bank_5.rst).
-* The top (412.128 by 273.24 um, 29,914 cells placed) meets setup at placement by +71.2 ps with ideal clocks. A trial global route found 61 tracks over in the middle of the band (runs/pmem_5.rst). Its clock tree and routing are in progress, and its sign-off and flat timing across both levels are still to run.
+* The top (412.128 by 273.24 um, 29,914 cells placed) meets setup at placement by +71.2 ps with ideal clocks. A trial global route found 61 tracks over in the middle of the band (runs/pmem_5.rst). Routed (runs/pmem_8.rst), it has no overflow and no router violation, and its sign-off run passes DRC and LVS but misses setup by 45.8 ps on the scan paths from the west edge to banks 3 and 7 and the IR drop (3.39% against 2.0%). Flat timing across both levels is still to run.
 * The SRAM has only a typical timing view and no layout. Its timing is derated by 10%, and all figures that rest on it are estimates.
 * The south-edge pin file, the chain order and the top's power and IR drop come only from the routed top.
 * The scan shift simulation through every chain and the four-state simulation after reset have not been run.

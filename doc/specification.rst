@@ -245,7 +245,7 @@ The plan estimated 20,000 cells a partition and 16,000 at the top, about 176,000
      - 16,000
      - 18,492
      - 29,914
-     - in progress
+     - 41,600
    * - top, registers
      -
      - 5,848
@@ -427,4 +427,4 @@ figure                   meaning                                                
 Status
 ~~~~~~
 
-The design is not signed off. ``python3 model/pmem_model.py check`` passes all ten of its proofs, and the gate and occupancy figures above are its results. Both Murphi models pass. The bank partition is routed, with GDS and timing views at SS, TT and FF, and its sign-off run passes every layout, timing and deck check (setup +27.9 ps at SS, hold +9.3 ps at FF, IR drop 0.36%, DRC and LVS), while the bench's branch coverage and mutant score still miss their limits. The top is placed (setup +71.2 ps) and its routing is in progress. runs/ holds every figure of both levels. The scan shift simulation, the four-state simulation and flat timing across both levels have not been run yet. Figures above that rest on the typical-only SRAM model or on cell estimates are marked as estimates.
+The design is not signed off. ``python3 model/pmem_model.py check`` passes all ten of its proofs, and the gate and occupancy figures above are its results. Both Murphi models pass. The bank partition is routed, with GDS and timing views at SS, TT and FF, and its sign-off run passes every layout, timing and deck check (setup +27.9 ps at SS, hold +9.3 ps at FF, IR drop 0.36%, DRC and LVS), while the bench's branch coverage and mutant score still miss their limits. The top is routed (runs/pmem_8.rst): its sign-off run misses setup by 45.8 ps on two scan paths and the top's IR-drop share (3.39% against 2.0%). runs/ holds every figure of both levels. The scan shift simulation, the four-state simulation and flat timing across both levels have not been run yet. Figures above that rest on the typical-only SRAM model or on cell estimates are marked as estimates.
