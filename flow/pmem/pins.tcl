@@ -17,18 +17,26 @@ foreach index {0 1 2 3} {
 lassign [bank_place 4] x y orient width height
 set band_low [expr {$y + $height}]
 
-# Butterfly and fill/drain lanes
+# Butterfly and fill/drain lanes, with each bank's scan pass-through in the
+# middle of its column, straight across the edge strip from the bank's own
+# scan pins, which sit in the middle of its band-facing edge
 foreach column {0 1 2 3} span $columns {
   lassign $span west east
   set middle [expr {($west + $east) / 2.0}]
   set low [expr {128 * $column}]
   set high [expr {$low + 127}]
-  place_pin_row [list "bf_rd_data\[$high:$low\]"] bottom [expr {$west + 0.5}] [expr {$middle - 0.25}]
-  place_pin_row [list "bf_wb_data\[$high:$low\]"] bottom [expr {$middle + 0.25}] [expr {$east - 0.5}]
+  place_pin_row [list "bf_rd_data\[$high:$low\]"] bottom [expr {$west + 0.5}] [expr {$middle - 0.75}]
+  place_pin_row [list "bf_wb_data\[$high:$low\]"] bottom [expr {$middle + 0.75}] [expr {$east - 0.5}]
   set low [expr {64 * $column}]
   set high [expr {$low + 63}]
-  place_pin_row [list "fd_fill_data\[$high:$low\]"] top [expr {$west + 0.5}] [expr {$middle - 0.25}]
-  place_pin_row [list "fd_drain_data\[$high:$low\]"] top [expr {$middle + 0.25}] [expr {$east - 0.5}]
+  place_pin_row [list "fd_fill_data\[$high:$low\]"] top [expr {$west + 0.5}] [expr {$middle - 0.75}]
+  place_pin_row [list "fd_drain_data\[$high:$low\]"] top [expr {$middle + 0.75}] [expr {$east - 0.5}]
+  set north [expr {$column + 2}]
+  set south [expr {$column + 6}]
+  place_pin_at "scan_in\[$north\]" top [expr {$middle - 0.25}]
+  place_pin_at "scan_out\[$north\]" top [expr {$middle + 0.25}]
+  place_pin_at "scan_in\[$south\]" bottom [expr {$middle - 0.25}]
+  place_pin_at "scan_out\[$south\]" bottom [expr {$middle + 0.25}]
 }
 
 # Lane handshakes in the gap between columns 1 and 2, the middle of the
@@ -41,7 +49,7 @@ place_pin_row {fd_fill_valid fd_fill_ready fd_drain_valid fd_drain_ready} top \
 
 # West edge across the band, clock in the middle
 set middle [expr {($band_low + $band_high) / 2.0}]
-place_pin_row {scan_in scan_out scan_en test_mode presetn pclk apb_psel apb_penable apb_pwrite
+place_pin_row {scan_in[1:0] scan_out[1:0] scan_en test_mode presetn pclk apb_psel apb_penable apb_pwrite
   apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr rst_n} \
   left [expr {$band_low + 1.0}] [expr {$middle - 0.5}]
 place_pin_at clk left $middle
