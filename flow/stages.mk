@@ -55,12 +55,33 @@ $(BUILD)/%/route/route.def: $(BUILD)/%/route/inputs.sha
 	@echo "routing of $*"
 	rm -f $(@D)/route.def $(@D)/route.v $(@D)/route.spef
 	$(call orfs_post,$*) do-route > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
+	cp $(call results,$*)/5_route.odb $(call results,$*)/5_route_routed.odb
 	$(call corner_report,$*,route,5_route.odb,extracted)
+
+# Timing ECO of the routed database
+# Levels named in ECO_LEVELS pass through it on their way to finishing. It
+# reads the routed stage's own copy, so that it can be run again.
+ECO_LEVELS := pmem
+eco_scripts := flow/common/eco.tcl flow/common/route_reserve.tcl
+$(BUILD)/%/eco/inputs.sha: $(BUILD)/%/route/route.def FORCE
+	$(call write_stamp,$(call results,$*)/5_route_routed.odb $(BUILD)/$*/route/route.spef $(sdc_$*) $(post_libs_$*) \
+	  $(eco_scripts) $(level_scripts_$*) $(call post_part,$*,Corners|Routing),$(call post_settings,$*))
+
+$(BUILD)/%/eco/eco.def: $(BUILD)/%/eco/inputs.sha
+	@echo "timing ECO of $*"
+	rm -f $(@D)/eco.*
+	$(call orfs_post,$*) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SOURCE_ODB=5_route_routed.odb ECO_RESULT_ODB=5_route.odb ECO_SPEF=$(BUILD)/$*/route/route.spef \
+	  ECO_DIR=$(@D) > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
+	grep -E "FLW-0950|DRT-0199|Number of violations" $(@D)/flow.log | tail -3
+	$(call corner_report,$*,eco,5_route.odb,extracted)
 
 # Final database, extraction, GDS and report
 # The report and the views read the flow's own extraction, once for each
 # corner.
-$(BUILD)/%/final/inputs.sha: $(BUILD)/%/route/route.def FORCE
+final_source = $(if $(filter $(1),$(ECO_LEVELS)),eco/eco.def,route/route.def)
+.SECONDEXPANSION:
+$(BUILD)/%/final/inputs.sha: $(BUILD)/%/$$(call final_source,$$*) FORCE
 	$(call write_stamp,$(call results,$*)/5_route.odb $(sdc_$*) $(post_libs_$*) $(post_scripts) $(level_scripts_$*) \
 	  $(call post_part,$*,Corners|Finishing),$(call post_settings,$*))
 
@@ -106,16 +127,16 @@ doc/images/%_final.png: $(BUILD)/%/final/layout.png
 # Levels and stages by name
 $(foreach level,$(POST_LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/cts/cts.def))
 $(foreach level,$(POST_LEVELS),$(eval route-$(level): $(BUILD)/$(level)/route/route.def))
+$(foreach level,$(ECO_LEVELS),$(eval eco-$(level): $(BUILD)/$(level)/eco/eco.def))
 $(foreach level,$(POST_LEVELS),$(eval final-$(level): $(BUILD)/$(level)/final/final.def))
 $(foreach level,$(PARTITIONS),$(eval views-final-$(level): \
   $(foreach corner,SS TT FF,$(BUILD)/$(level)/final/views/$(level)_$(corner).lib)))
 $(foreach level,$(POST_LEVELS),$(eval image-final-$(level): $(BUILD)/$(level)/final/layout.png))
-.PHONY: $(foreach stage,cts route final image-final,$(addprefix $(stage)-,$(POST_LEVELS)))
+.PHONY: $(foreach stage,cts route final image-final,$(addprefix $(stage)-,$(POST_LEVELS))) $(addprefix eco-,$(ECO_LEVELS))
 .PHONY: $(addprefix views-final-,$(PARTITIONS))
 
 # Top level
 # Its stages time the banks by their routed views, which must exist first.
-# The supply bumps are written from the final DEF for the drop analysis.
 level_scripts_pmem := flow/common/cts_blocks.tcl flow/common/upper_rc.tcl flow/common/route_reserve.tcl tools/global_route.tcl
 $(BUILD)/pmem/cts/inputs.sha: | routed-bank-views
 routed-bank-views:
@@ -123,7 +144,23 @@ routed-bank-views:
 	  test -f $$file || { echo "missing $$file: make views-final-pmem_bank"; exit 1; }; done
 .PHONY: routed-bank-views
 
-$(BUILD)/pmem/final/power_sources.toml: $(BUILD)/pmem/final/final.def flow/pmem/bumps.py
-	python3 flow/pmem/bumps.py --def $< --out $@
-final-pmem: $(BUILD)/pmem/final/power_sources.toml
+# Supply bumps and the drop estimate at the floorplan
+# The bump plan follows the M9 straps of the floorplan. Sign-off reads the
+# committed copy, signoff/pmem.bumps.toml, and compares it with this one.
+$(BUILD)/pmem/floorplan/bumps.toml: $(BUILD)/pmem/floorplan/floorplan.def flow/pmem/bumps.py
+	python3 flow/pmem/bumps.py --def $< --toml $@ --tcl $(@D)/bumps.tcl
+$(BUILD)/pmem/floorplan/ir_estimate.log: $(BUILD)/pmem/floorplan/bumps.toml flow/pmem/ir_estimate.tcl
+	$(call orfs,pmem) run RUN_SCRIPT=$(ROOT)/flow/pmem/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate \
+	  ESTIMATE_ODB=2_floorplan.odb ESTIMATE_DIR=$(@D) BUMP_POINTS=$(@D)/bumps.tcl BANK_MW=$(BANK_MW) \
+	  > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
+	mv $@.new $@
+	grep -E "^Net|^Percentage drop" $@
+bumps: $(BUILD)/pmem/floorplan/bumps.toml
+	cp $< signoff/pmem.bumps.toml
+ir-estimate-pmem: $(BUILD)/pmem/floorplan/ir_estimate.log
+.PHONY: bumps ir-estimate-pmem
+
+# Power of one bank in the estimate, from the bank's own sign-off run (bank run 5)
+BANK_MW := 28.0
+
 image-final-pmem: doc/images/pmem_final.png

@@ -39,6 +39,11 @@ export ROUTE_RESERVE        = 0.1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# The timing ECO after routing repairs setup to a margin of 10 ps, since
+# sign-off's slack has come out up to 5 ps from the flow's on the same
+# extraction.
+export ECO_SETUP_MARGIN = 10
+
 # Finishing
 # The banks come in from their own GDS. Their SRAMs have no layout and
 # stay empty cells, as in the bank.

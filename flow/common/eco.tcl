@@ -1,0 +1,116 @@
+# Timing ECO on the routed database
+# Repair reads the extraction of the routed stage at both corners. Cells
+# that the repair leaves alone keep their place, and only the nets whose
+# pins were added, removed, resized or moved lose their wires and are
+# routed again.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE_ODB)
+set ::clock_tree_built 1
+set ::free_test_controls 0
+read_sdc $::env(CONSTRAINTS_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+set block [ord::get_db_block]
+remove_fillers
+
+# Cells and connections before the repair
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [cell_state $inst]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [net_pins $net]
+  }
+}
+
+# Routing settings, as the routing stage had them
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_COMMON)/route_reserve.tcl
+global_route -start_incremental
+
+# Setup repair at both corners
+# Setup is repaired with the test controls held as in functional mode,
+# since with scan enable free its tree to the pclk flops, which only shift
+# at 100 MHz, is the worst end and takes the repair's effort.
+report_worst_slack -max
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+
+# Hold repair, shift paths included
+foreach port [all_inputs] {
+  unset_case_analysis $port
+}
+set ::free_test_controls 1
+read_sdc $::env(CONSTRAINTS_SDC)
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Legal places for new and resized cells only
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [cell_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets to route again
+array set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne [cell_state $inst]} {
+    set changed($name) 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[info exists changed([[$iterm getInst] getName])]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 950 "[array size changed] cells new, resized or moved; $rerouted nets routed again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -verbose 1
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/$::env(ECO_RESULT_ODB)
