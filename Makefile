@@ -164,14 +164,15 @@ check-%: $(BUILD)/%/place/place.def
 check_lefs_pmem := --lef $(bank_views)/pmem_bank.lef
 
 # Continuous integration
-# The bench, the bank flow through placement with its checks and the
-# equivalence proof, and the early sign-off of both levels: the bank on its
-# placed DEF, the top on its synthesized netlist with the placed bank's views.
+# The bench with its coverage and mutants, the bank flow through placement
+# with its checks and the equivalence proof, and the early sign-off of both
+# levels: the bank on its placed DEF, the top on its synthesized netlist
+# with the placed bank's views.
 SIGNOFF := signoff
 ci_function = build/signoff/ci
 ci: ci-function ci-flow ci-early
 ci-function:
-	$(SIGNOFF) run signoff/pmem.toml -j $(THREADS) --only lock,design,bench,mutants --out $(ci_function)/pmem
+	$(SIGNOFF) run signoff/pmem.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(ci_function)/pmem
 	$(SIGNOFF) run signoff/pmem_bank.toml -j $(THREADS) --only lock,design --out $(ci_function)/pmem_bank
 ci-flow: check-pmem_bank equivalence
 ci-early: $(BUILD)/pmem_bank/place/place.def $(BUILD)/pmem/synth/synth.v
@@ -205,3 +206,4 @@ clean-%:
 	rm -rf $(BUILD)/$*
 .PHONY: $(addprefix clean-,$(LEVELS))
 -include flow/stages.mk
+-include flow/handoff.mk
