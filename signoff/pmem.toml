@@ -1,4 +1,5 @@
-include = "signoff/pmem.limits.toml"
+# The supply bumps, written by make bumps from the floorplan
+include = ["signoff/pmem.limits.toml", "signoff/pmem.bumps.toml"]
 design = "design.json"
 
 # Where the partition's views are; CI's early run points them at the placed bank's with -D
@@ -72,3 +73,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top chains are stitched after placement, and the clock gates' test enable is low in functional use"
+
+# Generated files that are committed, against the copies that each build writes
+[[rebuilt]]
+committed = "doc/south_pin_order.csv"
+built = "build/handoff/pmem/south_pin_order.csv"
+
+[[rebuilt]]
+committed = "doc/south_pin_order.rst"
+built = "build/handoff/pmem/south_pin_order.rst"
+
+[[rebuilt]]
+committed = "doc/bank_mapping.rst"
+built = "build/handoff/pmem/bank_mapping.rst"
+
+[[rebuilt]]
+committed = "signoff/pmem.bumps.toml"
+built = "build/pmem/floorplan/bumps.toml"
