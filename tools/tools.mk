@@ -18,6 +18,9 @@ SYNTHESIZE = $(GATESYN) $(TOOLS_DIR)/synth.tcl
 FLOW_TOOLS  = OPENROAD_EXE=$(LAYPNR)
 LAYOUT_TCL  = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 
+# Static timing of the project's own checks, a batch session on 4 threads
+STA_TCL = $(LAYPNR) -no_init -no_splash -threads 4 -exit
+
 # Four-state simulation without cell timing: $(1) file list, $(2) top
 # module, $(3) seed
 SIMULATE_FOUR_STATE = $(POPPY) sim --threads 4 -nospecify -f $(1) --top $(2) --seed $(3)
