@@ -1,0 +1,150 @@
+Own sign-off checks
+===================
+
+The sign-off command signs off each level of PMEM on its own: the bank partition ``pmem_bank`` and the top ``pmem``, which places it eight times as ``u_bank0`` to ``u_bank7``. A few of the specification's targets span both levels or are not measured by the command, so we check them with scripts of our own. They read only the folders that ``signoff run`` writes for each level (``layout/final.v``, ``layout/final.def``, ``parasitics/CORNER.spef`` and ``report.json``) and the constraint files, and change nothing but their own row in ``signoff/pending``.
+
+Running them
+------------
+
+``make own-checks`` runs every check, goes on past a failure, and fails at the end if any check failed. Each check is also a target of its own. The inputs are make variables, and the sign-off folders default to those of ``make signoff``. To try the checks on other runs, name them on the command line::
+
+    make own-checks TOP_SIGNOFF=build/signoff/pmem.full BANK_SIGNOFF=build/signoff/pmem_bank.rec
+
+================  =================================================  ==============================================
+variable          default                                            meaning
+================  =================================================  ==============================================
+TOP_SIGNOFF       ``build/signoff/pmem``                             sign-off folder of the top
+BANK_SIGNOFF      ``build/signoff/pmem_bank``                        sign-off folder of the partition
+BANK_LEF          ``build/pmem_bank/final/views/pmem_bank.lef``      abstract of the partition that the top placed
+CHECK_TIMEOUT     1200                                               seconds allowed for each timing session
+================  =================================================  ==============================================
+
+The timing checks run batch sessions of the place-and-route tool (tools/README.rst) on 4 threads. A flat session of both levels takes about 10 s and 1 GB. Logs, tables and path reports go to ``build/checks``.
+
+Each check prints its figure and exits with one of three codes. On a pass it removes its row from ``signoff/pending``. On a miss it writes the row, with the figure and the folders it read. A check that can't run (a missing file, a report it can't read, a session that fails or runs out of time) writes a row that says so and fails as well, so nothing passes unmeasured.
+
+======  ================================================================
+status  meaning
+======  ================================================================
+0       the target is met, or not applicable (clock-path slew only)
+1       the target is missed
+2       the check could not run
+======  ================================================================
+
+The checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - pending key
+     - measures
+     - limit (the specification's)
+   * - ``check-flat-timing``
+     - ``flat_timing``
+     - setup and hold across both levels, and the partition budgets of each placement
+     - slack at least 0, every budget met
+   * - ``check-slvt``
+     - ``slvt_share``
+     - share of SLVT cells among standard cells
+     - at most 35% at each level
+   * - ``check-channels``
+     - ``channel_width``
+     - channels between neighbouring partitions
+     - at most 10 um
+   * - ``check-utilization``
+     - ``start_utilization``
+     - starting utilization of the partition
+     - 53%, within 1 point
+   * - ``check-clock-slew``
+     - ``clock_slew``
+     - slew at every clock-tree pin, where the constraints limit it
+     - the constraints' own limit
+   * - ``check-ir-sum``
+     - ``ir_drop_sum``
+     - static IR drop of both levels added, per rail
+     - at most 2.5% per rail
+
+Flat timing
+~~~~~~~~~~~
+
+We read the top's and the partition's final netlists, link ``pmem``, and read the top's SPEF and then the partition's SPEF once under each of its eight instances (``read_spef -path u_bank3``). Each mode of ``signoff/pmem.toml`` is timed at SS, TT and FF, one mode and corner to a session, because a session can't read a constraint file twice once port delays carry a reference pin. The libraries are the kit's RVT, LVT and SLVT cells at that corner and the typical view of ``fakeram_256x64``.
+
+The constraint files are read as sign-off reads them. ``::clock_tree_built`` is set, so the clocks are propagated and the port delays count from the measured mean arrival, and ``free_test_controls`` and ``writing_timing_views`` stay unset. The 5% derate for on-chip variation and the 10% on the SRAM come from the files themselves, as at sign-off, and the check fails if a file sets no 5% derate early and late.
+
+For each mode and corner the check prints worst slack, TNS and the number of failing endpoints for setup and hold, and sorts the failing endpoints by where their worst path starts and ends (top port, top register or partition). It also fails if a register gets no clock or if a driver with loads has no parasitics, because either would leave paths untimed.
+
+Note that the top's port delays here count from the mean arrival over every register of the flat layout, the partitions' registers included, while the top's own sign-off sees only the top's registers. Where the partitions' clock arrives earlier than the top's, the flat run moves the top's port paths by that much. The check prints the mean arrival of the top's registers and of each placement at each corner, so the shift can be read off directly.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partition's own sign-off assumed the port budgets of its constraint files. We take them from those files as the timer reads them (``write_sdc`` of a session with the partition alone, in the mode of the same name) and hold each of the eight placements to them, as doc/constraints.rst (Flat timing) describes. Times at a partition pin count from the mean clock arrival over that placement's registers, midway between early and late and without the macros, at the same corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure at the pin
+     - must be
+   * - input late
+     - latest arrival, less the mean
+     - at most the input delay ``-max``
+   * - input early
+     - earliest arrival, less the mean
+     - at least the input delay ``-min``
+   * - output setup
+     - required time, less the mean
+     - at least the period, less the output delay ``-max`` and the setup uncertainty
+   * - output hold
+     - hold requirement, less the mean
+     - at most the hold uncertainty, less the output delay ``-min``
+
+With the partition's functional budgets this means at most 600 ps after the mean on the inputs (400 ps on ``rst_n``, 700 ps on the scan and test pins), and an inside share of at least 370 ps on the outputs (270 ps on ``scan_out``). The flat required times hold the uncertainty already, so it counts once. A placement that misses a budget fails the check even where the whole path passes, because the partition's sign-off relied on it. Pins that carry no timing in a mode, such as the tied ``bank_id`` and the test controls held by case analysis, are listed and not judged. A pin that is timed but has no budget fails the check.
+
+SLVT share
+~~~~~~~~~~
+
+From each level's final DEF we count the standard cells by threshold voltage, from the suffix of the master (``_SL``, ``_L``, ``_R``). Physical-only cells (``DECAP``, ``FILLER`` and ``TAPCELL`` masters) and macros (``fakeram_256x64`` in the partition, ``pmem_bank`` at the top) are left out, and the count of each is printed. The limit is on the share of cells. The share of cell area is printed beside it.
+
+Channels
+~~~~~~~~
+
+The partitions' outlines come from their placement in the top's DEF and the size in the partition's abstract, which must match the die of the signed-off partition. Two partitions are neighbours when they face each other over some length with no partition between them, and the gap between them is measured across that length. A gap that holds rows of the top is a placement region, such as the crossbar band between the two rows of banks, and it is printed but not held to the limit. Every other gap is a channel.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The floorplan sizes the partition for 53% starting utilization: the area of the synthesized standard cells after the scan swap, plus the four SRAMs, over the core area (doc/specification.rst, Floorplan). We take the synthesized netlist that ``signoff/pmem_bank.toml`` names, after making sure by its hash in ``report.json`` that it is the one the signed-off layout came from. Each ``DFFHQN`` counts as its ``SDFH`` scan twin, except flops that match ``SCAN_EXCLUDE`` in flow/pmem_bank/config.mk. The core is the extent of the rows of the final DEF, and the die must be a rectangle.
+
+The outline moves in steps of 0.432 um across and 0.27 um up, about 0.25 and 0.15 points of utilization, and the netlist changes a little with every synthesis. We therefore accept 52% to 54%. A larger miss means that the outline should be resized.
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+The specification asks us to measure clock-path slew ourselves wherever the constraints limit it with ``set_max_transition -clock_path``. The check looks for ``set_max_transition`` in every mode's constraint files of both levels, and in the project files that they source. Where there is none, it prints for that level and mode that the check is not applicable, which is not a measured pass. Today no file sets such a limit.
+
+Where a file does, the check times that mode at every corner (the top flat, as above, and the partition alone) and records each limit as the file sets it. A limit on a clock without ``-data_path`` holds on its clock path too. It then reads the slew at every pin that the clock reaches from its source up to the register clock pins, that is buffers, gates, muxes and clock pins, and fails if any pin is over the limit.
+
+IR drop of both levels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The drops of the two levels add, so the specification's 2.5% per rail is shared out as 2.0% at the top and 0.5% in the partition, and each level's sign-off checks its own share. This check reads ``drop/VDD`` and ``drop/VSS`` of the ``ir`` check in both ``report.json`` files, adds them rail by rail and holds the sum to 2.5%. Both levels must report the same rails.
+
+Self-test
+---------
+
+``make own-checks-selftest`` runs every check on a bad input kept in tests/cases and succeeds only if each one fails there as expected: with the expected status, with the expected line in its output and with a row in a pending list of the self-test's own (in ``build/checks/selftest``). It takes about ten seconds.
+
+=================  ==================================================================  =========================
+case               bad input                                                           expected
+=================  ==================================================================  =========================
+``flat_timing``    two placements of a three-cell partition, timed with a 20 ps clock  setup miss
+``clock_slew``     the same layout with a clock-path limit of 1 ps                     slew miss
+``slvt``           a partition with two of its three cells in SLVT                     SLVT miss
+``channels``       four partitions, one channel 12 um wide                             channel miss
+``utilization``    three cells in a 20 um partition                                    utilization miss
+``ir_sum``         2.1% and 0.5% on VDD                                                VDD miss
+``ir_sum/no_ir``   a report whose ``ir`` check did not run                             could not run (status 2)
+=================  ==================================================================  =========================

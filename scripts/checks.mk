@@ -1,0 +1,110 @@
+# The project's own sign-off checks, on the folders that sign-off writes
+
+TOP_SIGNOFF ?= build/signoff/pmem
+BANK_SIGNOFF ?= build/signoff/pmem_bank
+BANK_LEF ?= build/pmem_bank/final/views/pmem_bank.lef
+CHECK_TIMEOUT ?= 1200
+
+checks_dir := build/checks
+checks_platform := $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
+checks_sram_lib := $(checks_platform)/lib/NLDM/fakeram_256x64.lib
+checks_sram_lef := $(checks_platform)/lef/fakeram_256x64.lef
+own_check = python3 scripts/own_checks.py
+check_inputs = --top-signoff $(TOP_SIGNOFF) --block-signoff $(BANK_SIGNOFF) --platform $(checks_platform)
+
+# Timing sessions run in a batch session of the layout tool on 4 threads.
+check_session = $(or $(STA_TCL),$(LAYOUT_TCL))
+timing_options = --tool '$(check_session)' --timeout $(CHECK_TIMEOUT) --liberty $(checks_sram_lib)
+
+own_checks := flat-timing slvt channels utilization clock-slew ir-sum
+
+check-flat-timing:
+	$(own_check) flat-timing $(check_inputs) $(timing_options) --out $(checks_dir)/flat_timing
+
+check-slvt:
+	$(own_check) slvt $(check_inputs)
+
+check-channels:
+	$(own_check) channels $(check_inputs) --block-lef $(BANK_LEF)
+
+check-utilization:
+	$(own_check) utilization $(check_inputs) --flow-config flow/pmem_bank/config.mk --lef $(checks_sram_lef)
+
+check-clock-slew:
+	$(own_check) clock-slew $(check_inputs) $(timing_options) --out $(checks_dir)/clock_slew
+
+check-ir-sum:
+	$(own_check) ir-sum $(check_inputs)
+
+# Every check runs, and the target fails if any of them did.
+own-checks:
+	@failed=""; \
+	for check in $(own_checks); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# Self-test on the bad inputs in tests/cases
+# Each check must fail there with the expected status (1 a miss, 2 unable to run), print the expected
+# line and write its row to a pending list of the self-test's own.
+selftest_dir := $(checks_dir)/selftest
+cases := tests/cases
+small_timing = --top-signoff $(cases)/flat_timing/top --block-signoff $(cases)/flat_timing/bank \
+  --block-config $(cases)/flat_timing/bank.toml --corners SS --platform $(checks_platform) \
+  --tool '$(check_session)' --timeout 120
+
+# $(1): case, $(2): pending key, $(3): expected status, $(4): line that the log must hold, $(5): the check
+define expect_failure
+	@mkdir -p $(selftest_dir)
+	@rm -f $(selftest_dir)/$(1).pending
+	@status=0; $(own_check) $(5) --pending $(selftest_dir)/$(1).pending > $(selftest_dir)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status = $(3) ] && grep -qF -- '$(4)' $(selftest_dir)/$(1).log && \
+	    grep -q '^$(2) ' $(selftest_dir)/$(1).pending; then \
+	  echo "$(1): fails as expected"; \
+	else \
+	  cat $(selftest_dir)/$(1).log; \
+	  echo "$(1): status $$status, expected $(3) with '$(4)' and a pending row $(2)"; exit 1; \
+	fi
+endef
+
+selftest-flat-timing:
+	$(call expect_failure,flat_timing,flat_timing,1,MISS setup,flat-timing $(small_timing) \
+	  --top-config $(cases)/flat_timing/top.toml --out $(selftest_dir)/flat_timing)
+
+selftest-slvt:
+	$(call expect_failure,slvt,slvt_share,1,MISS pmem_bank: SLVT,slvt \
+	  --top-signoff $(cases)/slvt/top --block-signoff $(cases)/slvt/bank --platform $(checks_platform))
+
+selftest-channels:
+	$(call expect_failure,channels,channel_width,1,MISS channel of 12.000 um,channels \
+	  --top-signoff $(cases)/channels/top --block-signoff $(cases)/channels/bank \
+	  --block-lef $(cases)/channels/bank.lef --platform $(checks_platform))
+
+selftest-utilization:
+	$(call expect_failure,utilization,start_utilization,1,MISS starting utilization,utilization \
+	  --block-signoff $(cases)/utilization/bank --block-config $(cases)/utilization/bank.toml \
+	  --platform $(checks_platform) --lef $(checks_sram_lef))
+
+selftest-clock-slew:
+	$(call expect_failure,clock_slew,clock_slew,1,MISS pmem func SS clk,clock-slew $(small_timing) \
+	  --top-config $(cases)/clock_slew/top.toml --out $(selftest_dir)/clock_slew)
+
+selftest-ir-sum:
+	$(call expect_failure,ir_sum,ir_drop_sum,1,MISS VDD,ir-sum \
+	  --top-signoff $(cases)/ir_sum/top --block-signoff $(cases)/ir_sum/bank)
+	$(call expect_failure,ir_sum_missing,ir_drop_sum,2,CANNOT RUN,ir-sum \
+	  --top-signoff $(cases)/ir_sum/no_ir --block-signoff $(cases)/ir_sum/bank)
+
+own-checks-selftest:
+	@failed=""; \
+	for check in $(own_checks); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) selftest-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "self-test failed:$$failed"; exit 1; fi; \
+	echo "every own check failed on its bad input as expected"
+
+# The place-and-route tool's batch command takes its thread count from THREADS.
+$(addprefix check-,$(own_checks)) $(addprefix selftest-,$(own_checks)): THREADS := 4
+
+.PHONY: own-checks own-checks-selftest $(addprefix check-,$(own_checks)) $(addprefix selftest-,$(own_checks))
