@@ -18,6 +18,8 @@ include tools/tools.mk
 -include model/model.mk
 -include model/murphi.mk
 -include tb/bench.mk
+-include tb/sim.mk
+-include scripts/checks.mk
 
 LEVELS := pmem_bank pmem
 
@@ -167,10 +169,11 @@ check_lefs_pmem := --lef $(bank_views)/pmem_bank.lef
 # The bench with its coverage and mutants, the bank flow through placement
 # with its checks and the equivalence proof, and the early sign-off of both
 # levels: the bank on its placed DEF, the top on its synthesized netlist
-# with the placed bank's views.
+# with the placed bank's views. The project's own checks and simulations
+# are each seen to fail on their bad inputs in tests/cases.
 SIGNOFF := signoff
 ci_function = build/signoff/ci
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early ci-selftest
 ci-function:
 	$(SIGNOFF) run signoff/pmem.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(ci_function)/pmem
 	$(SIGNOFF) run signoff/pmem_bank.toml -j $(THREADS) --only lock,design --out $(ci_function)/pmem_bank
@@ -178,7 +181,8 @@ ci-flow: check-pmem_bank equivalence
 ci-early: $(BUILD)/pmem_bank/place/place.def $(BUILD)/pmem/synth/synth.v
 	$(SIGNOFF) run signoff/pmem_bank.toml -j $(THREADS) --early build/pmem_bank/place/place.def --out $(ci_function)/pmem_bank.early
 	$(SIGNOFF) run signoff/pmem.toml -j $(THREADS) -D bank_views=build/pmem_bank/views --early build/pmem/synth/synth.v --out $(ci_function)/pmem.early
-.PHONY: ci ci-function ci-flow ci-early
+ci-selftest: own-checks-selftest sims-selftest
+.PHONY: ci ci-function ci-flow ci-early ci-selftest
 
 # Equivalence of the last CI netlist with the RTL
 equivalence: $(BUILD)/pmem_bank/place/place.def

@@ -120,13 +120,13 @@ handoff-routed $(addprefix handoff-routed-,$(LEVELS)):
 # bank's views. The sign-off runs and the own checks then go one at a time,
 # the bank before the top and both before the checks that read their
 # outputs, and all of them run even when an earlier one fails.
-own_checks := own-checks scan-sim four-state
+signoff_checks := own-checks scan-sim four-state
 
 signoff:
 	$(MAKE) --no-print-directory final-pmem_bank views-final-pmem_bank
 	$(MAKE) --no-print-directory final-pmem views-final-pmem $(BUILD)/pmem/floorplan/bumps.toml
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory -j1 -k $(addprefix signoff-,$(LEVELS)) $(own_checks) signoff-verdicts
+	$(MAKE) --no-print-directory -j1 -k $(addprefix signoff-,$(LEVELS)) $(signoff_checks) signoff-verdicts
 
 $(addprefix signoff-,$(LEVELS)):
 	$(SIGNOFF) run signoff/$(patsubst signoff-%,%,$@).toml -j $(THREADS)
