@@ -7,7 +7,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE_ODB)
 set ::clock_tree_built 1
-set ::free_test_controls 0
+set ::free_test_controls 1
 read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
@@ -15,6 +15,7 @@ foreach corner $::env(CORNERS) {
 }
 
 set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 
 # Cells and connections before the repair
@@ -44,21 +45,25 @@ source $::env(FASTROUTE_TCL)
 source $::env(FLOW_COMMON)/route_reserve.tcl
 global_route -start_incremental
 
+# Hold repair, shift paths included
+# Hold comes first, so that the setup repair after it sees the delay that
+# hold buffers add and can size around them. The constraints are read with
+# the test controls free for it, and once more with them held for setup.
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
 # Setup repair at both corners
 # Setup is repaired with the test controls held as in functional mode,
 # since with scan enable free its tree to the pclk flops, which only shift
 # at 100 MHz, is the worst end and takes the repair's effort.
-report_worst_slack -max
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-
-# Hold repair, shift paths included
 foreach port [all_inputs] {
   unset_case_analysis $port
 }
-set ::free_test_controls 1
+set ::free_test_controls 0
 read_sdc $::env(CONSTRAINTS_SDC)
+report_worst_slack -max
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Legal places for new and resized cells only
 set held {}
