@@ -26,3 +26,13 @@ pmem,8,cts,-105.4,-372.9,6.3,,,4977.1,35754,routed bank views; skew bound 25 ps;
 pmem,8,route,-45.5,-74.6,7.1,0,0,5493.6,41600,extracted at both corners; no neighbour cures over the banks; reserve 10% on M2 M4 M6; scan pass-through into banks 3 and 7 (-45.5 and -28 ps) and three bf_wb_data lane registers (-0.9 ps at most) fail setup
 pmem_bank,5,signoff-record,27.9,0.0,9.3,0,0,2352.5,14357,sign-off with the twelve-run bench and --record: 26 checks pass (coverage 100%); mutants 20 of 30 caught, open
 pmem,8,signoff,-45.8,-74.2,4.8,0,0,5493.6,41600,sign-off FAIL: slack (scan_in[5] to u_bank3 and scan_in[9] to u_bank7), ir (3.39% fed over all M9 straps), coverage 86.5%, mutants 12 of 30, levels (bank run FAIL), record (no row); drc on 236 windows, routing, lvs, grid, power and clocks pass; 246.6 mW
+pmem,9,place,71.5,0.0,-7.1,,,4772.6,29951,scan pass-through pins in the middle of each bank column; M7 every 5.4 um and M8/M9 every 10.8 um; SLVT 1.3%
+pmem,9,cts,-12.5,-46.2,6.4,,,4930.9,35000,hold repair at FF puts buffers on fd_drain_ready and bf_wb_data port paths
+pmem,9,route,-15.2,-69.6,10.2,0,0,5355.3,39511,extracted at both corners; nine port ends fail setup behind hold buffers
+pmem,9,eco,0.9,0.0,12.1,0,0,5352.5,39864,timing ECO on the routed database: setup in functional mode at a 10 ps margin, hold with the test controls free; router violations 0
+pmem,9,signoff,2.7,0.0,11.9,0,0,5352.5,39864,sign-off without bench coverage mutants gatesim: slack met; drop 2.60% VDD 2.28% VSS from the bumps at the band's south edge; drc (236 windows) lvs routing clocks pass
+pmem,9,flat,5.1,0.0,3.8,,,5352.5,39864,flat timing with bank run 5 meets setup and hold; 14 placement budgets missed (bank outputs up to 108 ps over)
+pmem,10,place,75.9,0.0,-6.1,,,4708.9,29849,M5 every 5.4 um at the top; SLVT 2.5%
+pmem,10,cts,-28.1,-63.5,-20.4,,,4949.9,35456,hold is the fast corner's
+pmem,10,route,-3.3,-29.5,0.9,0,0,5625.6,43372,extracted at both corners; global route ends without overflow
+pmem,10,eco,2.5,0.0,12.5,0,0,5747.8,44839,ECO repairs hold first, then setup, within the dont-use list; router violations 0
