@@ -206,7 +206,7 @@ shift   100 MHz                100 MHz                1            1
 Scan and clock gating
 ---------------------
 
-Both levels have full scan with mux-D scan flops (ASAP7 ``SDFH``). These have only an inverted output, and the chains invert at each flop. Chains are stitched by location after the first global placement and never mix clock domains, since a ``pclk`` launch into a ``clk`` capture would race in shift once the ``clk`` tree is balanced to the partitions. There are ten chains: chain 0 holds the top's ``clk`` flops, chain 1 the top's ``pclk`` flops, and chain 2+b bank b's flops, which the top passes from its pins to the partition and back. The reset synchronizers are not on a chain, and ``rst_n`` and ``presetn`` are held high during shift.
+Both levels have full scan with mux-D scan flops (ASAP7 ``SDFH``). These have only an inverted output, and the chains invert at each flop. Chains are stitched by location after the first global placement and never mix clock domains, since a ``pclk`` launch into a ``clk`` capture would race in shift once the ``clk`` tree is balanced to the partitions. There are ten chains: chain 0 holds the top's ``clk`` flops, chain 1 the top's ``pclk`` flops, and chain 2+b bank b's flops, which the top passes from its pins to the partition and back. The ten synchronizer flops (those of the two reset synchronizers, of the synchronizer that shows the core's reset to the ``pclk`` side, and of the APB request and acknowledge) are not on a chain, and ``rst_n`` and ``presetn`` are held high during shift. The top pins of chain 2+b sit in the middle of bank b's column, on the north edge for banks 0 to 3 and on the south edge for banks 4 to 7, across the edge strip from the bank's own scan pins. Chains 0 and 1 have their pins on the west edge.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``pmem_clock_gate`` wrapper, at both levels. The wrapper's enable is ``enable | ~rst_n``, so gated registers are clocked during reset and their synchronous reset acts, and ``test_mode`` drives the gate's test enable so that every gate is open in shift.
 
@@ -314,7 +314,7 @@ north          ``fd_fill_*``, ``fd_drain_*``
 west           ``clk``, ``rst_n``, ``seq_*``, ``pclk``, ``presetn``, ``apb_*``, ``scan_*``, ``test_mode``
 =============  =====================================================================
 
-South pins lie under the columns that feed them (lanes 2c and 2c+1 under column c), with the order in doc/integration.rst. North pins follow the same pattern, fill lane j in the western half of column j and drain lane j in the eastern half. The handshakes of both edges sit in the channel between columns 1 and 2. The west pins lie across the band, with ``clk`` in its middle, the command port north of it and the APB, reset and scan pins south of it. Pins on the north and south edges are on M5 and those on the west edge on M4, each on a routing track.
+South pins lie under the columns that feed them (lanes 2c and 2c+1 under column c), with the order in doc/integration.rst. North pins follow the same pattern, fill lane j in the western half of column j and drain lane j in the eastern half. The handshakes of both edges sit in the channel between columns 1 and 2. The west pins lie across the band, with ``clk`` in its middle, the command port north of it and the APB, reset, test controls and the pins of scan chains 0 and 1 south of it. The pins of each bank's scan chain are in the middle of its column. Pins on the north and south edges are on M5 and those on the west edge on M4, each on a routing track.
 
 A partition has 402 signal pins on its band-facing edge, on M5. Inputs lie west of the clock pin in the order the data arrive (fill, write-back, read command and pass settings, control) and outputs east of it (read data, destinations, drain data, status). At 92.88 um the edge has about 1,930 M5 tracks. Partitions route on M2 to M6 and have their supply pins on M6. The top routes up to M7 and carries its lane data across the partitions on M7, which the partitions leave free. Each column sends 256 bits across the south partition and 128 across the north one, against about 1,450 M7 tracks over a partition.
 
@@ -328,11 +328,13 @@ Inside the partition the tree reaches all 3,249 registers, the branches behind t
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
-A partition has M1 and M2 rails under the cell rows, vertical M5 straps and horizontal M6 straps, which are also its supply pins. The macros' M4 supply pins connect to the M5 straps above them. The top has M1 and M2 rails in the band and the strips, vertical M5 and M7 straps, and its main grid on M8 (horizontal) and M9 (vertical). There are no horizontal straps below M8 in the band, because M4 and M6 there are kept for the crossbar buses. Over each partition the M8 straps drop through M7 via pads onto the partition's M6 straps.
+A partition has M1 and M2 rails under the cell rows, vertical M5 straps and horizontal M6 straps every 5.4 um, which are also its supply pins. The macros' M4 supply pins connect to the M5 straps above them.
 
-Supply comes from a bump array with each rail's bumps on a grid of at most 50 um pitch, VSS offset by half a pitch from VDD in both directions, about 54 bumps per rail. Sign-off models them as pad-sized source points on M9.
+The top has M1 and M2 rails in the band and the strips, vertical M5 straps every 5.4 um and horizontal M6 straps every 10.8 um for its own cells, vertical M7 straps every 5.4 um, and its main grid on M8 (horizontal) and M9 (vertical), each every 10.8 um with 1.6 um straps. M7 crosses every partition as densely as the partition's own M6 straps run and lands on them through via arrays, because the partitions draw nine tenths of the power. The M5 pitch follows from the top's own cells, which are densest in the edge strips and along the band's edges, where the M6 straps fall inside the partitions' keep-out.
 
-The static IR-drop limit is 2.5% per rail, and the drops of the two levels add. We give the partition 0.5% (3.2 mV at 0.63 V) and the top 2.0% (12.6 mV). The routed partition drops 0.36% (2.5 mV) at 28.0 mW in sign-off (runs/pmem_bank_5.rst). For the top, scaled from recorded figures, a mesh at about 2 W/mm2 (with 3 mW in each of the 32 macros, 96 mW) gives about 1.6% with pad-sized sources, an estimate until the top's sign-off has run.
+Supply comes from a bump array, written by ``flow/pmem/bumps.py`` from the floorplan and committed as ``signoff/pmem.bumps.toml``. Each rail has a bump on every fourth of its M9 straps (43.2 um apart) in rows 38.7 um apart, and the VSS array is offset by half a step from the VDD array in both directions, 70 VDD and 54 VSS bumps in all. Sign-off takes each bump as a 16 um pad, five source points along its strap.
+
+The static IR-drop limit is 2.5% per rail, and the drops of the two levels add. We give the partition 0.5% (3.2 mV at 0.63 V) and the top 2.0% (12.6 mV). The routed partition drops 0.36% (2.5 mV) at 28.0 mW in sign-off (runs/pmem_bank_5.rst). The top's drop from the bumps is given in runs/ for each top run from run 9 on, and the project's own check adds the two levels' worst drops per rail.
 
 Read latency
 ~~~~~~~~~~~~
@@ -422,7 +424,7 @@ figure                   meaning                                                
 ``read_latency_spread``  largest difference in read latency between banks                    0
 =======================  ==================================================================  ======
 
-``make bench-depth`` runs the workload at ``PAIR_DEPTH`` 16 and 26 and requires ``ntt_cycles`` of 3,072 at both. The bench's butterfly model keeps one latency for a whole run, so the model's gate-margin case, a write-back that skips the decision cycle, is not reproduced in the bench. The count of APB wait states is not checked by the bench either. A scan shift simulation through every chain and a four-state simulation in which no control output is unknown after reset are planned as scripts of the project, and shift-mode hold is part of sign-off.
+``make bench-depth`` runs the workload at ``PAIR_DEPTH`` 16 and 26 and requires ``ntt_cycles`` of 3,072 at both. The bench's butterfly model keeps one latency for a whole run, so the model's gate-margin case, a write-back that skips the decision cycle, is not reproduced in the bench. The count of APB wait states is not checked by the bench either. Two simulations of the project's own complete it (tb/README.rst). ``make scan-sim`` shifts a random stream through every chain of both routed levels, and ``make four-state`` runs the RTL and the routed top from unknown values through reset and some traffic and fails on any unknown control output. Neither simulation has cell delays, so shift-mode timing, hold included, is left to sign-off.
 
 Status
 ~~~~~~
