@@ -239,4 +239,8 @@ What has been checked
 
 The early sign-off run (``signoff run CONFIG --early NETLIST``) has been run on synthesized netlists of both levels, with ideal clocks and no parasitics. It checks the four files against the limits, looks for unconstrained paths and unbounded crossings, and checks that every exception has a reason and matches paths, in both modes at the slow, typical and fast corners. For the top, the partition was given timing views written from its synthesized netlist, so that the paths into the partitions were judged too. The crossings were checked on a floorplan of the synthesized top with the same views, with a one-flop stand-in for the partition's scan chain.
 
-Slack, clock latencies, the reference pins chosen after the tree and the budgets counted from the measured mean arrival are judged only by a whole run on the routed layouts. Those, and the flat timing above, have not been run yet.
+Slack, clock latencies, the reference pins chosen after the tree and the port skew against the measured mean arrival are judged by sign-off runs on the routed layouts, and both levels meet them (runs/pmem_bank_5.rst, runs/pmem_10.rst). The flat run above (``make own-checks``, scripts/flat_timing.tcl) has been run on top runs 9 and 10 with the routed bank, and it does not pass yet.
+
+In a flat run the top's port budgets count from the mean over all registers, the banks' 26,000 included, and the banks' registers are clocked ahead of the top's (24 to 37 ps at SS in run 9, 40 to 54 ps in run 10), because the tree builder lines each bank's clock pin up with the longest insertion delay of the bank's view. That moves the reference of every top port. Run 9 passed flat (setup +5.1 ps, hold +3.8 ps) and run 10 misses by 12.7 ps of setup on top outputs (``fd_fill_ready`` and others) and 2.8 ps of hold on ``fd_drain_ready`` and ``bf_wb_data``. A buffer ahead of each bank's clock pin, sized to close the gap, was tried after the tree and after routing (runs/pmem_10.rst). It did not close the gap in flat timing (the banks stayed 24 to 40 ps ahead), so it is not in the flow.
+
+Every placement also misses some of its budgets, although every whole path passes. Bank outputs into the read crossbar take up to 110 ps more than their 600 ps outside share, through weak repeaters and the hold buffers that the fast corner puts on the crossbar inputs, because the top is repaired against the bank's real views, whose output part is 130 ps inside its share. ``pass_modulus`` comes up to 95 ps late at banks 3 and 7, since one register in ``u_seq`` feeds all eight banks, and ``rst_n`` up to 60 ps late at bank 4. Closing them needs the top to be repaired against the budgets rather than against the views, a register of ``pass_modulus`` for each column, and the clock balance above.

@@ -36,3 +36,5 @@ pmem,10,place,75.9,0.0,-6.1,,,4708.9,29849,M5 every 5.4 um at the top; SLVT 2.5%
 pmem,10,cts,-28.1,-63.5,-20.4,,,4949.9,35456,hold is the fast corner's
 pmem,10,route,-3.3,-29.5,0.9,0,0,5625.6,43372,extracted at both corners; global route ends without overflow
 pmem,10,eco,2.5,0.0,12.5,0,0,5747.8,44839,ECO repairs hold first, then setup, within the dont-use list; router violations 0
+pmem,10,signoff,13.5,0.0,12.4,0,0,5747.8,44839,sign-off without bench coverage mutants gatesim: every check passes; drop 1.36% VDD 1.23% VSS from the bumps; drc (236 windows) lvs routing clocks pass; 22.5 mW in the top's cells
+pmem,10,flat,-13.9,-307.9,-11.1,,,5747.8,44839,flat timing with bank run 5: the port reference moves into bank 1; 13 placement budgets missed; SLVT channels utilization and drop sum pass
