@@ -115,7 +115,7 @@ The top guarantees that compute reads, drain reads and fill writes never meet on
 1. A compute read. If a complete buffer entry holds the same macro and row, the read returns that entry and the macro writes it in the same cycle, which frees the entry (forwarding). Otherwise the macro reads.
 2. A drain read.
 3. A fill write.
-4. A compute write, taken from the oldest complete entry of this macro, or else from a complete word arriving in this cycle.
+4. A compute write. The bank writes one buffer entry per cycle, the oldest complete entry whose macro is free after items 1 to 3, and a complete word arriving in this cycle goes straight to its macro when that macro is free and holds no complete entry.
 
 Arrivals that can't be written in their cycle, and automorphism halves without their partner, go into the buffer. An arrival whose macro and row match an entry merges into it, and a half that is already present is replaced, so the newer write wins. The buffer has ``PAIR_DEPTH`` entries, 26 as built (``rtl/pmem_pkg.sv``) in an accepted range of 16 to 26. An insertion that finds no free entry sets the bank's sticky ``pair_overflow``, which the gate below rules out. Two cases that the passes never produce have a fixed outcome all the same, and doc/interface.rst (Where requests meet) gives them: an arrival that merges into an entry in the cycle in which that entry is forwarded, and a read of a row whose only entry is incomplete.
 
@@ -398,21 +398,21 @@ Testbench
    * - ``workload``
      - Twelve forward stages back to back, compared with a direct negacyclic NTT, and twelve inverse stages back to the input, each in exactly 3,072 cycles, while the other polynomial is filled and drained three times. Prints the figures below and gives the activity for power.
    * - ``automorphism``
-     - Passes for Galois elements with every chain count from 1 to 1,024, g = -1 among them, each compared with the index map, the first five with a fill and a drain of the other polynomial alongside, and one pass that negates modulo the second prime.
+     - Passes for Galois elements with every chain count from 1 to 1,024, g = -1 among them, each compared with the index map, the first five with a fill and a drain of the other polynomial alongside, one pass that negates modulo the second prime, ``MOD0`` rewritten during a pass, and a core reset 3, 16, 80 and 268 cycles after an accept.
    * - ``latency``
-     - Accept to data across every kind of boundary (back to back, after an automorphism, a fill, a drain and a pass on the other polynomial) and at butterfly latencies 6 and 24.
+     - Accept to data across every kind of boundary (back to back, after an automorphism, a fill, a drain and a pass on the other polynomial) and at butterfly latencies 6 and 24, every kind of command accepted in the fourth cycle it is offered to an idle PMEM, twelve stages at latency 17 with a butterfly hold-up moved across each stage boundary (one of them fills all 26 buffer entries), and passes with hold-ups in a fifth of the cycles.
    * - ``errors``
-     - Every bad command, stray write-backs, refused and accepted ``LAYOUT`` changes, a ``LAYOUT`` write moved across a stage's accept, ``ERROR`` clears bit by bit and unmapped addresses.
+     - Every bad command, stray write-backs, refused and accepted ``LAYOUT`` changes, a ``LAYOUT`` write moved across the accept of a stage, a fill and a drain, a ``LAYOUT`` change while a command of that polynomial waits, ``ERROR`` clears bit by bit, unused register bits, and unmapped, unaligned and aliased addresses.
    * - ``backpressure``
      - A drain held off for 2,000 cycles while passes on the other polynomial run and a stage on its own waits, then drains under random ready.
    * - ``ordering``
-     - The ownership rules: a stage behind a running drain, drains behind each kind of pass, drains behind fills with 0 and 200 cycles of pause, two fills, a fill overlapping a drain, and a stage behind a fill.
+     - The ownership rules: a stage behind a running drain, drains behind each kind of pass, drains behind fills with 0 and 200 cycles of pause, two fills, a fill overlapping a drain, a stage behind a fill, a held drain whose copy becomes the next fill's target, and ``STATUS`` during a fill and a stage.
    * - ``resets``
-     - Each reset alone in mid-traffic with every valid held high, and both together in either order, then a command and an APB access in the first cycle after reset.
+     - Each reset alone in mid-traffic with every valid held high, and both together in either order, then a command and an APB access in the first cycle after reset, and a stage that loses its last write-back, whose polynomial's drain then waits for ``rst_n``.
    * - ``reset_ntt``
      - A core reset of the minimum length in mid-transform while the butterfly model keeps returning beats, at latencies 6 and 24. With ``+seed=2 +verilator+rand+reset+2`` it starts from random register values.
    * - ``reset_sweep``
-     - Each reset asserted in every ``clk`` cycle of an APB access, then an access in the first cycle after it.
+     - Each reset asserted in every ``clk`` cycle of an APB access, then an access in the first cycle after it, and accesses during a 400-cycle core reset, which must end with ``pslverr``.
 
 The workload also runs with ``+bf_latency=0 +seed=3`` (write-backs in the cycle of their read) and with ``+bf_latency=24 +seed=4``, where stalls are allowed and the data must be exact. It prints:
 
@@ -424,7 +424,7 @@ figure                   meaning                                                
 ``read_latency_spread``  largest difference in read latency between banks                    0
 =======================  ==================================================================  ======
 
-``make bench-depth`` runs the workload at ``PAIR_DEPTH`` 16 and 26 and requires ``ntt_cycles`` of 3,072 at both. The bench's butterfly model keeps one latency for a whole run, so the model's gate-margin case, a write-back that skips the decision cycle, is not reproduced in the bench. The count of APB wait states is not checked by the bench either. Two simulations of the project's own complete it (tb/README.rst). ``make scan-sim`` shifts a random stream through every chain of both routed levels, and ``make four-state`` runs the RTL and the routed top from unknown values through reset and some traffic and fails on any unknown control output. Neither simulation has cell delays, so shift-mode timing, hold included, is left to sign-off.
+``make bench-depth`` runs the workload at ``PAIR_DEPTH`` 16 and 26 and requires ``ntt_cycles`` of 3,072 at both. The bench's butterfly model can hold up its returns in chosen cycles or at random, so its latency changes from beat to beat, in order and never above 24, and the model's gate-margin case (a write-back that skips the decision cycle) is run in ``latency``. Every run also checks that ``seq_ready`` is high only while a command is offered and never in two cycles in a row, that ``fd_fill_ready`` is high only while fill beats remain, that a drain beat not taken stays on the port unchanged, and that ``apb_prdata`` is 0 outside a read response. The workload checks each stage's time against 3,072 + 11 max(0, 9 + ``L_bf`` - ``PAIR_DEPTH``) cycles at every latency. The count of APB wait states is not checked by the bench either. Two simulations of the project's own complete it (tb/README.rst). ``make scan-sim`` shifts a random stream through every chain of both routed levels, and ``make four-state`` runs the RTL and the routed top from unknown values through reset and some traffic and fails on any unknown control output. Neither simulation has cell delays, so shift-mode timing, hold included, is left to sign-off.
 
 Status
 ~~~~~~

@@ -12,6 +12,7 @@ module pmem_tb;
   string test_name = "workload";
   int seed = 1;
   int bf_latency = 6;
+  int pair_depth = 26;
   int expected_latency = 8;
   int watchdog_cycles = 300000;
   real clk_period = 1.0;
@@ -206,6 +207,7 @@ module pmem_tb;
   // Butterfly model
   typedef struct packed {
     int due;
+    int read_at;
     int tag;
     int beat;
     int poly;
@@ -214,6 +216,9 @@ module pmem_tb;
 
   writeback_t writeback_queue [$];
   bit writeback_force = 1'b0;
+  int hold_at [$];
+  int hold_percent = 0;
+  int holds_done = 0;
   int stray_count = 0;
   int writebacks_sent = 0;
 
@@ -280,6 +285,19 @@ module pmem_tb;
         value = race_other[2 * k + slot % 2];
       model = model && lane(bf_rd_data, slot) === expected_slot(ring, 0, slot);
       other = other && lane(bf_rd_data, slot) === value;
+    end
+    return model ? 0 : other ? 1 : 2;
+  endfunction
+
+  // The same for drain beat 0
+  function automatic int race_drain_source(int ring);
+    bit model;
+    bit other;
+    model = 1'b1;
+    other = 1'b1;
+    for (int j = 0; j < 8; j++) begin
+      model = model && fd_drain_data[32 * j +: 32] === drain_expect[ring][j];
+      other = other && fd_drain_data[32 * j +: 32] === race_other[j];
     end
     return model ? 0 : other ? 1 : 2;
   endfunction
@@ -360,7 +378,7 @@ module pmem_tb;
     if (drain_tail - drain_head >= RING)
       fail("bench drain ring overflow");
     drain_expect[ring] = copy_data[poly][current[poly]];
-    drain_known[ring] = copy_known[poly][current[poly]];
+    drain_known[ring] = copy_known[poly][current[poly]] && command.tag != race_tag;
     drain_tag[ring] = command.tag;
     drain_tail++;
   endfunction
@@ -490,6 +508,9 @@ module pmem_tb;
       end
     end
     writeback.due = cycle + bf_latency;
+    writeback.read_at = cycle;
+    if (writeback_queue.size() != 0 && writeback.due <= writeback_queue[$].due)
+      writeback.due = writeback_queue[$].due + 1;
     writeback.tag = pass_tag[ring];
     writeback.beat = read_beat;
     writeback.poly = pass_poly[ring];
@@ -589,11 +610,38 @@ module pmem_tb;
     endcase
   endfunction
 
+  // A hold-up returns nothing in this cycle and moves every write-back behind it by one, but only while
+  // each of them stays within the largest butterfly latency
+  function automatic bit hold_writebacks();
+    int moved;
+    if (writeback_queue.size() == 0 || writeback_queue[0].due != cycle)
+      return 1'b0;
+    moved = 0;
+    while (moved < writeback_queue.size() && writeback_queue[moved].due == cycle + moved) begin
+      if (writeback_queue[moved].due + 1 - writeback_queue[moved].read_at > MAX_BF_LATENCY)
+        return 1'b0;
+      moved++;
+    end
+    for (int i = 0; i < moved; i++)
+      writeback_queue[i].due++;
+    holds_done++;
+    return 1'b1;
+  endfunction
+
   function automatic void drive_writeback_port();
     writeback_t writeback;
     bit idle;
+    bit hold;
     idle = pass_head == pass_tail && writeback_queue.size() == 0;
-    if (writeback_queue.size() != 0 && writeback_queue[0].due <= cycle) begin
+    hold = 1'b0;
+    while (hold_at.size() != 0 && hold_at[0] < cycle)
+      void'(hold_at.pop_front());
+    if (hold_at.size() != 0 && hold_at[0] == cycle || hold_percent > 0 && random_below(100) < hold_percent)
+      hold = hold_writebacks();
+    if (hold) begin
+      bf_wb_valid = 1'b0;
+      bf_wb_data = random512();
+    end else if (writeback_queue.size() != 0 && writeback_queue[0].due <= cycle) begin
       writeback = writeback_queue.pop_front();
       if (writeback.due < cycle)
         fail("bench write-back missed its cycle");
@@ -622,7 +670,14 @@ module pmem_tb;
   endfunction
 
   // Transfers of this cycle
+  bit ready_before = 1'b0;
+
   function automatic void watch_command_port();
+    if (seq_ready === 1'b1 && !seq_valid)
+      fail("seq_ready is high with no command offered");
+    if (seq_ready === 1'b1 && ready_before)
+      fail("seq_ready is high in two cycles in a row");
+    ready_before = seq_ready === 1'b1;
     if (seq_valid && seq_ready === 1'b1) begin
       command_busy = 1'b0;
       on_accept(command_now);
@@ -631,6 +686,8 @@ module pmem_tb;
 
   function automatic void watch_fill_port();
     int ring;
+    if (fd_fill_ready === 1'b1 && fill_credit == 0)
+      fail("fd_fill_ready is high with no fill beat left to take");
     if (!(fd_fill_valid && fd_fill_ready === 1'b1))
       return;
     ring = fill_head % RING;
@@ -654,9 +711,17 @@ module pmem_tb;
     end
   endfunction
 
+  // A beat offered and not taken must stay on the port, unchanged, in the next cycle
+  bit drain_offered = 1'b0;
+  logic [255:0] drain_offered_data;
+
   function automatic void watch_drain_port();
     int ring;
     int mismatches;
+    if (drain_offered && rst_n && (fd_drain_valid !== 1'b1 || fd_drain_data !== drain_offered_data))
+      fail("a drain beat changed or left the port before it was handed over");
+    drain_offered = rst_n && fd_drain_valid === 1'b1 && !fd_drain_ready;
+    drain_offered_data = fd_drain_data;
     if (!(fd_drain_valid === 1'b1 && fd_drain_ready))
       return;
     if (drain_head == drain_tail) begin
@@ -666,6 +731,8 @@ module pmem_tb;
     ring = drain_head % RING;
     if (drain_beat == 0)
       drain_first_at[drain_tag[ring]] = cycle;
+    if (drain_beat == 0 && drain_tag[ring] == race_tag)
+      race_read = race_drain_source(ring);
     if (drain_known[ring]) begin
       mismatches = 0;
       for (int j = 0; j < 8; j++)
@@ -723,6 +790,8 @@ module pmem_tb;
       check_apb_quiet("APB reset");
     else if (judge_apb && $isunknown(apb_pready))
       fail("apb_pready is unknown");
+    else if (judge_apb && apb_pready === 1'b0 && apb_prdata !== '0)
+      fail($sformatf("apb_prdata is %08h outside a completing read", apb_prdata));
 
   // APB master
   int apb_timeout = 300;
@@ -769,6 +838,8 @@ module pmem_tb;
     end
     if (!write && slverr && rdata !== '0)
       fail($sformatf("APB read of 0x%03h failed with prdata %08h, not 0", address, rdata));
+    if (write && rdata !== '0)
+      fail($sformatf("APB write of 0x%03h completed with prdata %08h, not 0", address, rdata));
     if (!keep) begin
       @(negedge pclk);
       apb_psel = 1'b0;
@@ -1148,6 +1219,7 @@ module pmem_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("bf_latency=%d", bf_latency));
+    void'($value$plusargs("pair_depth=%d", pair_depth));
     void'($value$plusargs("read_latency=%d", expected_latency));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);

@@ -6,6 +6,7 @@ package pmem_tb_pkg;
   localparam int HALF = 2048;
   localparam int BEATS = 256;
   localparam int FILL_BEATS = 512;
+  localparam int MAX_BF_LATENCY = 24;
 
   // Two NTT-friendly primes (q = 1 mod 8192) with a primitive 8192nd root of unity each
   localparam int unsigned Q0 = 32'd4294828033;

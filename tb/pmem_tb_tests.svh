@@ -88,6 +88,7 @@
     int side_tags [$];
     int forward_cycles;
     int inverse_cycles;
+    int expected_cycles;
 
     program_moduli();
     random_poly(0, x);
@@ -144,19 +145,22 @@
 
     note($sformatf("forward transform %0d cycles, inverse %0d, write-backs %0d", forward_cycles, inverse_cycles,
                    writebacks_sent));
-    // The cycle count is a figure only at the planned butterfly latency, since a slower one may stall
+    // The cycle count is a figure only at the planned butterfly latency. Where 9 + L_bf exceeds
+    // PAIR_DEPTH, every boundary waits the excess.
     if (bf_latency <= 6)
       $display("FIGURE ntt_cycles %0d", forward_cycles);
     print_latency_figures();
-    if (bf_latency <= 6 && forward_cycles != 12 * BEATS)
-      fail($sformatf("forward transform took %0d cycles, not %0d", forward_cycles, 12 * BEATS));
-    if (bf_latency <= 6 && inverse_cycles != 12 * BEATS)
-      fail($sformatf("inverse transform took %0d cycles, not %0d", inverse_cycles, 12 * BEATS));
+    expected_cycles = 12 * BEATS + 11 * (9 + bf_latency > pair_depth ? 9 + bf_latency - pair_depth : 0);
+    if (forward_cycles != expected_cycles)
+      fail($sformatf("forward transform took %0d cycles, not %0d", forward_cycles, expected_cycles));
+    if (inverse_cycles != expected_cycles)
+      fail($sformatf("inverse transform took %0d cycles, not %0d", inverse_cycles, expected_cycles));
   endtask
 
   // Automorphisms of P0 with P1 filled and drained alongside, each checked by a drain
   task automatic test_automorphism();
     int galois [5];
+    int reset_at [4] = '{3, 16, 80, 268};
     int e;
     int tag;
     logic [31:0] status;
@@ -215,16 +219,64 @@
     wait_quiet();
     check_error("automorphisms");
     check_layout("automorphisms");
+
+    // MOD0 rewritten while a pass on P0 runs: that pass keeps the old modulus and the next one takes the new
+    tag = auto_pass(0, 8191);
+    wait_accepted(tag);
+    clock_cycles(30);
+    set_modulus(0, 32'hFFFF_FFFB);
+    apb_read(REG_STATUS, status);
+    if (!status[STATUS_COMPUTE])
+      fail("the MOD0 write did not fall inside the automorphism pass");
+    void'(auto_pass(0, 3));
+    void'(drain(0));
+    wait_quiet();
+    program_moduli();
+    check_error("a modulus change during a pass");
+
+    // Core reset while h is computed, at the first reads, with halves waiting and after the last read
+    foreach (reset_at[i]) begin
+      void'(fill_random(0));
+      wait_quiet();
+      tag = auto_pass(0, galois[i]);
+      wait_accepted(tag);
+      clock_cycles(reset_at[i]);
+      core_reset();
+      check_after_reset($sformatf("a core reset %0d cycles into an automorphism", reset_at[i]));
+      void'(fill_random(1));
+      void'(auto_pass(0, galois[(i + 1) % 5]));
+      void'(auto_pass(1, galois[i]));
+      void'(drain(0));
+      void'(drain(1));
+      wait_quiet();
+      check_error($sformatf("automorphisms after a core reset %0d cycles into one", reset_at[i]));
+    end
   endtask
 
   // Accept to first data across every kind of boundary
   task automatic test_latency();
     int count;
+    int cycles;
+    int tags [$];
 
+    // An idle PMEM accepts each kind of command in the fourth cycle it is offered
     program_moduli();
-    void'(fill_random(0));
-    void'(fill_random(1));
+    tags.push_back(fill_random(0));
     wait_quiet();
+    tags.push_back(fill_random(1));
+    wait_quiet();
+    tags.push_back(drain(1));
+    wait_quiet();
+    tags.push_back(forward(0, 9));
+    wait_quiet();
+    tags.push_back(auto_pass(0, 4097));
+    wait_quiet();
+    tags.push_back(inverse(0, 9));
+    wait_quiet();
+    foreach (tags[i])
+      if (accepted_at[tags[i]] - presented_at[tags[i]] != 3)
+        fail($sformatf("command %0d was accepted in cycle %0d of its offer, not 4", i,
+                       accepted_at[tags[i]] - presented_at[tags[i]] + 1));
 
     // Forward and inverse back to back
     void'(forward(0, 1));
@@ -281,33 +333,77 @@
     void'(drain(1));
     wait_quiet();
 
+    // Twelve stages at the largest latency that costs no cycle, with the butterfly holding back one cycle
+    // near each boundary in turn. A hold-up in the gate's decision cycle leaves every entry of the buffers
+    // taken, and the gate must still keep them from overflowing.
+    bf_latency = pair_depth - 9;
+    tags.delete();
+    for (int stage = 1; stage <= 12; stage++)
+      tags.push_back(forward(1, stage));
+    for (int boundary = 0; boundary < 11; boundary++) begin
+      wait_accepted(tags[boundary]);
+      hold_at.push_back(accepted_at[tags[boundary]] + BEATS - 4 + boundary);
+    end
+    wait_quiet();
+    cycles = pass_cycles(tags[0], tags[11]);
+    if (cycles < 12 * BEATS || cycles > 12 * BEATS + 11)
+      fail($sformatf("twelve stages with one hold-up at each boundary took %0d cycles", cycles));
+    check_error("hold-ups around the stage boundaries");
+
+    // Stages whose butterfly latency changes from beat to beat, in order and within 0 to 24
+    bf_latency = 0;
+    hold_percent = 20;
+    void'(inverse(1, 12));
+    void'(inverse(1, 11));
+    void'(forward(1, 11));
+    void'(forward(1, 12));
+    void'(auto_pass(1, 5));
+    void'(forward(1, 1));
+    void'(inverse(1, 1));
+    wait_quiet();
+    hold_percent = 0;
+    bf_latency = 6;
+    void'(drain(1));
+    wait_quiet();
+    note($sformatf("butterfly held back %0d times", holds_done));
+
     count = latency_seen.size();
     foreach (latency_seen[i])
       if (latency_seen[i] != latency_seen[0])
         fail($sformatf("pass %0d has read latency %0d, pass 0 has %0d", i, latency_seen[i], latency_seen[0]));
-    if (count != pass_tail || count != 26)
-      fail($sformatf("%0d passes gave read data, %0d were accepted, 26 were sent", count, pass_tail));
+    if (count != pass_tail || count != 46)
+      fail($sformatf("%0d passes gave read data, %0d were accepted, 46 were sent", count, pass_tail));
     note($sformatf("%0d passes, read latency %0d", count, count != 0 ? latency_seen[0] : -1));
     check_error("the latency passes");
     print_latency_figures();
   endtask
 
-  // One LAYOUT write of poly raced against a stage of poly sent offset cycles after the write's pclk edge
-  task automatic layout_race(input int poly, input int offset, output bit taken);
+  // One LAYOUT write of poly raced against a stage, a drain or a fill of poly (kind 0, 1, 2) sent offset
+  // cycles after the write's pclk edge. With flip_other the same write also moves the pointer of the other
+  // polynomial, which is idle and must always take it.
+  task automatic layout_race(input int poly, input int offset, input int kind, input bit flip_other,
+                             output bit taken);
     int old_copy;
+    int other;
     int written_at;
     int stage;
+    int ended_at;
     bit refused;
     logic [1:0] layout_value;
     logic [31:0] data;
+    string what;
     old_copy = current[poly];
+    other = 1 - poly;
     race_other = copy_data[poly][1 - old_copy];
     race_read = -1;
     stage = 1 + offset % 12;
+    what = kind == 0 ? "stage" : kind == 1 ? "drain" : "fill";
     if (!copy_known[poly][0] || !copy_known[poly][1])
       fail($sformatf("bench lost track of a copy of P%0d before the layout race", poly));
     layout_value = {current[1][0], current[0][0]};
     layout_value[poly] = ~layout_value[poly];
+    if (flip_other)
+      layout_value[other] = ~layout_value[other];
     @(negedge pclk);
     fork
       begin
@@ -316,25 +412,48 @@
       end
       begin
         clock_cycles(offset);
-        race_tag = forward(poly, stage);
+        case (kind)
+          0: race_tag = forward(poly, stage);
+          1: race_tag = drain(poly);
+          default: race_tag = fill_random(poly);
+        endcase
       end
     join
+    if (flip_other)
+      current[other] = 1 - current[other];
     wait_quiet();
     apb_read(REG_ERROR, data);
     refused = data[ERR_LAYOUT_REFUSED];
+
+    // A fill shows its target only in the pointer it leaves behind
+    if (kind == 2) begin
+      apb_read(REG_LAYOUT, data);
+      race_read = data[poly] == old_copy[0] ? 1 : 0;
+      apb_read(REG_ERROR, data);
+    end
+    ended_at = kind == 0 ? last_beat_at[race_tag] : kind == 1 ? drain_first_at[race_tag] + FILL_BEATS - 1 :
+               fill_last_at[race_tag];
     taken = race_read == 1;
-    if (written_at > last_beat_at[race_tag])
-      fail("the layout write of the race ended after the stage");
-    else if (race_read == 2)
-      fail($sformatf("the stage of P%0d raced by a layout write at %0d cycles read neither copy", poly, offset));
+    if (written_at > ended_at)
+      fail($sformatf("the layout write of the race ended after the %s", what));
+    else if (race_read != 0 && race_read != 1)
+      fail($sformatf("the %s of P%0d raced by a layout write at %0d cycles used neither copy", what, poly, offset));
     else if (race_read == 0 && !refused)
-      fail($sformatf("a layout change of P%0d at %0d cycles was taken, but the stage read the old copy", poly, offset));
+      fail($sformatf("a layout change of P%0d at %0d cycles was taken, but the %s used the old copy", poly, offset,
+                     what));
     else if (race_read == 1 && refused)
-      fail($sformatf("a layout change of P%0d at %0d cycles was refused, but the stage read the new copy", poly,
-                     offset));
-    if (taken) begin
+      fail($sformatf("a layout change of P%0d at %0d cycles was refused, but the %s used the new copy", poly,
+                     offset, what));
+    if (taken && kind == 0) begin
       copy_data[poly][1 - old_copy] = race_other;
       forward_stage(race_other, stage, prime(poly), root(poly), copy_data[poly][old_copy]);
+      current[poly] = old_copy;
+    end
+    if (taken && kind == 1)
+      current[poly] = 1 - old_copy;
+    if (taken && kind == 2) begin
+      copy_data[poly][old_copy] = copy_data[poly][1 - old_copy];
+      copy_data[poly][1 - old_copy] = race_other;
       current[poly] = old_copy;
     end
     race_tag = -1;
@@ -342,11 +461,13 @@
       fail($sformatf("ERROR %08h after a layout write at %0d cycles into the race", data, offset));
     if (refused)
       clear_error(4'b0100);
-    check_layout($sformatf("a layout write at %0d cycles into the race on P%0d", offset, poly));
+    check_layout($sformatf("a layout write at %0d cycles into the race of a %s on P%0d", offset, what, poly));
   endtask
 
   // Bad commands, stray write-backs, layout changes and the register map
   task automatic test_errors();
+    logic [11:0] address;
+    bit p1_copy;
     logic [63:0] bad [$];
     logic [63:0] word;
     logic [63:0] junk;
@@ -515,6 +636,35 @@
     void'(drain(1));
     wait_quiet();
 
+    // LAYOUT of P0 changed while a stage of P0 waits behind a stage of P1. A waiting command leaves its
+    // polynomial idle, so the change is taken. The P1 bit is written with the value it keeps until the
+    // stage of P1 issues its last read, because the model has flipped it at the accept.
+    p1_copy = current[1][0];
+    first = forward(1, 6);
+    second = forward(0, 6);
+    wait_accepted(first);
+    clock_cycles(20);
+    current[0] = 1 - current[0];
+    apb_write(REG_LAYOUT, {30'd0, p1_copy, current[0][0]});
+    if (accepted_at.exists(second))
+      fail("the stage of P0 did not wait behind the stage of P1");
+    wait_quiet();
+    check_layout("a layout change with a stage of its polynomial waiting");
+    check_error("a layout change with a stage of its polynomial waiting");
+    void'(drain(0));
+    void'(drain(1));
+    wait_quiet();
+
+    // Unused bits of LAYOUT and ERROR read as 0 and ignore writes
+    apb_write(REG_LAYOUT, {30'h3FFF_FFFF, current[1][0], current[0][0]});
+    check_layout("a layout write with its unused bits set");
+    void'(send(command_word(4'd13, 1)));
+    wait_quiet();
+    error_expect[ERR_BAD_COMMAND] = 1'b1;
+    apb_write(REG_ERROR, 32'hFFFF_FFF0);
+    check_error("an ERROR write to its unused bits");
+    clear_error(4'b0001);
+
     // ERROR clears only the bits written as one
     void'(send(command_word(4'd0, 0)));
     stray_count = 1;
@@ -549,6 +699,27 @@
     apb_write(12'h014, 32'hFFFF_FFFF, 1'b1);
     apb_write(12'h400, 32'hFFFF_FFFF, 1'b1);
     apb_write(12'hFF0, 32'hFFFF_FFFF, 1'b1);
+
+    // Unaligned offsets of every register, and each register with one more address bit set. A bad command
+    // first sets ERROR, which no write among them may clear.
+    void'(send(command_word(4'd11, 0)));
+    wait_quiet();
+    error_expect[ERR_BAD_COMMAND] = 1'b1;
+    for (int offset = 1; offset < 20; offset++)
+      if (offset % 4 != 0) begin
+        apb_read(offset[11:0], rdata, 1'b1);
+        apb_write(offset[11:0], 32'hFFFF_FFFF, 1'b1);
+      end
+    for (int address_bit = 2; address_bit < 12; address_bit++)
+      for (int offset = 0; offset <= 16; offset += 4) begin
+        address = offset[11:0] | 12'(1 << address_bit);
+        if (address <= 12'h010)
+          continue;
+        apb_read(address, rdata, 1'b1);
+        apb_write(address, 32'hFFFF_FFFF, 1'b1);
+      end
+    check_error("unaligned and aliased accesses");
+    clear_error(4'b0001);
     apb_access(1'b1, REG_STATUS, 32'hFFFF_FFFF, rdata, slverr, done);
     apb_expect(REG_STATUS, 32'h0, "STATUS after a write");
     apb_expect(REG_MOD0, Q0, "MOD0 after unmapped writes");
@@ -561,14 +732,14 @@
     // which the change lands first, and every offset around it is then tried on both polynomials.
     low = 0;
     high = 96;
-    layout_race(0, low, taken);
+    layout_race(0, low, 0, 1'b0, taken);
     if (taken)
       fail("a layout change was taken although the stage came first");
-    layout_race(0, high, taken);
+    layout_race(0, high, 0, 1'b0, taken);
     if (!taken)
       fail("a layout change was refused although it came long before the stage");
     while (high - low > 1) begin
-      layout_race(0, (low + high) / 2, taken);
+      layout_race(0, (low + high) / 2, 0, 1'b0, taken);
       if (taken)
         high = (low + high) / 2;
       else
@@ -577,7 +748,12 @@
     note($sformatf("a layout write lands before a stage sent %0d cycles after it starts", high));
     for (int poly = 0; poly < 2; poly++)
       for (int offset = high - 6; offset < high + 6; offset++)
-        layout_race(poly, offset, taken);
+        layout_race(poly, offset, 0, poly == 1, taken);
+
+    // Drains and fills are accepted with the same timing, so the same offsets carry their races
+    for (int kind = 1; kind <= 2; kind++)
+      for (int offset = high - 4; offset < high + 2; offset++)
+        layout_race(offset % 2, offset, kind, 1'b1, taken);
 
     // The data survived all of the above
     void'(drain(0));
@@ -654,6 +830,7 @@
     int first;
     int second;
     int third;
+    logic [31:0] status;
 
     program_moduli();
     void'(fill_random(0));
@@ -714,6 +891,44 @@
     void'(drain(1));
     void'(fill_random(1));
     void'(drain(1));
+    wait_quiet();
+
+    // A drain held by back-pressure while a fill behind it ends makes the drained copy the fill target
+    // of the next fill, which must then wait for the drain's last read
+    drain_mode = 1;
+    first = drain(1);
+    second = fill_random(1);
+    third = fill_random(1);
+    wait_accepted(second);
+    while (fill_head != fill_tail - 1)
+      @(posedge clk);
+    clock_cycles(300);
+    apb_read(REG_STATUS, status);
+    if (status != 32'h0000_000C)
+      fail($sformatf("STATUS %08h with a drain held and a fill waiting for it, expected 0000000c", status));
+    if (accepted_at.exists(third))
+      fail("a fill was accepted into the copy that a held drain still reads");
+    drain_mode = 0;
+    wait_quiet();
+    if (accepted_at[third] < drain_first_at[first])
+      fail("the second fill did not wait for the drain of its target copy");
+    void'(drain(1));
+    wait_quiet();
+
+    // STATUS during a fill held at its first beat, and during a stage
+    first = fill_random(0, 0, 400);
+    wait_accepted(first);
+    clock_cycles(100);
+    apb_read(REG_STATUS, status);
+    if (status != 32'h0000_0002)
+      fail($sformatf("STATUS %08h during a fill, expected 00000002", status));
+    wait_quiet();
+    first = forward(0, 2);
+    wait_accepted(first);
+    clock_cycles(30);
+    apb_read(REG_STATUS, status);
+    if (status != 32'h0000_0001)
+      fail($sformatf("STATUS %08h during a stage, expected 00000001", status));
     wait_quiet();
 
     // A stage behind a fill reads the filled data
@@ -800,6 +1015,7 @@
   endtask
 
   task automatic test_resets();
+    int tag;
     int waiting;
     int first;
     int last;
@@ -908,6 +1124,27 @@
       check_after_reset($sformatf("both resets, order %0d", order));
       note($sformatf("both resets in order %0d checked", order));
     end
+
+    // A stage whose last write-back never comes keeps its writes pending, so a drain of its polynomial
+    // waits until the core reset
+    tag = forward(0, 3);
+    waiting = drain(0);
+    wait_accepted(tag);
+    while (!last_beat_at.exists(tag))
+      @(posedge clk);
+    if (writeback_queue.size() == 0 || writeback_queue[$].tag != tag || writeback_queue[$].beat != BEATS - 1)
+      fail("the last write-back of the stage was not queued");
+    else
+      void'(writeback_queue.pop_back());
+    clock_cycles(1000);
+    apb_read(REG_STATUS, rdata);
+    if (rdata != 32'h0000_0009)
+      fail($sformatf("STATUS %08h with a write-back missing and a drain waiting, expected 00000009", rdata));
+    if (accepted_at.exists(waiting))
+      fail("a drain started while its polynomial still had a write-back missing");
+    core_reset();
+    wait_accepted(waiting, 200);
+    check_after_reset("a missing write-back");
   endtask
 
   // Core reset in mid-transform with the butterfly model still returning beats
@@ -1010,6 +1247,28 @@
       apb_expect(write ? REG_MOD0 : REG_MOD1, 32'h0,
                  $sformatf("%s after a core reset %0d cycles into an access", write ? "MOD0" : "MOD1", delay));
     end
+
+    // Single accesses that start and end inside a long core reset fail, with psel low around each
+    fork
+      core_reset(400);
+      begin
+        repeat (3)
+          @(negedge pclk);
+        for (int i = 0; i < 4; i++) begin
+          write = i % 2 == 1;
+          apb_access(write, write ? REG_MOD1 : REG_ERROR, 32'h1357_9BDF, rdata, slverr, done);
+          if (!done || !slverr || rdata !== '0)
+            fail($sformatf("%s inside a core reset: done %b pslverr %b prdata %08h", write ? "write" : "read", done,
+                           slverr, rdata));
+          @(negedge pclk);
+        end
+        if (rst_n !== 1'b0)
+          fail("the accesses meant for the core reset outlasted it");
+      end
+    join
+    repeat (4)
+      @(posedge pclk);
+    apb_expect(REG_MOD1, 32'h0, "MOD1 after a write inside a core reset");
     program_moduli();
 
     // APB reset in every cycle of an access, then an access in the first cycle after it. The aborted write
