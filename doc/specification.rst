@@ -429,4 +429,4 @@ figure                   meaning                                                
 Status
 ~~~~~~
 
-The design is not signed off. ``python3 model/pmem_model.py check`` passes all ten of its proofs, and the gate and occupancy figures above are its results. Both Murphi models pass. The bank partition is routed, with GDS and timing views at SS, TT and FF, and its sign-off run passes every layout, timing and deck check (setup +27.9 ps at SS, hold +9.3 ps at FF, IR drop 0.36%, DRC and LVS), while the bench's branch coverage and mutant score still miss their limits. The top is routed (runs/pmem_8.rst): its sign-off run misses setup by 45.8 ps on two scan paths and the top's IR-drop share (3.39% against 2.0%). runs/ holds every figure of both levels. The scan shift simulation, the four-state simulation and flat timing across both levels have not been run yet. Figures above that rest on the typical-only SRAM model or on cell estimates are marked as estimates.
+The design is not signed off. ``python3 model/pmem_model.py check`` passes all ten of its proofs, and the gate and occupancy figures above are its results. Both Murphi models pass. Both levels are routed to GDS with views at SS, TT and FF, and both sign-off runs pass every layout, timing and deck check: the bank with setup +27.9 ps at SS, hold +9.3 ps at FF and a drop of 0.36% (runs/pmem_bank_5.rst), the top with setup +13.5 ps, hold +12.4 ps and a drop of 1.80% from the bumps (runs/pmem_10.rst). The bench covers every line and branch, and its mutant scores (top 25 of 30, bank 20 of 30) are short of 26. The scan shift of every chain and the four-state run from reset pass. Flat timing across the levels misses by 13.9 ps of setup and 11.1 ps of hold on top ports, and every placement misses some partition budgets (doc/constraints.rst). Figures above that rest on the typical-only SRAM model or on cell estimates are marked as estimates.

@@ -1,5 +1,5 @@
 Top run 10: M5 every 5.4 um, ECO hold before setup
-=================================================
+==================================================
 
 Run 9 met the drop at the banks' pins but not at the top's own cells. Its
 worst points lay along the south edge of the band and in the south strip
@@ -77,3 +77,31 @@ misses did not shrink, so it is not in the flow. The placement budgets are
 missed as in run 9: bank outputs up to 111 ps over their share (the
 ``scan_out`` pins and the read data into the crossbar), ``pass_modulus``
 up to 86 ps late at banks 3 and 7, and ``rst_n`` 79 ps late at bank 4.
+
+Whole sign-off run
+------------------
+
+The partial run above left out the bank's power: without a whole run of
+the bank under ``build/signoff/pmem_bank`` the top counts the banks at 0
+mW, so its 1.36% and 1.23% are the top's own cells alone. With the bank's
+whole run in place (26 checks pass, mutants open, 28.0 mW), the whole top
+run with ``--record`` gives 246.8 mW and:
+
+.. code-block:: text
+
+   PASS  slack        setup +13.5 ps (func SS), hold +12.4 ps (func FF)
+   PASS  ir           drop/VDD 1.7184 % (at most 2), 12 mV at u_bank2
+                      drop/VSS 1.7969 % (at most 2), 12.6 mV at u_bank7
+   PASS  coverage     100 % of lines and branches
+   PASS  gatesim, equiv, rtl, crossings, clocks, drc, lvs, routing, grid
+   OPEN  mutants      25 of 30 caught (control 19 of 20)
+   OPEN  levels       build/signoff/pmem_bank/report.json says OPEN
+   FAIL  record       nothing fails under the pending row pmem:record
+
+The pending row ``pmem:record`` was taken out while the run was going, once
+it was clear that the run would record, but the command had read the list
+at its start, so ``record`` failed on the row alone and the verdict is FAIL.
+The 16 figures are in runs/signoff.csv. The own checks on this run give a
+drop sum of 2.08% (VDD) and 2.12% (VSS) against 2.5%, and flat timing as
+above (setup -13.9 ps, hold -11.1 ps). The scan shift of all ten chains and
+the four-state run pass on its netlists.

@@ -66,3 +66,20 @@ drop is 0.36% at 28.0 mW, and the router's checker and the deck find
 nothing to judge (17,678 markers fall in rules that stock blocks break).
 Hold at the fast corner keeps 9.3 ps, which leaves 3 to 5 ps once the
 bank is timed flat inside the top.
+
+Sign-off with the current bench
+-------------------------------
+
+The same layout was signed off again with the bench of the mutant work
+(butterfly hold-ups, a full buffer, more register and reset cases). All 26
+other checks pass with the figures above, and runs/signoff.csv is
+unchanged. Mutants stay open:
+
+.. code-block:: text
+
+   OPEN  mutants      20 of 30 caught (2 others proved equivalent, 2 set aside), control 19 of 20
+   SIGNOFF OPEN pmem_bank (not signed off): 26 passed; open: mutants
+
+Every survivor lies in logic that traffic at the top's ports never reaches
+(signoff/pending). A bench of the partition's own ports, which could reach
+them, is not written.

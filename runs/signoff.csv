@@ -1,4 +1,20 @@
 name,figure,value
+pmem,bench_ntt_cycles,3072
+pmem,bench_read_latency,8
+pmem,bench_read_latency_spread,0
+pmem,cell_area_um2,5747.8
+pmem,core_area_um2,111485
+pmem,die_area_um2,112610
+pmem,excepted_endpoints,588
+pmem,exceptions,16
+pmem,hold_slack_ns,0.012378
+pmem,max_delays_ns,1
+pmem,period_ns,1
+pmem,power_mw,246.773
+pmem,setup_slack_ns,0.013527
+pmem,synth_cells,18484
+pmem,timed_endpoints,28888
+pmem,wire_length_um,693824
 pmem_bank,bench_ntt_cycles,3072
 pmem_bank,bench_read_latency,8
 pmem_bank,bench_read_latency_spread,0
