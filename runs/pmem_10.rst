@@ -105,3 +105,11 @@ The 16 figures are in runs/signoff.csv. The own checks on this run give a
 drop sum of 2.08% (VDD) and 2.12% (VSS) against 2.5%, and flat timing as
 above (setup -13.9 ps, hold -11.1 ps). The scan shift of all ten chains and
 the four-state run pass on its netlists.
+
+A second whole run of the same layout and sources, without ``--record``,
+passes the ``record`` check against those figures and ends OPEN:
+
+.. code-block:: text
+
+   PASS  record
+   SIGNOFF OPEN pmem (not signed off): 29 passed; open: mutants, levels

@@ -40,3 +40,4 @@ pmem,10,signoff,13.5,0.0,12.4,0,0,5747.8,44839,sign-off without bench coverage m
 pmem,10,flat,-13.9,-307.9,-11.1,,,5747.8,44839,flat timing with bank run 5: the port reference moves into bank 1; 13 placement budgets missed; SLVT channels utilization and drop sum pass
 pmem_bank,5,signoff,27.9,0.0,9.3,0,0,2352.5,14357,sign-off with the current bench: 26 checks pass; mutants 20 of 30 (control 19 of 20) open; verdict OPEN
 pmem,10,signoff-record,13.5,0.0,12.4,0,0,5747.8,44839,whole sign-off with --record: 28 checks pass; drop 1.72% VDD 1.80% VSS with the banks' 28 mW each; mutants 25 of 30 and levels open; record failed on a stale pending row; 246.8 mW
+pmem,10,signoff,13.5,0.0,12.4,0,0,5747.8,44839,second whole sign-off: record passes against runs/signoff.csv; verdict OPEN (mutants and levels)
