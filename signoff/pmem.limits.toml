@@ -86,3 +86,8 @@ max = 10
 [[goal]]
 figure = "bench_read_latency_spread"
 max = 0
+
+# top outline (3:2) around the 53% partitions, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 112610

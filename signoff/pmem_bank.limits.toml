@@ -24,3 +24,8 @@ ir_drop_pct = 0.5
 
 [power]
 macro_mw.fakeram_256x64 = 3.0
+
+# partition outline at 53% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 9229
