@@ -51,6 +51,16 @@ module pmem (
     .rst_sync_n (apb_rst_n)
   );
 
+  // Core reset of each column's banks
+  // One register per column, placed in the band next to the column, so that the reset reaches
+  // the banks' pins from nearby and not through the tree that resets every top register. The
+  // banks leave reset one cycle after the top, before any transfer from the top can reach them.
+  logic [3:0] column_rst_n;
+
+  always_ff @(posedge clk) begin
+    column_rst_n <= {4{core_rst_n}};
+  end
+
   // Core reset as seen from pclk, so that APB accesses fail while the core is held
   pmem_reset_sync u_core_reset_apb (
     .clk        (pclk),
@@ -203,7 +213,7 @@ module pmem (
   logic [7:0]   rd_beat;
   logic [39:0]  rd_pair;
   logic [12:0]  rd_galois;
-  logic [31:0]  rd_modulus;
+  logic [3:0][31:0] rd_modulus;
   logic         read_select_valid;
   logic         read_select_inverse;
   logic         read_select_odd;
@@ -438,7 +448,7 @@ module pmem (
 
   pmem_bank u_bank0 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (column_rst_n[0]),
     .scan_in          (scan_in[2]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
@@ -450,7 +460,7 @@ module pmem (
     .rd_beat          (rd_beat),
     .rd_pair          (rd_pair[9:0]),
     .pass_galois      (rd_galois),
-    .pass_modulus     (rd_modulus),
+    .pass_modulus     (rd_modulus[0]),
     .wr_macro         (wr_macro),
     .wr_lo_valid      (wr_lo_valid[0]),
     .wr_hi_valid      (wr_hi_valid[0]),
@@ -478,7 +488,7 @@ module pmem (
 
   pmem_bank u_bank1 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (column_rst_n[1]),
     .scan_in          (scan_in[3]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
@@ -490,7 +500,7 @@ module pmem (
     .rd_beat          (rd_beat),
     .rd_pair          (rd_pair[19:10]),
     .pass_galois      (rd_galois),
-    .pass_modulus     (rd_modulus),
+    .pass_modulus     (rd_modulus[1]),
     .wr_macro         (wr_macro),
     .wr_lo_valid      (wr_lo_valid[1]),
     .wr_hi_valid      (wr_hi_valid[1]),
@@ -518,7 +528,7 @@ module pmem (
 
   pmem_bank u_bank2 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (column_rst_n[2]),
     .scan_in          (scan_in[4]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
@@ -530,7 +540,7 @@ module pmem (
     .rd_beat          (rd_beat),
     .rd_pair          (rd_pair[29:20]),
     .pass_galois      (rd_galois),
-    .pass_modulus     (rd_modulus),
+    .pass_modulus     (rd_modulus[2]),
     .wr_macro         (wr_macro),
     .wr_lo_valid      (wr_lo_valid[2]),
     .wr_hi_valid      (wr_hi_valid[2]),
@@ -558,7 +568,7 @@ module pmem (
 
   pmem_bank u_bank3 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (column_rst_n[3]),
     .scan_in          (scan_in[5]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
@@ -570,7 +580,7 @@ module pmem (
     .rd_beat          (rd_beat),
     .rd_pair          (rd_pair[39:30]),
     .pass_galois      (rd_galois),
-    .pass_modulus     (rd_modulus),
+    .pass_modulus     (rd_modulus[3]),
     .wr_macro         (wr_macro),
     .wr_lo_valid      (wr_lo_valid[3]),
     .wr_hi_valid      (wr_hi_valid[3]),
@@ -598,7 +608,7 @@ module pmem (
 
   pmem_bank u_bank4 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (column_rst_n[0]),
     .scan_in          (scan_in[6]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
@@ -610,7 +620,7 @@ module pmem (
     .rd_beat          (rd_beat),
     .rd_pair          (rd_pair[9:0]),
     .pass_galois      (rd_galois),
-    .pass_modulus     (rd_modulus),
+    .pass_modulus     (rd_modulus[0]),
     .wr_macro         (wr_macro),
     .wr_lo_valid      (wr_lo_valid[4]),
     .wr_hi_valid      (wr_hi_valid[4]),
@@ -638,7 +648,7 @@ module pmem (
 
   pmem_bank u_bank5 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (column_rst_n[1]),
     .scan_in          (scan_in[7]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
@@ -650,7 +660,7 @@ module pmem (
     .rd_beat          (rd_beat),
     .rd_pair          (rd_pair[19:10]),
     .pass_galois      (rd_galois),
-    .pass_modulus     (rd_modulus),
+    .pass_modulus     (rd_modulus[1]),
     .wr_macro         (wr_macro),
     .wr_lo_valid      (wr_lo_valid[5]),
     .wr_hi_valid      (wr_hi_valid[5]),
@@ -678,7 +688,7 @@ module pmem (
 
   pmem_bank u_bank6 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (column_rst_n[2]),
     .scan_in          (scan_in[8]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
@@ -690,7 +700,7 @@ module pmem (
     .rd_beat          (rd_beat),
     .rd_pair          (rd_pair[29:20]),
     .pass_galois      (rd_galois),
-    .pass_modulus     (rd_modulus),
+    .pass_modulus     (rd_modulus[2]),
     .wr_macro         (wr_macro),
     .wr_lo_valid      (wr_lo_valid[6]),
     .wr_hi_valid      (wr_hi_valid[6]),
@@ -718,7 +728,7 @@ module pmem (
 
   pmem_bank u_bank7 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (column_rst_n[3]),
     .scan_in          (scan_in[9]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
@@ -730,7 +740,7 @@ module pmem (
     .rd_beat          (rd_beat),
     .rd_pair          (rd_pair[39:30]),
     .pass_galois      (rd_galois),
-    .pass_modulus     (rd_modulus),
+    .pass_modulus     (rd_modulus[3]),
     .wr_macro         (wr_macro),
     .wr_lo_valid      (wr_lo_valid[7]),
     .wr_hi_valid      (wr_hi_valid[7]),

@@ -1,5 +1,5 @@
 // Pass sequencer. It loads one beat per cycle into the broadcast register that feeds every
-// bank, follows each NTT read beat to the south port, and keeps a tag of every beat offered
+// bank (the modulus has one copy per column), follows each NTT read beat to the south port, and keeps a tag of every beat offered
 // there until its write-back returns, which gives the write-back its rows and destination
 // copy. It also counts the write-backs still due (the gate count) and everything a pass still
 // has in flight towards the macros, together with the banks' pair_busy.
@@ -24,7 +24,7 @@ module pmem_seq (
   output logic [7:0]  rd_beat,
   output logic [39:0] rd_pair,
   output logic [12:0] rd_galois,
-  output logic [31:0] rd_modulus,
+  output logic [3:0][31:0] rd_modulus,
   output logic        read_select_valid,
   output logic        read_select_inverse,
   output logic        read_select_odd,
@@ -104,7 +104,7 @@ module pmem_seq (
       if (pass_start) begin
         running_poly <= pass_poly;
         rd_galois <= pass_galois;
-        rd_modulus <= pass_modulus;
+        rd_modulus <= {4{pass_modulus}};
       end
       if (auto_start) begin
         auto_wait <= 1'b1;
