@@ -65,6 +65,10 @@ The checks
      - ``ir_drop_sum``
      - static IR drop of both levels added, per rail
      - at most 2.5% per rail
+   * - ``check-clock-balance``
+     - ``clock_balance``
+     - mean clock arrival of each column's partition registers against that of its top registers
+     - within 10 ps in ``func`` at SS and FF, the balance that the top's clock tree is built for
 
 Flat timing
 ~~~~~~~~~~~
@@ -132,19 +136,79 @@ IR drop of both levels
 
 The drops of the two levels add, so the specification's 2.5% per rail is shared out as 2.0% at the top and 0.5% in the partition, and each level's sign-off checks its own share. This check reads ``drop/VDD`` and ``drop/VSS`` of the ``ir`` check in both ``report.json`` files, adds them rail by rail and holds the sum to 2.5%. Both levels must report the same rails.
 
+Clock balance
+~~~~~~~~~~~~~
+
+The top's clock tree feeds each column from a tap of its own, which serves the clock pins of the column's two partitions and the top's registers in that column, and the tree is built to give both the same mean arrival (doc/specification.rst, Clock tree). The port budgets of both levels count from that mean. The sign-off command's clock latency and skew see the registers of one level at a time, so they can't show how the partitions are clocked against the top.
+
+scripts/clock_report.tcl loads both levels as the flat timing check does, one mode and corner to a session, and reads the clock arrival at every register and SRAM clock pin. It takes the rise arrival, because every register and SRAM of both levels captures on the rising edge, late and early as the timer gives them with the 5% derates of the constraint files.
+
+The columns come from the top's DEF. Partitions that overlap across share a column, so column c holds ``u_bank<c>`` and ``u_bank<c+4>``. A column spans the edges of its partitions plus half the channel on each side, and a top register belongs to the column whose span holds the middle of its cell. The command decoder, the APB registers and the synchronizers at the west end of the band lie west of the first partition and count with column 0. The few top registers east of the last partition count with column 3. The report prints how many registers each end holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - judged
+   * - partition registers
+     - the register clock pins inside the column's two partitions, and in the TSV also each placement on its own
+     - yes
+   * - top registers
+     - the clock pins of the top's ``clk`` registers in the column
+     - yes
+   * - partition SRAMs
+     - the SRAM clock pins of the column's two partitions
+     - no
+   * - partition clock pins
+     - each partition's ``clk``, read at the cells that it drives inside the partition, because the timer gives a hierarchical pin no arrival where it drives several cells
+     - no
+   * - ``pclk`` registers
+     - the top's APB registers, reported apart from the columns
+     - no
+
+Each group gets its count and the minimum, mean and maximum of the late and of the early arrival, with its skew (maximum less minimum). Each mode and corner also gets a summary line with the largest difference of column means (partition registers less top registers) and the spread of the column means at each level.
+
+The check fails when, in ``func`` at SS or FF, the mean late arrival of a column's partition registers and that of its top registers differ by more than 10 ps, or their mean early arrivals do. Holding both also holds the mean midway between them, from which the port budgets count. TT and the shift mode are reported and not judged. The check can't run, and fails, when a session fails or runs out of time, a driver on a clock path has no parasitics, a register clock pin has no arrival, a column has no registers of one level, a partition clock pin has no arrival, or a row of a session's table can't be read.
+
+=====================  ==============================================================================
+file                   contents
+=====================  ==============================================================================
+``clock_balance.txt``  the table that the check prints
+``clock_balance.tsv``  one row per mode, corner, clock, column, group and kind (``register``, ``sram``, and ``clock_pin`` for the partition clock pins)
+``MODE_CORNER.tsv``    the rows of each session, beside its ``.log``
+=====================  ==============================================================================
+
+The files are in ``build/checks/clock_balance``. Each session takes 15 to 20 s and about 1 GB on 2 threads, so the six take about two minutes.
+
+On top run 10 with bank run 5 the check fails in every column, because the partition registers are clocked ahead of the top registers of their column (difference of means, partition less top):
+
+======  =========  ==========  =========  ==========
+column  SS late    SS early    FF late    FF early
+======  =========  ==========  =========  ==========
+0       -53.4 ps   -49.7 ps    -43.0 ps   -38.8 ps
+1       -45.5 ps   -43.3 ps    -23.2 ps   -22.1 ps
+2       -56.2 ps   -52.3 ps    -32.3 ps   -29.9 ps
+3       -52.3 ps   -48.2 ps    -31.5 ps   -28.8 ps
+======  =========  ==========  =========  ==========
+
+At SS the late column means spread by 13.1 ps among the partitions and by 5.3 ps among the top registers. The partitions' clock pins see 331 to 342 ps (late, SS), and their registers about 240 ps later on average. doc/constraints.rst (What has been checked) gives the cause of the difference.
+
 Self-test
 ---------
 
-``make own-checks-selftest`` runs every check on a bad input kept in tests/cases and succeeds only if each one fails there as expected: with the expected status, with the expected line in its output and with a row in a pending list of the self-test's own (in ``build/checks/selftest``). It takes about ten seconds.
+``make own-checks-selftest`` runs every check on a bad input kept in tests/cases and succeeds only if each one fails there as expected: with the expected status, with the expected line in its output and with a row in a pending list of the self-test's own (in ``build/checks/selftest``). It takes about 15 seconds.
 
-=================  ==================================================================  =========================
-case               bad input                                                           expected
-=================  ==================================================================  =========================
-``flat_timing``    two placements of a three-cell partition, timed with a 20 ps clock  setup miss
-``clock_slew``     the same layout with a clock-path limit of 1 ps                     slew miss
-``slvt``           a partition with two of its three cells in SLVT                     SLVT miss
-``channels``       four partitions, one channel 12 um wide                             channel miss
-``utilization``    three cells in a 20 um partition                                    utilization miss
-``ir_sum``         2.1% and 0.5% on VDD                                                VDD miss
-``ir_sum/no_ir``   a report whose ``ir`` check did not run                             could not run (status 2)
-=================  ==================================================================  =========================
+============================  ====================================================================  ==========================
+case                          bad input                                                             expected
+============================  ====================================================================  ==========================
+``flat_timing``               two placements of a three-cell partition, timed with a 20 ps clock    setup miss
+``clock_slew``                the same layout with a clock-path limit of 1 ps                       slew miss
+``slvt``                      a partition with two of its three cells in SLVT                       SLVT miss
+``channels``                  four partitions, one channel 12 um wide                               channel miss
+``utilization``               three cells in a 20 um partition                                      utilization miss
+``ir_sum``                    2.1% and 0.5% on VDD                                                  VDD miss
+``ir_sum/no_ir``              a report whose ``ir`` check did not run                               could not run (status 2)
+``clock_balance``             two columns of partitions, the top registers four buffers behind      column miss at ``func`` SS
+``clock_balance/unplaced``    the same layout, one top register missing from the DEF                could not run (status 2)
+============================  ====================================================================  ==========================

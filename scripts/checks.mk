@@ -16,7 +16,7 @@ check_inputs = --top-signoff $(TOP_SIGNOFF) --block-signoff $(BANK_SIGNOFF) --pl
 check_session = $(or $(STA_TCL),$(LAYOUT_TCL))
 timing_options = --tool '$(check_session)' --timeout $(CHECK_TIMEOUT) --liberty $(checks_sram_lib)
 
-own_checks := flat-timing slvt channels utilization clock-slew ir-sum
+own_checks := flat-timing slvt channels utilization clock-slew ir-sum clock-balance
 
 check-flat-timing:
 	$(own_check) flat-timing $(check_inputs) $(timing_options) --out $(checks_dir)/flat_timing
@@ -35,6 +35,9 @@ check-clock-slew:
 
 check-ir-sum:
 	$(own_check) ir-sum $(check_inputs)
+
+check-clock-balance:
+	$(own_check) clock-balance $(check_inputs) $(timing_options) --out $(checks_dir)/clock_balance
 
 # Every check runs, and the target fails if any of them did.
 own-checks:
@@ -95,6 +98,16 @@ selftest-ir-sum:
 	  --top-signoff $(cases)/ir_sum/top --block-signoff $(cases)/ir_sum/bank)
 	$(call expect_failure,ir_sum_missing,ir_drop_sum,2,CANNOT RUN,ir-sum \
 	  --top-signoff $(cases)/ir_sum/no_ir --block-signoff $(cases)/ir_sum/bank)
+
+balance_case := $(cases)/clock_balance
+balance_timing = --block-signoff $(balance_case)/bank --top-config $(balance_case)/top.toml --corners SS FF \
+  --platform $(checks_platform) --liberty $(checks_sram_lib) --tool '$(check_session)' --timeout 120
+
+selftest-clock-balance:
+	$(call expect_failure,clock_balance,clock_balance,1,MISS func SS column 0,clock-balance \
+	  --top-signoff $(balance_case)/top $(balance_timing) --out $(selftest_dir)/clock_balance)
+	$(call expect_failure,clock_balance_unplaced,clock_balance,2,CANNOT RUN clock_balance,clock-balance \
+	  --top-signoff $(balance_case)/unplaced $(balance_timing) --out $(selftest_dir)/clock_balance_unplaced)
 
 own-checks-selftest:
 	@failed=""; \

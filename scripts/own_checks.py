@@ -793,6 +793,194 @@ def check_ir_sum(options):
         top, block, ', '.join(figures), IR_DROP_SUM_LIMIT_PCT, the_run(options))
 
 
+# Clock balance of the two levels
+# The column taps are to give a column's partition registers and its top registers the same mean arrival, in the
+# functional mode at the slow and the fast corner.
+
+BALANCE_LIMIT_PS = 10.0
+BALANCE_MODE = 'func'
+BALANCE_CORNERS = ('SS', 'FF')
+CORE_CLOCK = 'clk'
+REPORT_FIELDS = {'derate': 3, 'annotation': 3, 'column': 7, 'unclocked': 3, 'end': 6, 'group': 14,
+                 'partition_pin': 6, 'summary': 8, 'done': 1}
+
+
+def read_clock_report(stem):
+    """The rows of one clock report, with every number checked."""
+    report = {'derates': set(), 'columns': {}, 'ends': [], 'groups': {}, 'pins': [], 'summary': {}}
+    for line, row in enumerate(read_rows(stem), 1):
+        kind = row[0]
+        if REPORT_FIELDS.get(kind) != len(row):
+            raise CannotRun('%s.tsv line %d is not a row of the clock report: %s' % (relative(stem), line, row))
+        values = [number(value) for value in row]
+        if kind == 'derate':
+            report['derates'].add((row[1], values[2]))
+        elif kind in ('annotation', 'unclocked'):
+            report[kind] = (int(row[1]), row[2])
+        elif kind == 'column':
+            report['columns'][int(row[1])] = {'outline': (values[2], values[3]), 'range': (values[4], values[5]),
+                                              'partitions': row[6].split(',')}
+        elif kind == 'end':
+            report['ends'].append((row[1], row[2], int(row[3]), int(row[4]), row[5]))
+        elif kind == 'group':
+            if None in values[5:]:
+                raise CannotRun('%s.tsv line %d has an arrival that is not a number: %s' % (relative(stem), line, row))
+            report['groups'][(row[1], int(row[2]), row[3], row[4])] = {
+                'count': int(row[5]), 'late': values[6:10], 'early': values[10:14]}
+        elif kind == 'partition_pin':
+            if None in values[3:]:
+                raise CannotRun('%s.tsv line %d: no clock arrival at %s/clk, which drives %s cells'
+                                % (relative(stem), line, row[1], row[5]))
+            report['pins'].append((row[1], int(row[2]), values[3], values[4]))
+        elif kind == 'summary':
+            if None in values[3:]:
+                raise CannotRun('%s.tsv line %d has a summary that is not a number: %s' % (relative(stem), line, row))
+            report['summary'][(row[1], row[2])] = {'difference': values[4], 'column': int(row[5]),
+                                                   'partition_spread': values[6], 'top_spread': values[7]}
+    return report
+
+
+def check_clock_balance(options):
+    modes = modes_of(options.top_config)
+    if BALANCE_MODE not in modes:
+        raise CannotRun('%s has no mode %s' % (relative(options.top_config), BALANCE_MODE))
+    for corner in BALANCE_CORNERS:
+        if corner not in options.corners:
+            raise CannotRun('corner %s is judged, and it is not among the corners to run' % corner)
+    tables = [os.path.join(options.out, 'clock_balance' + suffix) for suffix in ('.tsv', '.txt')]
+    for path in tables:
+        if os.path.exists(path):
+            os.remove(path)
+
+    # One session for each mode and corner
+    placement = {'STA_DEF': need(os.path.join(options.top_signoff, 'layout', 'final.def')),
+                 'STA_BLOCK_DEF': need(os.path.join(options.block_signoff, 'layout', 'final.def')),
+                 'STA_LEF': ' '.join(need(path) for path in platform_lefs(options.platform))}
+    reports = []
+    for mode, sdc in modes.items():
+        for corner in options.corners:
+            stem = os.path.join(options.out, '%s_%s' % (mode, corner))
+            environment = layout_environment(cell_libraries(options.platform, corner) + options.liberty,
+                                             options.top_signoff, options.top, options.block_signoff,
+                                             options.block, corner)
+            environment['STA_SDC'] = ' '.join(sdc)
+            environment.update(placement)
+            run_session(options, 'clock_report.tcl', environment, stem)
+            reports.append((mode, corner, read_clock_report(stem)))
+
+    # Whether every arrival was measured
+    misses = []
+    for mode, corner, report in reports:
+        where = '%s %s' % (mode, corner)
+        if 'annotation' not in report or 'unclocked' not in report or not report['columns']:
+            raise CannotRun('%s: the clock report lacks its annotation, register or column rows' % where)
+        if report['annotation'][0]:
+            raise CannotRun('%s: %d clock drivers have no parasitics, first %s' % ((where,) + report['annotation']))
+        if report['unclocked'][0]:
+            raise CannotRun('%s: %d register clock pins have no clock arrival, first %s'
+                            % ((where,) + report['unclocked']))
+        if ('-early', 0.95) not in report['derates'] or ('-late', 1.05) not in report['derates']:
+            misses.append('%s: the constraints set no 5%% derate early and late (found %s)'
+                          % (where, sorted(report['derates']) or 'none'))
+        for column in report['columns']:
+            for level in ('partition', 'top'):
+                if (CORE_CLOCK, column, level, 'register') not in report['groups']:
+                    raise CannotRun('%s: column %d holds no %s register of %s' % (where, column, level, CORE_CLOCK))
+        placed = {name for column in report['columns'].values() for name in column['partitions']}
+        if placed != {pin[0] for pin in report['pins']}:
+            raise CannotRun('%s: the clock pins read (%s) are not those of the partitions placed (%s)'
+                            % (where, ', '.join(sorted(pin[0] for pin in report['pins'])), ', '.join(sorted(placed))))
+        if {(CORE_CLOCK, 'late'), (CORE_CLOCK, 'early')} - set(report['summary']):
+            raise CannotRun('%s: the clock report has no summary of %s' % (where, CORE_CLOCK))
+
+    # Tables
+    lines = []
+    rows = [('mode', 'corner', 'clock', 'column', 'level', 'kind', 'count', 'late_min', 'late_mean', 'late_max',
+             'late_skew', 'early_min', 'early_mean', 'early_max', 'early_skew')]
+    lines.append('Clock arrival at the register and SRAM clock pins in ps: rise, late and early with the '
+                 'derates of the constraints')
+    lines.append('%s' % the_run(options))
+    first = reports[0][2]
+    for column, entry in sorted(first['columns'].items()):
+        lines.append('column %d: %s, top registers from %.3f to %.3f um'
+                     % (column, ', '.join(entry['partitions']), entry['range'][0], entry['range'][1]))
+    for side, clock, count, column, note in first['ends']:
+        if clock == CORE_CLOCK:
+            lines.append('%s (%d of them)' % (note[0].upper() + note[1:], count))
+    lines.append('')
+    lines.append('%-20s  %-32s  %-32s  %-19s  %8s  %13s' % ('', 'partition registers', 'top registers',
+                                                           'partition less top', 'SRAM', 'partition'))
+    lines.append('%-6s %-6s %6s  %6s %8s %8s %8s  %6s %8s %8s %8s  %9s %9s  %8s  %13s' % (
+        'mode', 'corner', 'column', 'count', 'late', 'early', 'skew', 'count', 'late', 'early', 'skew', 'late',
+        'early', 'late', 'clock pins'))
+    differences = []
+    for mode, corner, report in reports:
+        groups = report['groups']
+        for (clock, column, level, kind), group in sorted(groups.items()):
+            rows.append((mode, corner, clock, column, level, kind, group['count']) + tuple(group['late']) +
+                        tuple(group['early']))
+        for name, column, late, early in report['pins']:
+            rows.append((mode, corner, CORE_CLOCK, column, name, 'clock_pin', 1, late, late, late, 0.0, early, early,
+                         early, 0.0))
+        for column in sorted(report['columns']):
+            partition = groups[(CORE_CLOCK, column, 'partition', 'register')]
+            top = groups[(CORE_CLOCK, column, 'top', 'register')]
+            late = partition['late'][1] - top['late'][1]
+            early = partition['early'][1] - top['early'][1]
+            sram = groups.get((CORE_CLOCK, column, 'partition', 'sram'))
+            pins = [pin[2] for pin in report['pins'] if pin[1] == column]
+            lines.append('%-6s %-6s %6d  %6d %8.1f %8.1f %8.1f  %6d %8.1f %8.1f %8.1f  %+9.1f %+9.1f  %8s  %13s' % (
+                mode, corner, column, partition['count'], partition['late'][1], partition['early'][1],
+                partition['late'][3], top['count'], top['late'][1], top['early'][1], top['late'][3], late, early,
+                '%.1f' % sram['late'][1] if sram else '-', '%.1f to %.1f' % (min(pins), max(pins))))
+            if mode == BALANCE_MODE and corner in BALANCE_CORNERS:
+                differences.append((max(abs(late), abs(early)), late, early, mode, corner, column))
+    lines.append('')
+    lines.append("Means are over the registers of a group, a skew is the spread of the late arrivals in its group, "
+                 "and the clock pins give the late arrival at each partition's clk.")
+    lines.append('')
+    for mode, corner, report in reports:
+        summary = report['summary']
+        lines.append('%s %s: largest column difference %+.1f ps late (column %d) and %+.1f ps early (column %d); '
+                     'spread of the column means %.1f ps in the partitions and %.1f ps at the top (late)'
+                     % (mode, corner, summary[(CORE_CLOCK, 'late')]['difference'],
+                        summary[(CORE_CLOCK, 'late')]['column'], summary[(CORE_CLOCK, 'early')]['difference'],
+                        summary[(CORE_CLOCK, 'early')]['column'], summary[(CORE_CLOCK, 'late')]['partition_spread'],
+                        summary[(CORE_CLOCK, 'late')]['top_spread']))
+    others = sorted({key[0] for _, _, report in reports for key in report['groups']} - {CORE_CLOCK})
+    for clock in others:
+        lines.append('')
+        lines.append('%s, apart from the columns' % clock)
+        for mode, corner, report in reports:
+            for (name, column, level, kind), group in sorted(report['groups'].items()):
+                if name == clock:
+                    lines.append('%-6s %-6s column %d, %s %ss: %d, late %.1f to %.1f (mean %.1f), early %.1f to '
+                                 '%.1f (mean %.1f)' % (mode, corner, column, level, kind, group['count'],
+                                                       group['late'][0], group['late'][2], group['late'][1],
+                                                       group['early'][0], group['early'][2], group['early'][1]))
+
+    with open(tables[0], 'w') as file:
+        for row in rows:
+            file.write('\t'.join('%.3f' % value if isinstance(value, float) else str(value) for value in row) + '\n')
+    with open(tables[1], 'w') as file:
+        file.write('\n'.join(lines) + '\n')
+    print('\n'.join(lines))
+
+    # Judgement
+    for size, late, early, mode, corner, column in differences:
+        if size > BALANCE_LIMIT_PS + EPSILON:
+            misses.append('%s %s column %d: partition registers less top registers %+.1f ps late and %+.1f ps '
+                          'early, beyond %.0f ps' % (mode, corner, column, late, early, BALANCE_LIMIT_PS))
+    worst = {}
+    for size, late, early, mode, corner, column in differences:
+        if corner not in worst or size > worst[corner][0]:
+            worst[corner] = (size, late if abs(late) >= abs(early) else early, column)
+    figure = ', '.join('%+.1f ps at %s %s (column %d)' % (worst[corner][1], BALANCE_MODE, corner, worst[corner][2])
+                       for corner in BALANCE_CORNERS)
+    return misses, 'largest difference of column means, partition registers less top registers, %s against at ' \
+                   'most %.0f ps; %s' % (figure, BALANCE_LIMIT_PS, the_run(options))
+
+
 CHECKS = {
     'flat-timing': ('flat_timing', check_flat_timing),
     'slvt': ('slvt_share', check_slvt),
@@ -800,6 +988,7 @@ CHECKS = {
     'utilization': ('start_utilization', check_utilization),
     'clock-slew': ('clock_slew', check_clock_slew),
     'ir-sum': ('ir_drop_sum', check_ir_sum),
+    'clock-balance': ('clock_balance', check_clock_balance),
 }
 
 
@@ -827,7 +1016,7 @@ def main():
     key, check = CHECKS[options.check]
     options.out = os.path.abspath(options.out)
     try:
-        if options.check in ('flat-timing', 'clock-slew') and not options.tool:
+        if options.check in ('flat-timing', 'clock-slew', 'clock-balance') and not options.tool:
             raise CannotRun('no layout tool command given (--tool)')
         if options.check == 'channels' and not options.block_lef:
             raise CannotRun('no abstract of %s given (--block-lef)' % options.block)
