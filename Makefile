@@ -212,3 +212,4 @@ clean-%:
 .PHONY: $(addprefix clean-,$(LEVELS))
 -include flow/stages.mk
 -include flow/handoff.mk
+-include flow/model_compare.mk

@@ -8,18 +8,32 @@ handoff_modes := func shift
 corner_of = $(word 1,$(subst :, ,$(1)))
 flow_corner_of = $(word 2,$(subst :, ,$(1)))
 
+# The sessions below keep their logs with the hand-off, the flow's own copy
+# in a folder below.
+handoff_session = $(call orfs_post,$(1)) LOG_DIR=$(HANDOFF)/logs/$(1)/flow
+
+# Views that the hand-off copies
+# From the routed databases as they stand (ROUTED_AS_BUILT, below), the bank's
+# views are named by a relative path that no rule of the flow matches, so make
+# takes them as they are and the manifest checks their dates.
+ifdef ROUTED_AS_BUILT
+views_of_pmem_bank := build/pmem_bank/final/views
+else
+views_of_pmem_bank := $(routed_bank_views)
+endif
+
 # Views of the routed top
 # Written like the bank's, one corner a session. The top's settings name the
 # bank's slow view, so each session gets the bank's view of its own corner.
-top_views := $(BUILD)/pmem/final/views
+top_views := $(HANDOFF)/views
 define top_view
-$(top_views)/pmem_$(1).lib: $(BUILD)/pmem/final/final.def flow/common/final_views.tcl $(routed_bank_views)/pmem_bank_$(1).lib
-	@mkdir -p $$(@D)
-	$$(call orfs_post,pmem) ADDITIONAL_LIBS='$(routed_bank_views)/pmem_bank_$(1).lib $(sram_lib)' \
+$(top_views)/pmem_$(1).lib: $(BUILD)/pmem/final/final.def flow/common/final_views.tcl $(views_of_pmem_bank)/pmem_bank_$(1).lib
+	@mkdir -p $$(@D) $(HANDOFF)/logs/pmem
+	$$(call handoff_session,pmem) ADDITIONAL_LIBS='$(abspath $(views_of_pmem_bank))/pmem_bank_$(1).lib $(sram_lib)' \
 	  run RUN_SCRIPT=$(ROOT)/flow/common/final_views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(1) CORNERS= CORNER=$(2) VIEW_CORNER=$(1) VIEW_DIR=$$(@D) \
 	  VIEW_SPEF=$(BUILD)/pmem/final/final.spef \
-	  > $$(@D)/views_$(1).log 2>&1 || { tail -30 $$(@D)/views_$(1).log; exit 1; }
+	  > $(HANDOFF)/logs/pmem/views_$(1).log 2>&1 || { tail -30 $(HANDOFF)/logs/pmem/views_$(1).log; exit 1; }
 	test -s $$@
 endef
 $(foreach corner,$(handoff_corners),$(eval $(call top_view,$(call corner_of,$(corner)),$(call flow_corner_of,$(corner)))))
@@ -28,14 +42,18 @@ $(top_views)/pmem.lef: $(top_views)/pmem_SS.lib
 views-final-pmem: $(foreach corner,SS TT FF,$(top_views)/pmem_$(corner).lib)
 .PHONY: views-final-pmem
 
+views_of_pmem := $(top_views)
+
 # Constraints of each mode on the routed level
+# Written back out by the timer, they carry the reference pin of every port
+# budget and need none of the sign-off helper's procedures.
 define handoff_sdc
 $(HANDOFF)/$(1)/$(1).$(2).sdc: $(BUILD)/$(1)/final/final.def constraints/$(1).$(2).sdc flow/handoff_sdc.tcl
-	@mkdir -p $$(@D) $(HANDOFF)/logs
-	$$(call orfs_post,$(1)) run RUN_SCRIPT=$(ROOT)/flow/handoff_sdc.tcl \
-	  RUN_LOG_NAME_STEM=handoff_$(2) CORNERS= CORNER=WC \
+	@mkdir -p $$(@D) $(HANDOFF)/logs/$(1)
+	$$(call handoff_session,$(1)) run RUN_SCRIPT=$(ROOT)/flow/handoff_sdc.tcl \
+	  RUN_LOG_NAME_STEM=sdc_$(2) CORNERS= CORNER=WC \
 	  MODE_SDC=$(ROOT)/constraints/$(1).$(2).sdc MODE_SPEF=$(BUILD)/$(1)/final/final.spef MODE_SDC_OUT=$$@ \
-	  > $(HANDOFF)/logs/$(1).$(2).log 2>&1 || { tail -30 $(HANDOFF)/logs/$(1).$(2).log; exit 1; }
+	  > $(HANDOFF)/logs/$(1)/$(2).sdc.log 2>&1 || { tail -30 $(HANDOFF)/logs/$(1)/$(2).sdc.log; exit 1; }
 	test -s $$@
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(handoff_modes),$(eval $(call handoff_sdc,$(level),$(mode)))))
@@ -58,11 +76,11 @@ $(HANDOFF)/$(1)/$(1)_SS.spef: $(BUILD)/$(1)/final/final.def
 $(HANDOFF)/$(1)/$(1)_TT.spef $(HANDOFF)/$(1)/$(1)_FF.spef: $(HANDOFF)/$(1)/$(1)_SS.spef
 	ln -f $$< $$@
 
-$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/final/views/$(1).lef
+$(HANDOFF)/$(1)/$(1).lef: $(views_of_$(1))/$(1).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final/views/$(1)_%.lib
+$(HANDOFF)/$(1)/$(1)_%.lib: $(views_of_$(1))/$(1)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
@@ -73,6 +91,11 @@ handoff_files = $(1).gds $(1).lef $(1).v \
   $(foreach mode,$(handoff_modes),$(1).$(mode).sdc)
 handoff_files_pmem_bank := $(call handoff_files,pmem_bank)
 handoff_files_pmem := $(call handoff_files,pmem) south_pin_order.csv south_pin_order.rst bank_mapping.rst
+
+# Copies and the files that they must still equal
+handoff_copies = $(1)/$(1).gds:$(BUILD)/$(1)/final/final.gds $(1)/$(1).v:$(BUILD)/$(1)/final/final.v \
+  $(foreach corner,SS TT FF,$(1)/$(1)_$(corner).spef:$(BUILD)/$(1)/final/final.spef \
+  $(1)/$(1)_$(corner).lib:$(abspath $(views_of_$(1)))/$(1)_$(corner).lib) $(1)/$(1).lef:$(abspath $(views_of_$(1)))/$(1).lef
 
 # South-edge pin order and bank mapping for the butterfly array
 $(HANDOFF)/pmem/south_pin_order.csv $(HANDOFF)/pmem/south_pin_order.rst &: $(BUILD)/pmem/final/final.def scripts/pin_order.py
@@ -88,26 +111,54 @@ pin-order-doc: $(HANDOFF)/pmem/south_pin_order.csv
 	cp $(HANDOFF)/pmem/south_pin_order.csv $(HANDOFF)/pmem/south_pin_order.rst doc/
 .PHONY: pin-order-doc
 
-# Manifest of each level: the commit, every source file changed or added
-# since, and the checksum of every file
-define handoff_manifest
-$(HANDOFF)/$(1)/manifest.txt: $(addprefix $(HANDOFF)/$(1)/,$(handoff_files_$(1))) FORCE
-	{ echo "# $(1) hand-off from commit $$$$(git rev-parse HEAD)"; \
-	  git status --porcelain | sed 's/^/# changed since then: /'; \
-	  cd $$(@D) && sha256sum $(handoff_files_$(1)); } > $$@.new
-	mv $$@.new $$@
-	@echo "hand-off of $(1) in $$(@D)"
-endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_manifest,$(level))))
+$(foreach level,$(LEVELS),$(eval handoff-$(level): $(addprefix $(HANDOFF)/$(level)/,$(handoff_files_$(level)))))
+.PHONY: $(addprefix handoff-,$(LEVELS))
 
-$(foreach level,$(LEVELS),$(eval handoff-$(level): $(HANDOFF)/$(level)/manifest.txt))
-handoff: $(addprefix handoff-,$(LEVELS))
-.PHONY: handoff $(addprefix handoff-,$(LEVELS))
+# Runs that made the layouts
+# A level's run is the row of runs/runs.csv with the cell count and cell area
+# of its final report. A layout that is rebuilt before its run is recorded has
+# no such row and is named on the command line, as in make handoff RUN_pmem=11.
+run_names := pmem_bank:bank pmem:top
+run_lookup = summary=$(BUILD)/$(1)/final/summary.txt; \
+  cells=$$(awk '$$1 == "cells" {print $$2}' $$summary); area=$$(awk '$$1 == "std_cell_area_um2" {print $$2}' $$summary); \
+  run=$(or $(RUN_$(1)),$$(awk -F, -v level=$(1) -v cells=$$cells -v area=$$area \
+    '$$1 == level && $$10 == cells && $$9 + 0 == area + 0 {run = $$2} END {print run}' runs/runs.csv)); \
+  label="$(patsubst $(1):%,%,$(filter $(1):%,$(run_names))) run $${run:-not yet in runs/runs.csv ($$cells cells, $$area um2)}"
+
+# Manifest of the whole hand-off
+# It fails where a copy no longer equals its source, where a view or
+# constraint file is older than its database, where the bank's layout is
+# newer than the top that places it, or where an SDC still calls the sign-off
+# helper, since the files would then not come from one build.
+$(HANDOFF)/manifest.txt: $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(handoff_files_$(level)))) FORCE
+	@rm -f $@
+	@cd $(HANDOFF) && for pair in $(foreach level,$(LEVELS),$(call handoff_copies,$(level))); do \
+	  cmp -s $${pair%%:*} $${pair#*:} || { echo "$${pair%%:*} differs from $${pair#*:}"; exit 1; }; done
+	@for pair in $(foreach level,$(LEVELS),$(foreach file,$(views_of_$(level))/$(level).lef \
+	    $(foreach corner,SS TT FF,$(views_of_$(level))/$(level)_$(corner).lib) \
+	    $(foreach mode,$(handoff_modes),$(HANDOFF)/$(level)/$(level).$(mode).sdc),$(file):$(call results,$(level))/6_final.odb)); do \
+	  test $${pair%%:*} -nt $${pair#*:} || { echo "$${pair%%:*} is older than its final database"; exit 1; }; done
+	@for file in $(call results,pmem_bank)/6_final.odb $(BUILD)/pmem_bank/final/final.gds; do \
+	  test $$file -ot $(call results,pmem)/6_final.odb || { echo "$$file is newer than the top's final database"; exit 1; }; done
+	@! grep -l "at_mean_arrival\|/opt/signoff" $(HANDOFF)/*/*.sdc
+	@{ echo "# PMEM hand-off from commit $$(git rev-parse HEAD)"; \
+	  git status --porcelain | sed 's/^/# changed since that commit: /'; \
+	  $(foreach level,$(LEVELS),$(call run_lookup,$(level)); database=$(call results,$(level))/6_final.odb; \
+	    echo "# $(level): $$label, final database finished $$(date -u -r $$database '+%Y-%m-%d %H:%M UTC')," \
+	      "sha256 $$(sha256sum $$database | cut -d' ' -f1)";) \
+	  cd $(@D) && sha256sum $(foreach level,$(LEVELS),$(addprefix $(level)/,$(handoff_files_$(level)))); } > $@.new
+	@mv $@.new $@
+	@echo "hand-off in $(@D)"
+	@grep "^# pmem" $@
+
+handoff: $(HANDOFF)/manifest.txt
+.PHONY: handoff
 
 # Hand-off from the routed databases as they stand
 # An empty rule for each level's final DEF takes the place of the stage
-# chain, so make redoes no stage but still rewrites any view older than its
-# database.
+# chain, so make redoes no stage and takes the bank's views as they are. It
+# still rewrites the top's views and the constraint files where they are
+# older than their database.
 ifdef ROUTED_AS_BUILT
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/final/final.def: ;))
 endif
@@ -119,8 +170,9 @@ handoff-routed $(addprefix handoff-routed-,$(LEVELS)):
 # The levels are built in order, since the top's clock tree reads the routed
 # bank's views. The sign-off runs and the own checks then go one at a time,
 # the bank before the top and both before the checks that read their
-# outputs, and all of them run even when an earlier one fails.
-signoff_checks := own-checks scan-sim four-state
+# outputs, and all of them run even when an earlier one fails. The model
+# comparison joins them where the Makefile reads flow/model_compare.mk.
+signoff_checks = own-checks scan-sim four-state $(if $(MODEL_COMPARE),model-compare)
 
 signoff:
 	$(MAKE) --no-print-directory final-pmem_bank views-final-pmem_bank

@@ -1,0 +1,108 @@
+# Partition timing model against the flat layout
+# Read by the project Makefile after flow/handoff.mk.
+
+MODEL_COMPARE ?= build/checks/model_compare
+COMPARE_TIMEOUT ?= 600
+
+# Layouts and views
+# They are taken as they stand. These relative paths name no rule of the
+# flow, so make compares dates here but never redoes a stage for a check.
+COMPARE_TOP_NETLIST ?= build/pmem/final/final.v
+COMPARE_TOP_SPEF ?= build/pmem/final/final.spef
+COMPARE_BANK_NETLIST ?= build/pmem_bank/final/final.v
+COMPARE_BANK_SPEF ?= build/pmem_bank/final/final.spef
+COMPARE_VIEWS ?= build/pmem_bank/final/views
+compare_netlists := $(COMPARE_TOP_NETLIST) $(COMPARE_BANK_NETLIST)
+compare_parasitics := $(COMPARE_TOP_SPEF) $(COMPARE_BANK_SPEF)
+compare_scripts := scripts/model_compare.tcl scripts/read_layout.tcl
+
+# Arcs are compared at the slow and fast corners in functional mode, which is
+# the mode the views are written in. The model sessions of every mode and
+# corner also give the clock arrival that the top's port budgets count from.
+compare_corners := SS FF
+arrival_corners := SS TT FF
+compare_modes := func shift
+
+# The kit's cells at one corner, in the releases that the flow reads, and the
+# SRAM's typical view
+compare_releases := AO:211120.lib.gz INVBUF:220122.lib.gz OA:211120.lib.gz SEQ:220123.lib SIMPLE:211120.lib.gz
+compare_libraries = $(foreach release,$(compare_releases),$(foreach threshold,RVT LVT SLVT,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(word 1,$(subst :, ,$(release)))_$(threshold)_$(1)_nldm_$(word 2,$(subst :, ,$(release))))) \
+  $(sram_lib)
+
+# One timing session: $(1) side, $(2) mode, $(3) corner, $(4) further settings
+define compare_session
+	@mkdir -p $(@D)
+	@echo "$(1) session, $(2) at $(3)"
+	@test $(words $(wildcard $(call compare_libraries,$(3)))) = 16 || { echo "the kit's $(3) libraries are not all there"; exit 1; }
+	@env COMPARE_SIDE=$(1) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) COMPARE_BLOCK=pmem_bank \
+	  STA_TOP=pmem STA_SDC=$(ROOT)/constraints/pmem.$(2).sdc STA_OUT=$(basename $@) \
+	  STA_BLOCK= STA_SPEF= STA_BLOCK_SPEF= $(4) \
+	  timeout $(COMPARE_TIMEOUT) $(LAYOUT_TCL) $(ROOT)/scripts/model_compare.tcl > $(basename $@).log 2>&1 \
+	  || { tail -5 $(basename $@).log; grep -h "^unmatched" $@ | head -20; exit 1; }
+endef
+
+# Top with the partition's model
+define model_session
+$(MODEL_COMPARE)/model_$(1)_$(2).tsv: $(COMPARE_TOP_NETLIST) $(COMPARE_TOP_SPEF) \
+  $(COMPARE_VIEWS)/pmem_bank_$(2).lib constraints/pmem.$(1).sdc $(compare_scripts)
+	$$(call compare_session,model,$(1),$(2),STA_LIBERTY='$$(call compare_libraries,$(2)) $(COMPARE_VIEWS)/pmem_bank_$(2).lib' \
+	  STA_NETLISTS=$(COMPARE_TOP_NETLIST) STA_SPEF=$(COMPARE_TOP_SPEF))
+endef
+$(foreach mode,$(compare_modes),$(foreach corner,$(arrival_corners),$(eval $(call model_session,$(mode),$(corner)))))
+
+# Both levels flat, against the model session of the same corner
+define flat_session
+$(MODEL_COMPARE)/flat_func_$(1).tsv: $(MODEL_COMPARE)/model_func_$(1).tsv $(compare_netlists) $(compare_parasitics) \
+  constraints/pmem.func.sdc $(compare_scripts)
+	$$(call compare_session,flat,func,$(1),STA_LIBERTY='$$(call compare_libraries,$(1))' \
+	  STA_NETLISTS='$(compare_netlists)' STA_BLOCK=pmem_bank STA_SPEF=$(COMPARE_TOP_SPEF) \
+	  STA_BLOCK_SPEF=$(COMPARE_BANK_SPEF) COMPARE_MODEL=$$<)
+endef
+$(foreach corner,$(compare_corners),$(eval $(call flat_session,$(corner))))
+
+# Table of all sessions
+compare_files := $(foreach corner,$(compare_corners),$(MODEL_COMPARE)/flat_func_$(corner).tsv) \
+  $(foreach mode,$(compare_modes),$(foreach corner,$(arrival_corners),$(MODEL_COMPARE)/model_$(mode)_$(corner).tsv))
+
+$(MODEL_COMPARE)/model_compare.tsv: $(compare_files)
+	@env COMPARE_SIDE=table COMPARE_FILES='$^' STA_OUT=$(basename $@) \
+	  timeout $(COMPARE_TIMEOUT) $(LAYOUT_TCL) $(ROOT)/scripts/model_compare.tcl > $(basename $@).log 2>&1 \
+	  || { tail -5 $(basename $@).log; exit 1; }
+
+model-compare: $(MODEL_COMPARE)/model_compare.tsv
+	@echo "netlists $(compare_netlists), parasitics $(compare_parasitics), views in $(COMPARE_VIEWS)"
+	@cat $(MODEL_COMPARE)/model_compare.txt
+
+# Self-test on bad input
+# The flat session must fail on a model session that lacks one pin, and on one
+# that stops short. Both inputs are cut from the real model session.
+compare_selftest := $(MODEL_COMPARE)/selftest
+
+# $(1): case, $(2): filter of the model session, $(3): line that the log must hold
+define compare_expect_failure
+	@mkdir -p $(compare_selftest)
+	$(2) $(MODEL_COMPARE)/model_func_SS.tsv > $(compare_selftest)/$(1).model
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  $(compare_selftest)/$(1).tsv > $(compare_selftest)/$(1).make.log 2>&1 || status=$$?; \
+	if [ $$status != 0 ] && grep -qF '$(3)' $(compare_selftest)/$(1).log; then \
+	  echo "$(1): fails as expected"; \
+	else \
+	  tail -20 $(compare_selftest)/$(1).log; echo "$(1): status $$status, expected a failure with '$(3)'"; exit 1; \
+	fi
+endef
+
+$(compare_selftest)/%.tsv: $(compare_selftest)/%.model $(compare_netlists) $(compare_parasitics)
+	$(call compare_session,flat,func,SS,STA_LIBERTY='$(call compare_libraries,SS)' \
+	  STA_NETLISTS='$(compare_netlists)' STA_BLOCK=pmem_bank STA_SPEF=$(COMPARE_TOP_SPEF) \
+	  STA_BLOCK_SPEF=$(COMPARE_BANK_SPEF) COMPARE_MODEL=$<)
+
+model-compare-selftest: $(MODEL_COMPARE)/model_func_SS.tsv
+	@rm -f $(compare_selftest)/*.tsv
+	$(call compare_expect_failure,missing_pin,grep -vP '^pin\tu_bank3\tdrain_valid\t',could not be matched)
+	$(call compare_expect_failure,short,sed '$$d',stops short)
+
+# Timing sessions on 2 threads
+model-compare model-compare-selftest $(MODEL_COMPARE)/%.tsv: THREADS := 2
+
+.PHONY: model-compare model-compare-selftest
