@@ -18,6 +18,7 @@ include tools/tools.mk
 -include model/model.mk
 -include model/murphi.mk
 -include tb/bench.mk
+-include tb/bank/bench.mk
 -include tb/sim.mk
 -include scripts/checks.mk
 -include scripts/cell_classes.mk

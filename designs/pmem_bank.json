@@ -23,40 +23,28 @@
     "sync": true
   },
   "bench": {
-    "top": "pmem_tb",
+    "top": "pmem_bank_tb",
     "files": [
-      "rtl/pmem_pkg.sv",
-      "rtl/pmem_sync.sv",
-      "rtl/pmem_reset_sync.sv",
-      "rtl/pmem_apb.sv",
-      "rtl/pmem_regs.sv",
-      "rtl/pmem_cmd.sv",
-      "rtl/pmem_auto_sched.sv",
-      "rtl/pmem_seq.sv",
-      "rtl/pmem_rd_xbar.sv",
-      "rtl/pmem_wr_xbar.sv",
-      "rtl/pmem_fill.sv",
-      "rtl/pmem_drain.sv",
-      "rtl/pmem.sv",
-      "tb/pmem_tb.sv"
+      "tb/bank/pmem_bank_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb/bank"
+    ],
     "data": [],
     "seconds": 30,
-    "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload",
-      "+test=automorphism",
-      "+test=latency",
-      "+test=errors",
-      "+test=backpressure",
-      "+test=ordering",
-      "+test=resets",
-      "+test=reset_ntt",
-      "+test=reset_sweep",
-      "+test=reset_ntt +seed=2 +verilator+rand+reset+2",
-      "+test=workload +bf_latency=0 +seed=3",
-      "+test=workload +bf_latency=24 +seed=4"
+      "+test=workload +bank_id=2",
+      "+test=workload +bank_id=6 +bf_latency=17 +direction=inverse +galois=17 +seed=2",
+      "+test=pairing",
+      "+test=full",
+      "+test=age",
+      "+test=idle",
+      "+test=kinds +bank_id=5",
+      "+test=reset +bank_id=3",
+      "+test=random +seed=1 +bank_id=1",
+      "+test=random +seed=2 +bank_id=7",
+      "+test=random +seed=3 +bank_id=4 +resets=1",
+      "+test=random +seed=4 +resets=1 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -321,7 +321,94 @@ Partition ports
      - 1
      - sticky, an insertion found no free entry (must never happen)
 
-The top never sends a compute read, a drain read and a fill write for the same macro in one cycle. NTT and automorphism read data leave through the same output register (``rd_data``), and automorphism data take one cycle longer, so the top never sends an NTT read beat within two cycles after an automorphism read beat. The boundary waits guarantee this, because a pass next to an automorphism pass starts only when every write of the earlier pass is in the macros. The bank's port rules and the pairing buffer are in doc/specification.rst (Macro port and pairing buffer).
+The bank can be verified from these ports alone, and the subsections below give every rule that a testbench of the partition needs. The macro port order and the pairing buffer follow the specification (Macro port and pairing buffer). What the subsections add is the timing in cycles, and the outcome of request combinations that the top never produces.
+
+Bank timing
+~~~~~~~~~~~
+
+Every request is counted from cycle t, the cycle in which it sits in the bank input register, that is, the cycle after the rising edge that took it from the pins. In cycle t the bank gives each macro port to one request, and the macro acts at the end of cycle t+1.
+
+=========================================================================  =========
+event                                                                      cycle
+=========================================================================  =========
+request on the input pins                                                  t-1
+request in the bank input register, macro port given out                   t
+macro read or write                                                        end of t+1
+``pair_busy`` and ``pair_overflow`` show the buffer as it was in cycle t   t+1
+NTT read word (``rd_data_valid``, ``rd_data``)                             t+3
+drain read word (``drain_data_valid``, ``drain_data``)                     t+3
+automorphism read word (``rd_data_auto``, ``rd_data``, destinations)       t+4
+=========================================================================  =========
+
+Each valid output is high for exactly one cycle per request. A write that is given a macro port in cycle t (a fill write, a compute write or the write that goes with a forwarded read) is returned by a read of that row, compute or drain, in cycle t+1 or later, until a newer write of the row takes its place. In other cycles ``drain_data`` is 0, and ``rd_data`` is 0 as well, except three cycles after an automorphism beat, when it carries that beat's word before negation. ``rd_lo_dest`` and ``rd_hi_dest`` are defined only together with ``rd_data_auto``. ``pass_galois`` is used in cycles t+1 and t+2 of an automorphism beat and ``pass_modulus`` in cycle t+3, so both must hold their values from the beat's cycle t-1 until cycle t+2. ``bank_id`` is a strap and does not change while ``rst_n`` is high.
+
+Reads
+~~~~~
+
+A compute read beat (``rd_valid``) reads one word of macro ``rd_macro``. Its row depends on ``rd_kind``, with n = ``rd_beat``, m = ``rd_pair`` and b = ``bank_id``:
+
+==============  ======================================================================  ======================
+``rd_kind``     row                                                                     inputs not used
+==============  ======================================================================  ======================
+0 forward       n >> 1 when b >> 2 equals n mod 2, else 128 + (n >> 1)                  ``rd_pair``
+1 inverse       n                                                                       ``rd_pair``
+2 automorphism  W[10:3], with source word W = m when m mod 8 = b, else W = m + 1024     ``rd_beat``
+==============  ======================================================================  ======================
+
+An NTT beat returns the word as it is on ``rd_data`` with ``rd_data_valid``. An automorphism beat returns it one cycle later with ``rd_data_auto`` and with the destinations of its halves, computed from g = ``pass_galois`` and q = ``pass_modulus``::
+
+    t = W g mod 4096         rd_lo_dest = t[10:0], low half negated when t[11] = 1
+    u = (2t + g) mod 8192    rd_hi_dest = u[11:1], high half negated when u[12] = 1
+    negated x              = q - x modulo 2^32, and 0 stays 0
+
+For example, bank 2 with m = 614 in a pass with g = 5 reads W = 1638 at row 204. Then t = 4094, so the low half goes to word 2046 negated, and u = 1, so the high half goes to word 0 as it is. The bank applies these formulas to whatever g and q it is given. That the top sends only odd g, and coefficients below q, is a rule of the top.
+
+Both kinds are served from the pairing buffer when it holds a complete entry for the same macro and row (forwarding, below). A drain read (``drain_valid``) returns the word of ``drain_macro`` at ``drain_row`` and never looks into the buffer, so it sees a held write only once that write is in the macro. A fill write (``fill_valid``) writes ``fill_data`` to ``fill_row`` of ``fill_macro`` in its cycle t.
+
+Pairing buffer at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In cycle t each macro serves the compute read, else the drain read, else the fill write, else a compute write, and a macro is called free in t when none of the first three names it. A compute write arrives as up to two halves, a low half (``wr_lo_valid``, ``wr_lo_row``, ``wr_lo_data``) and a high half (``wr_hi_*``), both for macro ``wr_macro``. The buffer has ``PAIR_DEPTH`` entries (26 as built), each with a macro, a row and two halves that are present or not, and it keeps its entries in the order in which they were placed. An entry with both halves is complete. In cycle t the bank applies these rules, all on the buffer as it was at the start of t:
+
+1. A compute read whose macro and row match a complete entry returns that entry (forwarding). The macro writes the entry in the same cycle and the entry leaves. Otherwise the read returns the macro's word, also when an incomplete entry holds the row.
+2. The oldest complete entry whose macro is free is written to its macro and leaves. This is one entry per cycle at most, over all four macros.
+3. An arriving half whose macro and row match an entry merges into it, and a half that is already present is replaced, so the newer value wins. An entry that takes a merge in the cycle in which it is forwarded or written stays in the buffer with the new half, and is written again later. The read or write of that cycle uses the entry as it was.
+4. A complete arriving word (both halves valid on one row) that matches no entry goes straight to its macro when that macro is free and the buffer holds no complete entry of that macro. This can happen in the same cycle as rule 2 on another macro.
+5. Every other arriving half takes a new entry, and two halves of one row share one entry. When an arrival places two entries, the low half's entry counts as the older one.
+6. A new entry needs an entry that was free at the start of cycle t, so an entry that leaves in t can take a new one only in t+1. When no entry is free, the arrival is lost, and when one is free and two halves need it, the low half takes it and the high half is lost. Either way ``pair_overflow`` rises in cycle t+1 and stays high until reset.
+
+An entry completed by a merge in cycle t is written from cycle t+1 on. An incomplete entry is never written and waits for its partner for as long as it takes. A macro row therefore ends up with the value of its last write in the order in which the writes were given the macro port. A fill of a row whose write is still held is overwritten later by that held write, and a fill given the port after the held write was written stays. ``pair_busy`` is high in cycle t+1 when the buffer held an entry at the start of cycle t or a half was in the input register in cycle t, so a word that goes straight to its macro raises it for exactly one cycle.
+
+For example, let drain reads keep macro 1 busy while complete words for rows 3 and 9 arrive in cycles 10 and 11. Both wait, row 3 in the older entry. Say cycle 20 is the first without a drain of macro 1. Row 3 is written in cycle 20, and a drain read of row 3 in cycle 21 returns the new word. That drain also keeps macro 1 busy in cycle 21, so row 9 goes out in cycle 22, and ``pair_busy`` is low from cycle 24.
+
+Reset of the partition
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is already synchronous to ``clk`` here, and one rising edge with ``rst_n`` low clears the bank. Let R be the first such edge. From the cycle after R on, ``rd_data_valid``, ``rd_data_auto``, ``drain_data_valid``, ``pair_busy`` and ``pair_overflow`` are low, and the buffer is empty. ``rd_data`` and ``drain_data`` may still carry a read word in the cycle right after R and are 0 from the next cycle on. A write given a macro port in a cycle that ends before R still takes place. A request given the port in the cycle that ends at R, and every entry still held at R, are dropped. Inputs at an edge with ``rst_n`` low are ignored. The first edge with ``rst_n`` high takes requests as usual, so an access in the first cycle after reset is served. The macros keep their contents through reset.
+
+Combinations the top never sends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top drives the partition with a narrower set of inputs than the rules above allow. Everything in the previous subsections also holds for inputs that the top never sends, for example merges, replaced halves, a full buffer, fills and drains of rows with held writes, or any mix of read kinds and macros from cycle to cycle. The combinations below are the only ones whose outcome is not fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - combination
+     - outcome
+   * - two of a compute read, a drain read and a fill write for the same macro in one cycle
+     - free, for the words read and for the row written
+   * - an NTT beat in the cycle right after an automorphism beat
+     - free for the NTT beat, because both words would leave through the ``rd_data`` register in the same cycle. The automorphism beat is served.
+   * - ``rd_kind`` = 3
+     - free for that beat
+   * - ``pass_galois`` or ``pass_modulus`` not held from an automorphism beat's cycle t-1 to t+2
+     - free for that beat's destinations and negation
+   * - ``bank_id`` changed while ``rst_n`` is high
+     - free until the next reset
+
+The top keeps to these rules as follows. Its fill and drain engines and the sequencer work on different copies, so no two of them name one macro in a cycle. Every boundary next to an automorphism pass waits until the earlier pass's writes are in the macros, which leaves many cycles between an automorphism beat and the next NTT beat, and keeps NTT write-backs and automorphism halves apart at a bank's write port.
 
 Command format
 --------------
@@ -344,7 +431,7 @@ Handshakes
 Command port
 ~~~~~~~~~~~~
 
-A command is accepted at the edge at which ``seq_valid`` and ``seq_ready`` are both high. The sender must keep ``seq_valid`` high and ``seq_cmd`` stable from the first cycle it offers a command until that edge. PMEM samples the port each cycle, decodes the sample in the next, and raises ``seq_ready`` for one cycle only when the command can start with its fixed latency. An idle PMEM therefore accepts a command in the fourth cycle it is offered. Commands are accepted strictly in order, and a command that has to wait blocks the ones behind it. If the sender breaks the stability rule, PMEM may act on either command.
+A command is accepted at the edge at which ``seq_valid`` and ``seq_ready`` are both high. The sender must keep ``seq_valid`` high and ``seq_cmd`` stable from the first cycle it offers a command until that edge. PMEM samples the port each cycle, decodes the sample in the next, and raises ``seq_ready`` for one cycle only when the command can start with its fixed latency. An idle PMEM therefore accepts a command in the fourth cycle it is offered. Commands are accepted strictly in order, and a command that has to wait blocks the ones behind it. If the sender breaks the stability rule, PMEM may act on either command, and the ordering and ownership rules below no longer hold for it. The start decision is taken on an earlier sample of the port than the command that is accepted, so a command that replaces another shortly before the accept can be accepted where only the other could start, for example a drain of a polynomial whose compute pass is still reading.
 
 Read beats
 ~~~~~~~~~~
@@ -360,6 +447,7 @@ PMEM takes every ``bf_wb_valid`` cycle. The rules are:
 * The butterfly latency ``L_bf`` of a beat is its ``bf_wb_valid`` cycle minus its ``bf_rd_valid`` cycle. It may be any value from 0 to 24 and may change from beat to beat as long as the order holds. The butterfly array is planned at 6.
 * A read is outstanding from its ``bf_rd_valid`` cycle until its write-back has been taken, so a write-back in the same cycle as its read (``L_bf`` = 0) is legal.
 * A ``bf_wb_valid`` cycle with no read outstanding is dropped without effect on any copy and sets ``ERROR.stray_writeback``.
+* An extra ``bf_wb_valid`` cycle while reads are outstanding is matched to the oldest of them. Each write-back behind it is then matched to the read after its own, and one that finds no read outstanding is a stray.
 * A missing write-back leaves its pass with writes pending. Every later command that must wait for that pass then waits until ``rst_n``.
 
 Throughput: NTT stages on one polynomial run back to back without a gap as long as 9 + ``L_bf`` is at most ``PAIR_DEPTH``, which holds up to ``L_bf`` = 17 at the built depth of 26 and up to 7 at all accepted depths (16 to 26). For a larger latency each stage boundary waits max(0, 9 + ``L_bf`` - ``PAIR_DEPTH``) cycles, so twelve stages take ``ntt_cycles`` = 3,072 + 11 max(0, 9 + ``L_bf`` - ``PAIR_DEPTH``) cycles from the first to the last read beat, with correct data. The derivation is in doc/specification.rst (Exact gate).
@@ -377,7 +465,7 @@ A beat is handed over at the edge at which ``fd_drain_valid`` and ``fd_drain_rea
 APB port
 ~~~~~~~~
 
-The APB port follows APB3, with a setup phase (``apb_psel`` high, ``apb_penable`` low) and an access phase that lasts until ``apb_pready`` is high. The master holds address, direction and write data until then. ``apb_pready`` is high for one cycle per access, and ``apb_prdata`` and ``apb_pslverr`` are valid only in that cycle (``apb_prdata`` is 0 otherwise and for writes). PMEM starts an access from its access phase (``apb_psel`` and ``apb_penable`` both high), so a setup phase alone starts nothing.
+The APB port follows APB3, with a setup phase (``apb_psel`` high, ``apb_penable`` low) and an access phase that lasts until ``apb_pready`` is high. The master holds address, direction and write data until then. ``apb_pready`` is high for one cycle per access, and ``apb_prdata`` and ``apb_pslverr`` are valid only in that cycle. Both are 0 in every other cycle, and ``apb_prdata`` is also 0 for writes. PMEM starts an access from its access phase (``apb_psel`` and ``apb_penable`` both high), so a setup phase alone starts nothing.
 
 Each access crosses into ``clk`` as a four-phase handshake, and the registers live in the core:
 
@@ -429,7 +517,7 @@ Registers are 32 bits wide at byte offsets from 0. Unused bits read as 0 and ign
 
 A polynomial is idle when it has no compute pass running or with writes pending, no active fill or drain, and no command accepted in the current cycle. A command that waits at the port does not make its polynomial busy.
 
-PMEM uses the modulus only to negate wrapped coefficients in automorphism passes (x to q-x, with 0 kept), so NTT stages don't depend on it. Coefficients must be below q, and PMEM does not check this. ``ERROR.pair_overflow`` is set when a bank first raises its own sticky ``pair_overflow``, and it must never be seen set.
+PMEM uses the modulus only to negate wrapped coefficients in automorphism passes (x to q-x, with 0 kept), so NTT stages don't depend on it. Coefficients must be below q, and PMEM does not check this. ``ERROR.pair_overflow`` is set when a bank first raises its own sticky ``pair_overflow``, and it must never be seen set. No write-back stream can set it, stray, missing and extra write-backs included. Every write-back is matched to the oldest read outstanding, and the gate counts the reads that are still owed a write-back, so a bank never holds more late write-backs than the gate allowed.
 
 Resets at the ports
 -------------------
@@ -445,7 +533,7 @@ The effect of each reset on the core and the minimum lengths (``rst_n`` at least
    * - ``rst_n`` is low
      - ``seq_ready``, ``bf_rd_valid``, ``fd_fill_ready`` and ``fd_drain_valid`` are low at each edge. ``seq_valid``, ``bf_wb_valid``, ``fd_fill_valid`` and ``fd_drain_ready`` are ignored. APB accesses complete with an error.
    * - the core leaves reset
-     - on the second rising ``clk`` edge after ``rst_n`` rises. A command held at the port is accepted once, no earlier than the fourth cycle after that. The copy pointers are A and all registers hold their reset values.
+     - on the second rising ``clk`` edge after ``rst_n`` rises. Inputs up to that edge are still ignored, so write-backs in the two cycles after ``rst_n`` rises set no flag, and one in the next cycle is a stray. A command held at the port is accepted once, no earlier than the fourth cycle after that edge. The copy pointers are A and all registers hold their reset values.
    * - the ``pclk`` side still sees the core in reset
      - until the second rising ``pclk`` edge after ``rst_n`` rises. An APB access whose second access-phase cycle falls in this time completes with an error.
    * - ``presetn`` is low
