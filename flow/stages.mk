@@ -11,8 +11,27 @@ PARTITIONS := pmem_bank
 # The top reads the routed bank's views as plain files, so a top run never
 # redoes the bank. views-final-pmem_bank writes them.
 routed_bank_views := $(BUILD)/pmem_bank/final/views
+# Budget views of the routed bank
+# The top's stages time the banks by these at SS and FF, so that its repair
+# keeps every placement within the partition budgets. The bank pins see a
+# clock slew of about 20 ps from the column taps (top run 11), and the hold
+# arcs leave out the top's hold margin (HOLD_SLACK_MARGIN, 10 ps), which its
+# checks add again.
+budget_bank_views := $(BUILD)/pmem_bank/final/budget
+budget_libs := $(budget_bank_views)/pmem_bank_SS.lib $(budget_bank_views)/pmem_bank_FF.lib
+BUDGET_CLOCK_SLEW := 20
+BUDGET_HOLD_MARGIN := 10
+$(budget_bank_views)/pmem_bank_%.lib: $(routed_bank_views)/pmem_bank_%.lib flow/common/budget_view.py \
+  signoff/pmem_bank.toml signoff/pmem_bank.limits.toml
+	@mkdir -p $(@D)
+	python3 flow/common/budget_view.py --view $< --out $@ --config signoff/pmem_bank.toml \
+	  --limits signoff/pmem_bank.limits.toml --clock-slew $(BUDGET_CLOCK_SLEW) --hold-margin $(BUDGET_HOLD_MARGIN)
+$(foreach stage,cts route eco final,$(BUILD)/pmem/$(stage)/inputs.sha): $(budget_libs)
+
 post_libs_pmem_bank := $(macro_libs_pmem_bank)
-post_libs_pmem := $(sram_lib) $(addprefix $(routed_bank_views)/,pmem_bank.lef pmem_bank_SS.lib pmem_bank_TT.lib pmem_bank_FF.lib)
+post_libs_pmem := $(sram_lib) $(addprefix $(routed_bank_views)/,pmem_bank.lef pmem_bank_SS.lib pmem_bank_TT.lib pmem_bank_FF.lib) \
+  $(budget_libs)
+
 
 orfs_post = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/post_place.mk WORK_HOME=$(BUILD)/$(1)/orfs \
@@ -24,7 +43,7 @@ post_tools = $(POST_PLACE_TOOLS)$(if $(POST_PLACE_TOOLS_$(1)), $(POST_PLACE_TOOL
 post_part = <(awk 'BEGIN {keep = 1} /^\# [A-Za-z]+$$/ {keep = ($$0 ~ /^\# ($(2))$$/)} keep' flow/$(1)/post_place.mk)
 
 post_scripts := flow/common/corner_report.tcl
-cts_scripts := flow/common/cts.tcl flow/common/post_cts.tcl $(post_scripts)
+cts_scripts := flow/common/cts.tcl flow/common/output_buffers.tcl flow/common/post_cts.tcl $(post_scripts)
 
 # Report of a saved database at both corners
 # $(1): level, $(2): stage, $(3): database, $(4): placement or extracted
@@ -137,9 +156,9 @@ $(foreach level,$(POST_LEVELS),$(eval image-final-$(level): $(BUILD)/$(level)/fi
 
 # Top level
 # Its stages time the banks by their routed views, which must exist first.
-level_scripts_pmem := flow/common/cts_blocks.tcl flow/common/upper_rc.tcl flow/common/route_reserve.tcl tools/global_route.tcl
+level_scripts_pmem := flow/pmem/clock_trunk.tcl flow/pmem/clock_balance.tcl flow/common/cts_blocks.tcl flow/common/upper_rc.tcl flow/common/route_reserve.tcl tools/global_route.tcl
 $(BUILD)/pmem/cts/inputs.sha: | routed-bank-views
-routed-bank-views:
+routed-bank-views: $(budget_libs)
 	@for file in $(post_libs_pmem); do \
 	  test -f $$file || { echo "missing $$file: make views-final-pmem_bank"; exit 1; }; done
 .PHONY: routed-bank-views

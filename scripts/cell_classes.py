@@ -382,6 +382,15 @@ def rules(graph, synthesized, levels, gated, clock_nets):
         ("clock tree", "buffers below clock gates",
          "added, named clkbuf_*, a buffer or inverter driving a net of the clock below an ICG",
          lambda i: added(i) and named(r"clkbuf_.*")(i) and i in levels and drives_clock(i) and gated[i]),
+        ("clock tree", "trunk, taps, column roots and delay lines",
+         "added, named clock_trunk_*, clock_branch_*, clock_tap_*, clock_column_*, clock_delay_* or "
+         "clock_bank_delay_*, a buffer driving a net of the clock",
+         lambda i: added(i) and named(r"clock_(trunk|branch|tap|column|delay|bank_delay)_.*")(i)
+         and is_buffer(graph.master(i)) and drives_clock(i)),
+        ("clock tree", "clock gate copies",
+         "added, named after a synthesized gate with _column<n>, an ICG driving a net of the clock",
+         lambda i: added(i) and named(r".*_column\d")(i) and graph.master(i).startswith("ICG")
+         and drives_clock(i)),
         ("clock tree", "SRAM clock buffers",
          "added, named *_clock_buffer, a buffer on the tree that drives an SRAM clock pin",
          lambda i: added(i) and named(r".*_clock_buffer")(i) and i in levels and drives_macro_clock(i)),

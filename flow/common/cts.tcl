@@ -21,40 +21,23 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 940 "[llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
 
+# Clock gates sized up
+# An ICGx1 behind a tree of a hundred registers leaves them far behind the
+# gate. Where the level names a gate cell, every gate takes it.
+if {[info exists ::env(CLOCK_GATE_CELL)] && $::env(CLOCK_GATE_CELL) ne ""} {
+  set gate_cell [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst swapMaster $gate_cell
+    }
+  }
+}
+
 # Clock wires on M5
 # The platform's estimate of clock wires (51 ohm/um) is that of the lower
 # layers, and the tree is routed on M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
 
-# Output ports without a buffer
-# The end of a scan chain can reach its port straight from the last flop,
-# and every port that switches must have a buffer of its own. The buffer
-# stands next to the pin and takes the port's net from the driver.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
-    continue
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || [string match BUF* [[$driver getMaster] getName]]} {
-    continue
-  }
-  set port [$bterm getName]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)] output_$port]
-  set port_net [odb::dbNet_create $block ${port}_port]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
-  $bterm disconnect
-  $bterm connect $port_net
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  $buffer setLocation [$box xMin] [$box yMax]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 944 "$port driven by [$driver getName] gets buffer [$buffer getName]"
-}
+source $::env(FLOW_COMMON)/output_buffers.tcl
 global_connect
 detailed_placement

@@ -7,6 +7,8 @@ set ::sram_clock_pins {}
 # Clock wires on M5
 set_wire_rc -clock -layer M5
 
+source $::env(FLOW_COMMON)/output_buffers.tcl
+
 
 # Nets named after a port they no longer carry
 # Synthesis can give a constant the name of an output tied to the same

@@ -7,20 +7,43 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export BANK_VIEWS := $(abspath $(TOP_FLOW)/../../build/pmem_bank/final/views)
 
 # Corners
+# The banks are timed by their budget views (flow/common/budget_view.py),
+# whose port arcs are those of the partition budgets, so that repair closes
+# each placement against its budgets and not only against the routed bank.
+export BANK_BUDGET_VIEWS := $(abspath $(TOP_FLOW)/../../build/pmem_bank/final/budget)
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/pmem_bank_SS.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/pmem_bank_FF.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_BUDGET_VIEWS)/pmem_bank_SS.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_BUDGET_VIEWS)/pmem_bank_FF.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Clock
-# The tree builder balances the band registers against the banks' clock
-# pins by the insertion delay in the banks' views (max_clock_tree_path,
-# about 270 ps at SS), so it is left to place the taps itself. The top
-# holds no SRAM of its own.
+# An H-tree of our own (clock_trunk.tcl) carries clk from its pin to one tap
+# per column, and each tap feeds the column's two bank pins and the tree of
+# the column's own registers. The tree builder builds only the gated trees
+# and the column trees. A delay line per column (clock_balance.tcl) then
+# brings the top's registers onto the banks' mean arrival, which lies
+# BANK_CLOCK_LATE ps (late, at SS) and BANK_CLOCK_EARLY ps (early, at FF)
+# behind the bank pin, as the clock report measures them with the routed
+# bank in place. Both levels build their trees of SLVT buffers behind
+# ICGx4 gates, so that the two sides move alike from SS to FF.
+export CLOCK_TRUNK_CELL       = BUFx12f_ASAP7_75t_SL
+export CLOCK_ROOT_CELL        = BUFx12f_ASAP7_75t_SL
+export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_SL
+export CLOCK_DELAY_CELL       = BUFx4_ASAP7_75t_SL
+export CLOCK_BANK_DELAY_CELL  = BUFx12f_ASAP7_75t_SL
+export CLOCK_TRIM_CELLS       = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
+                                BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+export BANK_CLOCK_LATE        = 134.0
+export BANK_CLOCK_EARLY       = 71.0
 export CTS_MAX_SKEW           = 25
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS_SKEW_OPTION) $(CTS_MAX_SKEW)
-export PRE_CTS_TCL            = $(FLOW_COMMON)/cts_blocks.tcl
-export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
+CLOCK_TREE_CELLS              = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
+                                BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+                                BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS_SKEW_OPTION) $(CTS_MAX_SKEW) \
+                                -buf_list {$(CLOCK_TREE_CELLS)}
+export PRE_CTS_TCL            = $(TOP_FLOW)/clock_trunk.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R
 
 # Flat timing loses 4 to 6 ps of hold inside a bank that its view does not
 # show, so the top keeps 10 ps.

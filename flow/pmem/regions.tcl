@@ -175,3 +175,32 @@ foreach inst [$block getInsts] {
     $region addInst $inst
   }
 }
+
+# Column copies of the pass modulus and of the bank reset
+# Each column's copies drive only that column's two banks, so they sit in
+# the middle of the band right between the banks' pass_modulus and rst_n
+# pins. Left free, the placer pulls the east column's copies towards the
+# command unit.
+set pins_west 34.0
+set pins_east 46.0
+for {set column 0} {$column < 4} {incr column} {
+  lassign [bank_place $column] x
+  set region [odb::dbRegion_create $block column_copies_$column]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round(($x + $pins_west) * $dbu)}] [expr {round(($band_middle - 8.0) * $dbu)}] \
+    [expr {round(($x + $pins_east) * $dbu)}] [expr {round(($band_middle + 8.0) * $dbu)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_seq\.rd_modulus\\?\[([0-9]+)\\?\]} $name -> bit] && $bit / 32 == $column} {
+      $region addInst $inst
+      incr count
+    } elseif {[regexp {^column_rst_n\\?\[([0-9]+)\\?\]} $name -> index] && $index == $column} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  if {$count != 33} {
+    utl::error FLW 945 "column $column: $count modulus and reset copies found, not 33"
+  }
+}

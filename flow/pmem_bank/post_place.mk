@@ -15,8 +15,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # the rest. Named to it as nets of their own, they came out unbalanced, and
 # the registers lay 169 ps apart. Repair follows in POST_CTS_TCL, once the
 # SRAMs are on the tree and the port budgets count from it.
+# The tree is built of SLVT buffers behind ICGx4 gates, as the top's column
+# trees are, so that the bank's registers and the top's registers move
+# alike from SS to FF. With RVT buffers behind ICGx1 gates the bank's
+# registers lay 261 ps behind its clock pin at SS (bank run 5).
+export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_SL
+CLOCK_TREE_CELLS              = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
+                                BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+                                BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_MAX_SKEW           = 25
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS_SKEW_OPTION) $(CTS_MAX_SKEW)
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS_SKEW_OPTION) $(CTS_MAX_SKEW) \
+                                -buf_list {$(CLOCK_TREE_CELLS)}
 export PRE_CTS_TCL            = $(FLOW_COMMON)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
