@@ -169,7 +169,8 @@ One constraint set serves all eight placements, because each placement presents 
 
 - The north row is placed R0 with its pins on its south edge, and the south row MX with the same pins facing north. The mirror keeps every pin-to-register distance inside the partition, and all eight copies are the same layout, so the inside delays are the same in all of them.
 - Each column has its own band registers and clock tap, which serve the north and the south partition of that column. The farthest pin that a band register serves is at most about 100 um of band and 10 um of channel away in every placement, and the outside share covers that worst case. A nearer placement has more margin, never less.
-- The budgets count from the mean clock arrival at the partition's registers. The top balances its column taps against the insertion delay that the partition's timing view gives, so the band registers and the partition's registers see the same mean arrival at each column. Sign-off also holds the port registers close to that mean, and the margins above cover what is left of the skew.
+- The budgets count from the mean clock arrival at the partition's registers. Each column's tap drives both of the column's partitions and the column's own tree, and a delay line per column brings the column's top registers onto the partitions' mean arrival (doc/specification.rst, Clock tree), so the band registers and the partition's registers see the same mean arrival in each column, within 7 ps on top run 11. Sign-off also holds the port registers close to that mean, and the margins above cover what is left of the skew.
+- The top is repaired against budget views of the partition (``flow/common/budget_view.py``), whose port arcs are the budgets themselves: each output leaves the partition at the end of its inside share (at the budget's 4 fF load), and each input must arrive by the end of its outside share and not before the mean arrival. The top's repair therefore closes every placement against the budgets, not against the routed partition's faster arcs. Sign-off and flat timing read the real views and netlists.
 - No case analysis in the partition files depends on the placement. ``bank_id`` is timed like data.
 
 Exceptions
@@ -239,8 +240,6 @@ What has been checked
 
 The early sign-off run (``signoff run CONFIG --early NETLIST``) has been run on synthesized netlists of both levels, with ideal clocks and no parasitics. It checks the four files against the limits, looks for unconstrained paths and unbounded crossings, and checks that every exception has a reason and matches paths, in both modes at the slow, typical and fast corners. For the top, the partition was given timing views written from its synthesized netlist, so that the paths into the partitions were judged too. The crossings were checked on a floorplan of the synthesized top with the same views, with a one-flop stand-in for the partition's scan chain.
 
-Slack, clock latencies, the reference pins chosen after the tree and the port skew against the measured mean arrival are judged by sign-off runs on the routed layouts, and both levels meet them (runs/pmem_bank_5.rst, runs/pmem_10.rst). The flat run above (``make own-checks``, scripts/flat_timing.tcl) has been run on top runs 9 and 10 with the routed bank, and it does not pass yet.
+Slack, clock latencies, the reference pins chosen after the tree and the port skew against the measured mean arrival are judged by sign-off runs on the routed layouts. The flat run above (``make own-checks``, scripts/flat_timing.tcl) passes on top run 11 with bank run 6: setup +14.8 ps at func SS, hold +10.5 ps at func FF, and every placement within every budget.
 
-In a flat run the top's port budgets count from the mean over all registers, the banks' 26,000 included, and the banks' registers are clocked ahead of the top's (24 to 37 ps at SS in run 9, 40 to 54 ps in run 10), because the tree builder lines each bank's clock pin up with the longest insertion delay of the bank's view. That moves the reference of every top port. Run 9 passed flat (setup +5.1 ps, hold +3.8 ps) and run 10 misses by 12.7 ps of setup on top outputs (``fd_fill_ready`` and others) and 2.8 ps of hold on ``fd_drain_ready`` and ``bf_wb_data``. A buffer ahead of each bank's clock pin, sized to close the gap, was tried after the tree and after routing (runs/pmem_10.rst). It did not close the gap in flat timing (the banks stayed 24 to 40 ps ahead), so it is not in the flow.
-
-Every placement also misses some of its budgets, although every whole path passes. Bank outputs into the read crossbar take up to 110 ps more than their 600 ps outside share, through weak repeaters and the hold buffers that the fast corner puts on the crossbar inputs, because the top is repaired against the bank's real views, whose output part is 130 ps inside its share. ``pass_modulus`` comes up to 95 ps late at banks 3 and 7, since one register in ``u_seq`` feeds all eight banks, and ``rst_n`` up to 60 ps late at bank 4. Closing them needs the top to be repaired against the budgets rather than against the views, a register of ``pass_modulus`` for each column, and the clock balance above.
+Until top run 10 it did not. The tree builder lined each bank's clock pin up with the longest insertion delay of the bank's view, so the banks' registers were clocked 40 to 54 ps ahead of the top's, and a flat run, whose port budgets count from the mean over all registers, missed by 13.9 ps of setup and 11.1 ps of hold on top ports. Every placement also missed some budgets, because the top was repaired against the bank's real views, whose output part is well inside its share: bank outputs into the crossbars took up to 110 ps more than their outside share through weak repeaters and hold buffers, ``pass_modulus`` came up to 86 ps late at banks 3 and 7 from one register in ``u_seq``, and ``rst_n`` 79 ps late at bank 4 from the tree that resets every top register. Top run 11 fixed these at their causes: a clock of our own balanced to the banks' mean in every column, a ``pass_modulus`` copy and a reset register per column placed next to the column, and repair against the budget views (runs/pmem_11.rst).

@@ -94,19 +94,21 @@ The command-order model has no cycle timing. It takes from the bank model that a
 Decisions
 ---------
 
-These choices were made while writing the models, and the RTL should follow them.
+These are the rules of the buffer and the gate as the RTL implements them.
 
 * A read and a write are arbitrated in the same stage, so the order in which requests reach a macro is their order at the bank input register.
 * The buffer is a list in insertion order, so slot numbers and the RTL's age tracking are not part of the model.
-* An arriving half that completes a held entry is written in its arrival cycle when the macro is free, and the entry is freed.
-* An entry freed in a cycle, by forwarding or by a write, can take an insertion in the same cycle.
-* When the two halves of one arrival complete two different words, the low half's word is written and the other stays as a complete entry.
-* A complete arriving word for a row that has an older entry supersedes the entry.
-* An arrival for a row whose entry leaves in the same cycle takes a new entry instead of merging into the leaving one.
+* An arriving half that completes a held entry makes the entry complete, and the entry is written from the next cycle on, oldest first.
+* An entry freed in a cycle, by forwarding or by a write, takes a new insertion only from the next cycle, which matters only when the buffer is full.
+* When the two halves of one arrival complete two different words, both words wait and leave oldest first.
+* A complete arriving word for a row that has an older entry merges into that entry, and the entry is written later.
+* An arrival for a row whose entry leaves in the same cycle merges into the leaving entry, which then stays.
 * The gate counts every write-back not yet registered at the south pin, from any pass, plus the unissued beats of the running stage, which is one up/down counter.
 * ``pair_busy`` is registered from the buffer's valid bits and the write input register, so the top sees it one cycle late.
 * A boundary that waits for all writes uses the gate's counter at zero and every ``pair_busy`` low, and needs nothing from the top's own write registers, because the read path from accept to arbitration is as long as the write path from the south pin.
 * A model of two rows per copy would be too small, because with fewer rows than the write-back round trip no stage order keeps writes in flight across a boundary and still reads each row after its write.
+
+The models were written with five of these rules in an earlier form: a completing half written in its arrival cycle, a freed entry taken in its own cycle, the low word of a double completion written at once, a complete word superseding an older entry, and a leaving entry replaced by a new one. The RTL does what the list above says, and the partition's own bench (tb/bank/) checks that at the ports. The models have not been rerun with the RTL's rules, so their findings below are for the earlier form.
 
 Findings
 --------

@@ -41,3 +41,9 @@ pmem,10,flat,-13.9,-307.9,-11.1,,,5747.8,44839,flat timing with bank run 5: the 
 pmem_bank,5,signoff,27.9,0.0,9.3,0,0,2352.5,14357,sign-off with the current bench: 26 checks pass; mutants 20 of 30 (control 19 of 20) open; verdict OPEN
 pmem,10,signoff-record,13.5,0.0,12.4,0,0,5747.8,44839,whole sign-off with --record: 28 checks pass; drop 1.72% VDD 1.80% VSS with the banks' 28 mW each; mutants 25 of 30 and levels open; record failed on a stale pending row; 246.8 mW
 pmem,10,signoff,13.5,0.0,12.4,0,0,5747.8,44839,second whole sign-off: record passes against runs/signoff.csv; verdict OPEN (mutants and levels)
+pmem_bank,6,cts,27.9,0.0,10.0,,,2238.2,13102,SLVT clock buffers behind ICGx4 gates; insertion 134 to 146 ps at SS (254 to 263 in run 5)
+pmem_bank,6,route,19.5,0.0,8.7,0,0,2249.5,13286,extracted, both corners; router violations 0
+pmem,11,cts,-55.8,-173.2,10.0,,,4745.3,31902,own H-tree to four column taps and column delay lines; per-column modulus and reset copies; timed against the bank budget views from here on
+pmem,11,route,1.7,0.0,10.1,0,0,4866.5,33134,extracted, both corners, against the budget views; router violations 0
+pmem,11,eco,6.4,0.0,12.2,0,0,4997.0,34766,against the budget views; sign-off --only slack: setup +23.8 ps SS, hold +12.4 ps FF on the real views
+pmem,11,flat,14.8,0.0,10.5,,,4997.0,34766,flat with bank run 6: every placement within its budgets; clock balance -7.0 ps SS, -2.5 ps FF at worst
