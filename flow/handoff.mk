@@ -180,8 +180,11 @@ signoff:
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory -j1 -k $(addprefix signoff-,$(LEVELS)) $(signoff_checks) signoff-verdicts
 
+# The runs record their figures in runs/signoff.csv, which is committed
+# after a clean run, so that later runs compare against that build.
+SIGNOFF_RECORD ?= --record
 $(addprefix signoff-,$(LEVELS)):
-	$(SIGNOFF) run signoff/$(patsubst signoff-%,%,$@).toml -j $(THREADS)
+	$(SIGNOFF) run signoff/$(patsubst signoff-%,%,$@).toml -j $(THREADS) $(SIGNOFF_RECORD)
 
 # A level that ends OPEN has every failure in signoff/pending and exits 0,
 # so the design is signed off only where both say PASS.

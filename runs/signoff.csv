@@ -15,18 +15,16 @@ pmem,setup_slack_ns,0.013527
 pmem,synth_cells,18484
 pmem,timed_endpoints,28888
 pmem,wire_length_um,693824
-pmem_bank,bench_ntt_cycles,3072
-pmem_bank,bench_read_latency,8
-pmem_bank,bench_read_latency_spread,0
-pmem_bank,cell_area_um2,2352.5
+pmem_bank,bench_cycles,3072
+pmem_bank,cell_area_um2,2249.48
 pmem_bank,core_area_um2,9035.87
 pmem_bank,die_area_um2,9228.56
 pmem_bank,excepted_endpoints,0
 pmem_bank,exceptions,4
-pmem_bank,hold_slack_ns,0.009304
+pmem_bank,hold_slack_ns,0.0082
 pmem_bank,period_ns,1
-pmem_bank,power_mw,28.035
-pmem_bank,setup_slack_ns,0.027934
+pmem_bank,power_mw,28.8473
+pmem_bank,setup_slack_ns,0.024415
 pmem_bank,synth_cells,10351
 pmem_bank,timed_endpoints,14056
-pmem_bank,wire_length_um,120823
+pmem_bank,wire_length_um,118934
