@@ -179,7 +179,7 @@ bumps: $(BUILD)/pmem/floorplan/bumps.toml
 ir-estimate-pmem: $(BUILD)/pmem/floorplan/ir_estimate.log
 .PHONY: bumps ir-estimate-pmem
 
-# Power of one bank in the estimate, from the bank's own sign-off run (bank run 5)
-BANK_MW := 28.0
+# Power of one bank in the estimate, from the bank's own sign-off run (bank run 6)
+BANK_MW := 28.8
 
 image-final-pmem: doc/images/pmem_final.png

@@ -47,3 +47,4 @@ pmem,11,cts,-55.8,-173.2,10.0,,,4745.3,31902,own H-tree to four column taps and 
 pmem,11,route,1.7,0.0,10.1,0,0,4866.5,33134,extracted, both corners, against the budget views; router violations 0
 pmem,11,eco,6.4,0.0,12.2,0,0,4997.0,34766,against the budget views; sign-off --only slack: setup +23.8 ps SS, hold +12.4 ps FF on the real views
 pmem,11,flat,14.8,0.0,10.5,,,4997.0,34766,flat with bank run 6: every placement within its budgets; clock balance -7.0 ps SS, -2.5 ps FF at worst
+pmem_bank,6,signoff,24.4,0.0,8.2,0,0,2249.5,13286,whole sign-off with --record: SIGNOFF PASS, 28 checks; bench of the partition's own ports, mutants 30 of 30, 28.8 mW
