@@ -217,6 +217,7 @@ module pmem_tb;
   writeback_t writeback_queue [$];
   bit writeback_force = 1'b0;
   int hold_at [$];
+  int extra_at [$];
   int hold_percent = 0;
   int holds_done = 0;
   int stray_count = 0;
@@ -632,14 +633,22 @@ module pmem_tb;
     writeback_t writeback;
     bit idle;
     bit hold;
+    bit extra;
     idle = pass_head == pass_tail && writeback_queue.size() == 0;
     hold = 1'b0;
+    extra = 1'b0;
     while (hold_at.size() != 0 && hold_at[0] < cycle)
       void'(hold_at.pop_front());
+    while (extra_at.size() != 0 && extra_at[0] < cycle)
+      void'(extra_at.pop_front());
     if (hold_at.size() != 0 && hold_at[0] == cycle || hold_percent > 0 && random_below(100) < hold_percent)
       hold = hold_writebacks();
-    if (hold) begin
-      bf_wb_valid = 1'b0;
+    else if (extra_at.size() != 0 && extra_at[0] == cycle)
+      extra = hold_writebacks();
+
+    // An extra write-back takes the place of a hold-up
+    if (hold || extra) begin
+      bf_wb_valid = extra;
       bf_wb_data = random512();
     end else if (writeback_queue.size() != 0 && writeback_queue[0].due <= cycle) begin
       writeback = writeback_queue.pop_front();
@@ -792,6 +801,8 @@ module pmem_tb;
       fail("apb_pready is unknown");
     else if (judge_apb && apb_pready === 1'b0 && apb_prdata !== '0)
       fail($sformatf("apb_prdata is %08h outside a completing read", apb_prdata));
+    else if (judge_apb && apb_pready === 1'b0 && apb_pslverr !== 1'b0)
+      fail($sformatf("apb_pslverr is %b outside a completing access", apb_pslverr));
 
   // APB master
   int apb_timeout = 300;
@@ -1084,10 +1095,10 @@ module pmem_tb;
     on_core_reset();
     fork
       begin
-        apb_reset_release_after(6);
+        apb_reset_release_after(4);
       end
       begin
-        repeat (40)
+        repeat (31)
           @(posedge clk);
         core_reset_release();
       end

@@ -481,6 +481,7 @@
     int low;
     int high;
     bit taken;
+    int tags [$];
 
     program_moduli();
     void'(fill_random(0));
@@ -759,6 +760,34 @@
     void'(drain(0));
     void'(drain(1));
     wait_quiet();
+
+    // Four stages at the full gate, with an extra write-back in the cycle before, in and after the gate's
+    // decision cycle at the three boundaries. Each extra is matched to the oldest read outstanding, so the
+    // data move by one word and the last three write-backs are strays, but no bank holds more late
+    // write-backs than the gate counted.
+    copy_known[1][0] = 1'b0;
+    copy_known[1][1] = 1'b0;
+    bf_latency = pair_depth - 9;
+    first = holds_done;
+    tags.delete();
+    for (int stage = 1; stage <= 4; stage++)
+      tags.push_back(forward(1, stage));
+    for (int boundary = 0; boundary < 3; boundary++) begin
+      wait_accepted(tags[boundary]);
+      extra_at.push_back(accepted_at[tags[boundary]] + BEATS - 2 + boundary);
+    end
+    wait_quiet();
+    if (holds_done - first != 3)
+      fail($sformatf("%0d of 3 extra write-backs were sent", holds_done - first));
+    bf_latency = 6;
+    error_expect[ERR_STRAY_WRITEBACK] = 1'b1;
+    check_error("extra write-backs at the full gate");
+    clear_error(4'b0010);
+    void'(fill_random(1));
+    void'(forward(1, 1));
+    void'(drain(1));
+    wait_quiet();
+    check_error("a stage after the extra write-backs");
   endtask
 
   // Drain held off for 2,000 cycles with a stage of the same polynomial behind it
@@ -1014,6 +1043,19 @@
     wait_quiet();
   endtask
 
+  // The core synchronizer holds reset for two more edges after rst_n rises, so write-backs in those
+  // cycles are ignored. With stray set, one more in the cycle after them must be flagged.
+  task automatic writebacks_after_release(input bit stray);
+    repeat (2)
+      @(posedge clk);
+    if (!stray)
+      writeback_force = 1'b0;
+    @(posedge clk);
+    writeback_force = 1'b0;
+    if (stray)
+      error_expect[ERR_STRAY_WRITEBACK] = 1'b1;
+  endtask
+
   task automatic test_resets();
     int tag;
     int waiting;
@@ -1041,9 +1083,11 @@
       @(posedge clk);
     core_reset_release();
     reset_end = $realtime;
-    writeback_force = 1'b0;
+    writebacks_after_release(1'b1);
     resume_after_core_reset(waiting);
     judge_traffic(reset_start, reset_end, Q0, 32'h0, "core reset alone");
+    check_error("a write-back in the first cycle out of core reset");
+    clear_error(4'b0010);
     check_after_reset("core reset alone");
     note("core reset alone checked");
 
@@ -1108,7 +1152,7 @@
             @(posedge clk);
           core_reset_release();
           reset_end = $realtime;
-          writeback_force = 1'b0;
+          writebacks_after_release(1'b0);
         end
         begin
           @(posedge clk);
@@ -1305,6 +1349,46 @@
       previous = rdata;
     end
     apb_expect(REG_MOD1, Q1, "MOD1 after the APB reset sweep");
+
+    // Both resets at their minimum lengths in every cycle of an access. The pclk side sees the core out of
+    // reset before the access that starts with the APB release reaches its second access-phase cycle, so
+    // that access is exact and reads the reset value.
+    for (int delay = 0; delay < span; delay++) begin
+      write = delay % 2 == 0;
+      value = 32'hC3C3_0000 + delay;
+      fork
+        begin
+          if (write)
+            apb_access(1'b1, REG_MOD0, value, rdata, slverr, done, 1'b1);
+          else
+            apb_access(1'b0, REG_MOD1, '0, rdata, slverr, done, 1'b1);
+          if (done) begin
+            @(negedge pclk);
+            apb_psel = 1'b0;
+            apb_penable = 1'b0;
+          end
+        end
+        begin
+          @(negedge pclk);
+          repeat (delay)
+            @(posedge clk);
+          fork
+            core_reset(32);
+            begin
+              @(posedge clk);
+              #(0.25 * clk_period);
+              apb_reset_assert();
+              apb_reset_release_after(4);
+            end
+          join
+        end
+      join
+      apb_access(1'b0, write ? REG_MOD0 : REG_MOD1, '0, rdata, slverr, done, 1'b0, 1'b1);
+      if (!done || slverr || rdata !== 32'h0)
+        fail($sformatf("first read after both resets %0d cycles into a %s: done %b pslverr %b data %08h", delay,
+                       write ? "write" : "read", done, slverr, rdata));
+    end
+    program_moduli();
 
     set_modulus(0, Q0);
     apb_expect(REG_MOD0, Q0, "MOD0 after the sweep");
