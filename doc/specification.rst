@@ -191,6 +191,8 @@ Minimum lengths:
 
 Both synchronizers release on the second rising edge of their clock after the reset input rises.
 
+The banks take the core reset from one register for each column, placed in the band next to the column and loaded from the core synchronizer, so they enter and leave reset one ``clk`` cycle after the top. In the first cycle of a core reset the banks still complete the writes that their input registers hold, and these land in a copy that a pass or a fill was writing. At the release nothing reaches a bank in the cycle in which it is still held, because the top accepts a command no earlier than the fourth cycle after it leaves reset, and a write-back then finds no read outstanding.
+
 Clocks and modes
 ----------------
 
@@ -208,7 +210,9 @@ Scan and clock gating
 
 Both levels have full scan with mux-D scan flops (ASAP7 ``SDFH``). These have only an inverted output, and the chains invert at each flop. Chains are stitched by location after the first global placement and never mix clock domains, since a ``pclk`` launch into a ``clk`` capture would race in shift once the ``clk`` tree is balanced to the partitions. There are ten chains: chain 0 holds the top's ``clk`` flops, chain 1 the top's ``pclk`` flops, and chain 2+b bank b's flops, which the top passes from its pins to the partition and back. The ten synchronizer flops (those of the two reset synchronizers, of the synchronizer that shows the core's reset to the ``pclk`` side, and of the APB request and acknowledge) are not on a chain, and ``rst_n`` and ``presetn`` are held high during shift. The top pins of chain 2+b sit in the middle of bank b's column, on the north edge for banks 0 to 3 and on the south edge for banks 4 to 7, across the edge strip from the bank's own scan pins. Chains 0 and 1 have their pins on the west edge.
 
-Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``pmem_clock_gate`` wrapper, at both levels. The wrapper's enable is ``enable | ~rst_n``, so gated registers are clocked during reset and their synchronous reset acts, and ``test_mode`` drives the gate's test enable so that every gate is open in shift.
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``pmem_clock_gate`` wrapper in the RTL, at both levels, and the layout sizes every gate up to ``ICGx4_ASAP7_75t_SL`` ahead of the clock tree. The wrapper's enable is ``enable | ~rst_n``, so gated registers are clocked during reset and their synchronous reset acts, and ``test_mode`` drives the gate's test enable so that every gate is open in shift.
+
+The synchronizer flops are off the chains, so no pattern loads them, but both resets stay under the tester's control in test. The synchronizers assert at once, so ``rst_n`` pulled low in a capture cycle resets every top register at that edge through the core synchronizer's output, and ``presetn`` does the same for the ``pclk`` side. The banks take their reset from the four column reset registers, which are plain scan flops on chain 0, so a pattern sets or clears each column's bank reset directly. Both reset pins are held high during shift, which leaves the synchronizers released after their first two edges. The reset terms of the top's registers are thus tested by patterns that pull a reset pin low in capture, and those of the banks by the column registers' shifted value, so the synchronizers need no ``test_mode`` bypass.
 
 Floorplan
 ---------
@@ -321,9 +325,26 @@ A partition has 402 signal pins on its band-facing edge, on M5. Inputs lie west 
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters on the west edge and runs as an H-tree along the band to four column taps. Each tap feeds the clock pins of the north and south partitions of its column, the band registers of that column and its part of the strips. The top tree is balanced against the partitions' insertion delay as given by their timing views. ``pclk`` feeds only the west end.
+``clk`` enters at the middle of the west edge, on the centre line of the band, and runs as an H-tree of our own along that line (``flow/pmem/clock_trunk.tcl``). A trunk of four buffers reaches the middle of the band (209 um), two branches reach the middles of columns 0 and 1 and of columns 2 and 3 (101 um each), and four legs reach one tap per column (50.5 um each), midway between the column's two bank clock pins. Every tap thus lies 361 um of wire and seven buffers from the pin. The trunk and the branches route on M6 and M7 at twice the width and spacing, and the two branches and the four legs are matched in length.
 
-Inside the partition the tree reaches all 3,249 registers, the branches behind the 78 clock gates included, with a skew bound of 25 ps. The four SRAM clock pins are taken off the clock net while the tree is built and then hung on the register tree, each with a buffer of its own. Left on the net, they would get a macro tree of their own that clocks them well ahead of the registers and costs hold buffers.
+Each tap drives the clock pins of its column's north and south banks, 27 um away on either side, and the root of the column's own tree, which reaches the column's band registers and its part of both strips. The west end counts with column 0. A clock gate whose registers lie in several columns gets a copy in each of them, with the same enable and test enable, so that no gated tree crosses a column (15 gates, 36 copies), and every gate is an ``ICGx4``. The tree builder builds the gated trees first and then the column trees, so that it balances each column's free registers against its gates with the gated trees' delay counted, and it builds nothing above the column roots.
+
+In each column the banks' registers and the top's registers must have the same mean clock arrival, at SS and at FF, within 10 ps, because a bank's outputs are captured and its inputs launched by the column's top registers. The banks' registers lie a fixed time behind their clock pin (134 ps late at SS and 71 ps early at FF), so ``flow/pmem/clock_balance.tcl`` puts delay stages in front of the column root, or a strong buffer in front of the two bank pins where the column's own registers come later, one at a time until the SS and FF differences sum to less than half a stage, and then sizes the last stage. Both levels build their trees of SLVT buffers behind ``ICGx4`` gates, so that the two sides move alike between the corners. With RVT buffers in the bank and LVT or SLVT at the top, a column balanced at SS was 20 to 35 ps apart at FF.
+
+The project's clock report (``make check-clock-balance``, doc/own_checks.rst) measures the result on the routed layouts of both levels. On top run 11 with bank run 6:
+
+======  =========================  =========================  ===========================
+column  bank registers, SS late    top registers, SS late     banks less top, SS / FF
+======  =========================  =========================  ===========================
+0       378.2 ps                   382.5 ps                   -7.0 / -2.5 ps (early)
+1       335.2 ps                   339.8 ps                   -6.3 / -2.1 ps (early)
+2       368.7 ps                   370.9 ps                   -5.2 / -2.4 ps (early)
+3       338.4 ps                   338.1 ps                   -2.6 / +0.1 ps (early)
+======  =========================  =========================  ===========================
+
+The top's registers are clocked 338 to 383 ps after the pin at SS (late), against 624 to 629 ps with the tree builder's own tree in top run 10, so each picosecond of the path that two registers do not share, and its 5% OCV, is about 40% shorter. Columns 0 and 2 have their bank pins about 40 ps later than columns 1 and 3, because their column trees come out longer. ``pclk`` feeds only the west end and has its own tree.
+
+Inside the partition the tree reaches all 3,249 registers, the branches behind the 78 clock gates included, with a skew bound of 25 ps, and puts them 134 to 146 ps behind the clock pin at SS (bank run 6, against 254 to 263 ps with RVT buffers and ICGx1 gates in bank run 5). The four SRAM clock pins are taken off the clock net while the tree is built and then hung on the register tree, each with a buffer of its own. Left on the net, they would get a macro tree of their own that clocks them well ahead of the registers and costs hold buffers.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
