@@ -69,7 +69,7 @@ proc delay_stage {pins name {cell ""}} {
     }
   }
   insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -load_pins_on_diff_nets \
-    -buffer_name $name -net_name $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    -buffer_name ${name}buffer -net_name ${name}net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   set buffer [[[$iterm getNet] getFirstOutput] getInst]
   $buffer setDoNotTouch 1
   foreach object $held {

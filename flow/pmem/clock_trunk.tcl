@@ -23,7 +23,7 @@ proc clock_buffer {name x y input_net {cell ""}} {
   if {$cell eq ""} {
     set cell $::trunk_cell
   }
-  set buffer [odb::dbInst_create $block $cell $name]
+  set buffer [odb::dbInst_create $block $cell ${name}_buffer]
   set output_net [odb::dbNet_create $block $name]
   $output_net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
