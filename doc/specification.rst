@@ -447,6 +447,8 @@ figure                   meaning                                                
 
 ``make bench-depth`` runs the workload at ``PAIR_DEPTH`` 16 and 26 and requires ``ntt_cycles`` of 3,072 at both. The bench's butterfly model can hold up its returns in chosen cycles or at random, so its latency changes from beat to beat, in order and never above 24, and the model's gate-margin case (a write-back that skips the decision cycle) is run in ``latency``. Every run also checks that ``seq_ready`` is high only while a command is offered and never in two cycles in a row, that ``fd_fill_ready`` is high only while fill beats remain, that a drain beat not taken stays on the port unchanged, and that ``apb_prdata`` is 0 outside a read response. The workload checks each stage's time against 3,072 + 11 max(0, 9 + ``L_bf`` - ``PAIR_DEPTH``) cycles at every latency. The count of APB wait states is not checked by the bench either. Two simulations of the project's own complete it (tb/README.rst). ``make scan-sim`` shifts a random stream through every chain of both routed levels, and ``make four-state`` runs the RTL and the routed top from unknown values through reset and some traffic and fails on any unknown control output. Neither simulation has cell delays, so shift-mode timing, hold included, is left to sign-off.
 
+The partition has a bench of its own ports (``tb/bank/pmem_bank_tb.sv``, tb/bank/README.rst), written from the Partition ports section of doc/interface.rst with a model of its own, and it is the bench of the partition's sign-off. Its workload run is the traffic that one bank sees in a transform and an automorphism pass, with fill and drain beside it, and gives the partition's activity for power. Its other runs reach what the top never sends: two high halves waiting at once, merges, oldest-entry writes with a full buffer from every pair of positions, idle drain of the buffer, ``rd_data_valid``, reset in mid-traffic and random legal traffic with a scoreboard of the four macros.
+
 Status
 ~~~~~~
 
