@@ -1,7 +1,9 @@
 # Output ports without a buffer
 # The end of a scan chain can reach its port straight from the last flop,
 # and every port that switches must have a buffer of its own. The buffer
-# stands next to the pin and takes the port's net from the driver.
+# stands next to the pin and takes the port's net from the driver. Its
+# name and its net's name leave out the bit's brackets, which a name in the
+# middle of a netlist or a parasitics file may not hold.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -18,8 +20,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set port [$bterm getName]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)] output_$port]
-  set port_net [odb::dbNet_create $block ${port}_port]
+  set stem [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)] output_$stem]
+  set port_net [odb::dbNet_create $block ${stem}_port]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
   $bterm disconnect
