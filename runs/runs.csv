@@ -48,3 +48,5 @@ pmem,11,route,1.7,0.0,10.1,0,0,4866.5,33134,extracted, both corners, against the
 pmem,11,eco,6.4,0.0,12.2,0,0,4997.0,34766,against the budget views; sign-off --only slack: setup +23.8 ps SS, hold +12.4 ps FF on the real views
 pmem,11,flat,14.8,0.0,10.5,,,4997.0,34766,flat with bank run 6: every placement within its budgets; clock balance -7.0 ps SS, -2.5 ps FF at worst
 pmem_bank,6,signoff,24.4,0.0,8.2,0,0,2249.5,13286,whole sign-off with --record: SIGNOFF PASS, 28 checks; bench of the partition's own ports, mutants 30 of 30, 28.8 mW
+pmem,11,signoff-clean,20.5,0.0,12.4,0,0,4997.0,34766,clean make signoff of f59d741 with --record: SIGNOFF OPEN, 28 checks pass, mutants 25 of 30 open; drop 1.77% VDD 1.85% VSS; 253.3 mW; flat +14.8/+10.5 ps, every budget met
+pmem_bank,6,signoff-clean,24.4,0.0,8.2,0,0,2249.5,13286,clean make signoff of f59d741 with --record: SIGNOFF PASS, 27 checks (lock not applicable outside the project folder); the release run passes too
