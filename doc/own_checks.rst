@@ -194,6 +194,8 @@ column  SS late    SS early    FF late    FF early
 
 At SS the late column means spread by 13.1 ps among the partitions and by 5.3 ps among the top registers. The partitions' clock pins see 331 to 342 ps (late, SS), and their registers about 240 ps later on average. doc/constraints.rst (What has been checked) gives the cause of the difference.
 
+On top run 11 with bank run 6, after the clock of our own (runs/pmem_11.rst), it passes in the clean sign-off run of commit f59d741: the largest difference is -7.0 ps at func SS and -2.5 ps at func FF, both in column 0.
+
 Self-test
 ---------
 

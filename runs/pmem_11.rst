@@ -1,5 +1,5 @@
 Top run 11: a clock of our own, balanced to the banks, and repair against the budgets
-==================================================================================
+=====================================================================================
 
 Run 10 passed the top's own sign-off but not flat timing, and every placement
 missed some partition budgets. The clock report that we wrote for this
@@ -35,17 +35,17 @@ so that each placement keeps to its budgets.
 The clock took five layout runs to settle. Each was judged on the routed
 top with the clock report and flat timing.
 
-===  ===========================================================  ==============================================
-try  change                                                       result
-===  ===========================================================  ==============================================
-a    H-tree with LVT buffers, RVT delay lines, bank taken at its   flat timing passes (+2.9 / +10.2 ps), columns
-     own insertion (261 ps late at SS, bank alone)                 -13.5 to +11 ps apart, 12 budgets missed
-b    copies placed by region, pclk tree built again                 pclk had no tree in try a (clock check)
-c    repair against the budget views                               budgets seen, but bank-side delay stages of
-                                                                   BUFx4 gave 100 ps of slew at the bank pins
-d    bank-side stages of BUFx12f                                   flow at -13 ps against the budgets (scan_out)
-e    both levels' trees of SLVT buffers behind ICGx4 (bank run 6)  every check below passes
-===  ===========================================================  ==============================================
+===  ==============================================================  ==============================================
+try  change                                                          result
+===  ==============================================================  ==============================================
+a    H-tree with LVT buffers, RVT delay lines, bank taken at its      flat timing passes (+2.9 / +10.2 ps), columns
+     own insertion (261 ps late at SS, bank alone)                    -13.5 to +11 ps apart, 12 budgets missed
+b    copies placed by region, pclk tree built again                   pclk had no tree in try a (clock check)
+c    repair against the budget views                                 budgets seen, but bank-side delay stages of
+                                                                      BUFx4 gave 100 ps of slew at the bank pins
+d    bank-side stages of BUFx12f                                      flow at -13 ps against the budgets (scan_out)
+e    both levels' trees of SLVT buffers behind ICGx4 (bank run 6)     every check below passes
+===  ==============================================================  ==============================================
 
 Try a balanced the columns at SS, but at FF the top's registers came 10 to
 35 ps late, because the bank's tree was RVT behind ICGx1 gates and the top's

@@ -1,5 +1,5 @@
 Bank run 6: SLVT tree behind ICGx4 gates, and a bench of the partition's own ports
-================================================================================
+==================================================================================
 
 The top's new clock (runs/pmem_11.rst) balances each column's registers to
 the banks' mean arrival. With bank run 5 a column balanced at SS stayed 10

@@ -1,5 +1,5 @@
 Release 1.0: one clean build of f59d741
-=====================================
+=======================================
 
 The release comes from one ``make signoff`` in a clean checkout of commit
 f59d741 with an empty build folder, followed by ``signoff run
