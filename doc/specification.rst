@@ -325,7 +325,7 @@ A partition has 402 signal pins on its band-facing edge, on M5. Inputs lie west 
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the middle of the west edge, on the centre line of the band, and runs as an H-tree of our own along that line (``flow/pmem/clock_trunk.tcl``). A trunk of four buffers reaches the middle of the band (209 um), two branches reach the middles of columns 0 and 1 and of columns 2 and 3 (101 um each), and four legs reach one tap per column (50.5 um each), midway between the column's two bank clock pins. Every tap thus lies 361 um of wire and seven buffers from the pin. The trunk and the branches route on M6 and M7 at twice the width and spacing, and the two branches and the four legs are matched in length.
+``clk`` enters at the middle of the west edge, on the centre line of the band, and runs as an H-tree of our own along that line (``flow/pmem/clock_trunk.tcl``). A trunk of four buffers reaches the middle of the band (209 um), two branches reach the middles of columns 0 and 1 and of columns 2 and 3 (101 um each), and four legs reach one tap per column (50.5 um each), midway between the column's two bank clock pins. Every tap thus lies 361 um of wire and six buffers from the pin. The trunk and the branches route on M6 and M7 at twice the width and spacing, and the two branches and the four legs are matched in length.
 
 Each tap drives the clock pins of its column's north and south banks, 27 um away on either side, and the root of the column's own tree, which reaches the column's band registers and its part of both strips. The west end counts with column 0. A clock gate whose registers lie in several columns gets a copy in each of them, with the same enable and test enable, so that no gated tree crosses a column (15 gates, 37 copies), and every gate is an ``ICGx4``. The tree builder builds the gated trees first and then the column trees, so that it balances each column's free registers against its gates with the gated trees' delay counted, and it builds nothing above the column roots.
 
