@@ -12,14 +12,15 @@ COMPARE_TOP_SPEF ?= build/pmem/final/final.spef
 COMPARE_BANK_NETLIST ?= build/pmem_bank/final/final.v
 COMPARE_BANK_SPEF ?= build/pmem_bank/final/final.spef
 COMPARE_VIEWS ?= build/pmem_bank/final/views
+COMPARE_HANDOFF ?= build/handoff/pmem
 compare_netlists := $(COMPARE_TOP_NETLIST) $(COMPARE_BANK_NETLIST)
 compare_parasitics := $(COMPARE_TOP_SPEF) $(COMPARE_BANK_SPEF)
 compare_scripts := scripts/model_compare.tcl scripts/read_layout.tcl
 
-# Arcs are compared at the slow and fast corners in functional mode, which is
-# the mode the views are written in. The model sessions of every mode and
-# corner also give the clock arrival that the top's port budgets count from.
-compare_corners := SS FF
+# Arcs are compared at every corner in functional mode, which is the mode the
+# views are written in. The model sessions of every mode and corner also give
+# the clock arrival that the top's port budgets count from.
+compare_corners := SS TT FF
 arrival_corners := SS TT FF
 compare_modes := func shift
 
@@ -39,15 +40,16 @@ define compare_session
 	  STA_TOP=pmem STA_SDC=$(ROOT)/constraints/pmem.$(2).sdc STA_OUT=$(basename $@) \
 	  STA_BLOCK= STA_SPEF= STA_BLOCK_SPEF= $(4) \
 	  timeout $(COMPARE_TIMEOUT) $(LAYOUT_TCL) $(ROOT)/scripts/model_compare.tcl > $(basename $@).log 2>&1 \
-	  || { tail -5 $(basename $@).log; grep -h "^unmatched" $@ | head -20; exit 1; }
+	  || { cp $@ $(basename $@).rejected || true; tail -5 $(basename $@).log; \
+	       grep -h -m 20 "^unmatched\|^optimistic" $@ || true; exit 1; }
 endef
 
 # Top with the partition's model
 define model_session
 $(MODEL_COMPARE)/model_$(1)_$(2).tsv: $(COMPARE_TOP_NETLIST) $(COMPARE_TOP_SPEF) \
-  $(COMPARE_VIEWS)/pmem_bank_$(2).lib constraints/pmem.$(1).sdc $(compare_scripts)
+  $(COMPARE_VIEWS)/pmem_bank_$(2).lib constraints/pmem.$(1).sdc $(COMPARE_HANDOFF)/pmem.$(1).sdc $(compare_scripts)
 	$$(call compare_session,model,$(1),$(2),STA_LIBERTY='$$(call compare_libraries,$(2)) $(COMPARE_VIEWS)/pmem_bank_$(2).lib' \
-	  STA_NETLISTS=$(COMPARE_TOP_NETLIST) STA_SPEF=$(COMPARE_TOP_SPEF))
+	  STA_NETLISTS=$(COMPARE_TOP_NETLIST) STA_SPEF=$(COMPARE_TOP_SPEF) COMPARE_HANDOFF_SDC=$(COMPARE_HANDOFF)/pmem.$(1).sdc)
 endef
 $(foreach mode,$(compare_modes),$(foreach corner,$(arrival_corners),$(eval $(call model_session,$(mode),$(corner)))))
 
@@ -97,10 +99,49 @@ $(compare_selftest)/%.tsv: $(compare_selftest)/%.model $(compare_netlists) $(com
 	  STA_NETLISTS='$(compare_netlists)' STA_BLOCK=pmem_bank STA_SPEF=$(COMPARE_TOP_SPEF) \
 	  STA_BLOCK_SPEF=$(COMPARE_BANK_SPEF) COMPARE_MODEL=$<)
 
-model-compare-selftest: $(MODEL_COMPARE)/model_func_SS.tsv
-	@rm -f $(compare_selftest)/*.tsv
+# A view whose setup arcs of drain_row[3] are 2 ps shorter must be found optimistic at that pin. The real
+# view's worst setup figure at SS is within 1 ps of the flat layout on every drain_row pin.
+selftest_pin := drain_row[3]
+$(compare_selftest)/optimistic.lib: $(COMPARE_VIEWS)/pmem_bank_SS.lib tests/cases/model_compare/shift_check_arc.py
+	@mkdir -p $(@D)
+	python3 tests/cases/model_compare/shift_check_arc.py --view $< --out $@ --pin '$(selftest_pin)' \
+	  --type setup_rising --shift -2
+
+$(compare_selftest)/optimistic.model: $(compare_selftest)/optimistic.lib $(COMPARE_TOP_NETLIST) $(COMPARE_TOP_SPEF) \
+  constraints/pmem.func.sdc $(compare_scripts)
+	$(call compare_session,model,func,SS,STA_LIBERTY='$(call compare_libraries,SS) $<' \
+	  STA_NETLISTS=$(COMPARE_TOP_NETLIST) STA_SPEF=$(COMPARE_TOP_SPEF))
+	mv $(basename $@).tsv $@
+
+# Hand-off constraints that count clk from a pclk register must fail the model session.
+$(compare_selftest)/far_reference.sdc: $(COMPARE_HANDOFF)/pmem.func.sdc
+	@mkdir -p $(@D)
+	sed 's/-clock \[get_clocks {pclk}\]/-clock [get_clocks {clk}]/' $< > $@
+
+$(compare_selftest)/far_reference.tsv: $(compare_selftest)/far_reference.sdc $(COMPARE_TOP_NETLIST) $(COMPARE_TOP_SPEF) \
+  $(COMPARE_VIEWS)/pmem_bank_SS.lib $(compare_scripts)
+	$(call compare_session,model,func,SS,STA_LIBERTY='$(call compare_libraries,SS) $(COMPARE_VIEWS)/pmem_bank_SS.lib' \
+	  STA_NETLISTS=$(COMPARE_TOP_NETLIST) STA_SPEF=$(COMPARE_TOP_SPEF) COMPARE_HANDOFF_SDC=$<)
+
+model-compare-selftest: $(MODEL_COMPARE)/model_func_SS.tsv $(compare_selftest)/optimistic.model \
+  $(compare_selftest)/far_reference.sdc
+	@rm -f $(compare_selftest)/*.tsv $(compare_selftest)/*.rejected
 	$(call compare_expect_failure,missing_pin,grep -vP '^pin\tu_bank3\tdrain_valid\t',could not be matched)
 	$(call compare_expect_failure,short,sed '$$d',stops short)
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  $(compare_selftest)/optimistic.tsv > $(compare_selftest)/optimistic.make.log 2>&1 || status=$$?; \
+	if [ $$status != 0 ] && grep -qP '^optimistic\tu_bank[0-7]/\Q$(selftest_pin)\E: setup ' $(compare_selftest)/optimistic.rejected; then \
+	  echo "optimistic: fails as expected"; \
+	else \
+	  tail -20 $(compare_selftest)/optimistic.log; echo "optimistic: status $$status, expected $(selftest_pin) setup to be optimistic"; exit 1; \
+	fi
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  $(compare_selftest)/far_reference.tsv > $(compare_selftest)/far_reference.make.log 2>&1 || status=$$?; \
+	if [ $$status != 0 ] && grep -qF 'from the mean of clk' $(compare_selftest)/far_reference.log; then \
+	  echo "far_reference: fails as expected"; \
+	else \
+	  tail -20 $(compare_selftest)/far_reference.log; echo "far_reference: status $$status, expected the reference pin to be far from the mean"; exit 1; \
+	fi
 
 # Timing sessions on 2 threads
 model-compare model-compare-selftest $(MODEL_COMPARE)/%.tsv: THREADS := 2

@@ -50,6 +50,7 @@ proc read_table {file} {
 if {$side eq "table"} {
     set compared {}
     set arrivals {}
+    set references {}
     set skipped {}
     set shifts {}
     foreach file $::env(COMPARE_FILES) {
@@ -57,6 +58,7 @@ if {$side eq "table"} {
             switch [lindex $fields 0] {
                 compare {lappend compared [lrange $fields 1 end]}
                 mean {lappend arrivals [lrange $fields 1 end]}
+                reference {lappend references [lrange $fields 1 end]}
                 shift {dict set shifts [lrange $fields 1 3] [lindex $fields 4]}
                 untimed - open {dict lappend skipped [list [lindex $fields 0] [lindex $fields 4]] [lindex $fields 3]}
             }
@@ -128,6 +130,16 @@ if {$side eq "table"} {
     foreach entry [lsort -dictionary $arrivals] {
         puts $text [format "%-5s %-6s %-6s %9.1f %10d" {*}$entry]
     }
+
+    # Reference pins of the hand-off constraints
+    puts $text ""
+    puts $text "Reference pin of the hand-off constraints against that mean in ps"
+    puts $text ""
+    puts $text [format "%-5s %-6s %-6s %9s %8s %6s  %s" mode corner clock arrival offset limit pin]
+    foreach entry [lsort -dictionary $references] {
+        lassign $entry entry_mode entry_corner clock name arrival offset limit
+        puts $text [format "%-5s %-6s %-6s %9.1f %+8.1f %6.1f  %s" $entry_mode $entry_corner $clock $arrival $offset $limit $name]
+    }
     close $text
     row done
     close $out
@@ -171,8 +183,54 @@ if {$side eq "model"} {
             dict lappend latencies [get_property $clock name] [expr {($late + $early) / 2.0}]
         }
     }
+    set means {}
     dict for {clock times} $latencies {
-        row mean $mode $corner $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]
+        dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        row mean $mode $corner $clock [dict get $means $clock] [llength $times]
+    }
+}
+
+# Reference pin of the hand-off constraints
+# Every port budget there counts from one register's clock pin, chosen in a slow-corner session. Its
+# arrival must stay within 5% of the period or 30 ps of the mean at every corner, whichever is less.
+if {$side eq "model" && [info exists ::env(COMPARE_HANDOFF_SDC)] && $::env(COMPARE_HANDOFF_SDC) ne ""} {
+    set handoff_sdc $::env(COMPARE_HANDOFF_SDC)
+    if {![file exists $handoff_sdc]} {
+        give_up "$handoff_sdc is missing"
+    }
+    set references {}
+    set channel [open $handoff_sdc]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line - clock name]} {
+            dict set references $clock $name 1
+        }
+    }
+    close $channel
+    if {![dict size $references]} {
+        give_up "$handoff_sdc names no reference pin"
+    }
+    set far {}
+    dict for {clock names} $references {
+        if {![dict exists $means $clock]} {
+            give_up "$handoff_sdc counts from $clock, which reaches no register of the top"
+        }
+        set limit [expr {min(0.05 * [get_property [get_clocks $clock] period], 30.0)}]
+        foreach name [dict keys $names] {
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} {
+                give_up "the reference pin $name of $handoff_sdc is not in the layout"
+            }
+            set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+            set offset [expr {$arrival - [dict get $means $clock]}]
+            row reference $mode $corner $clock $name [format %.2f $arrival] [format %.2f $offset] [format %.1f $limit]
+            if {abs($offset) > $limit} {
+                lappend far [format "%s of %s is %.1f ps from the mean of %s at %s, more than %.1f ps" \
+                    $name $handoff_sdc $offset $clock $corner $limit]
+            }
+        }
+    }
+    if {[llength $far]} {
+        give_up [lindex $far 0]
     }
 }
 
@@ -251,6 +309,14 @@ foreach block $blocks {
                     [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
             }
             lappend values $loads
+
+            # Worst slack through the pin, for the flat session to hold against its own
+            foreach path_delay {max min} {
+                set path [lindex [find_timing_paths -through $pin -path_delay $path_delay -group_path_count 1] 0]
+                if {$path ne ""} {
+                    row slack $name $port $path_delay [get_property $path slack]
+                }
+            }
         }
         dict set pins [list $name $port] $values
         row pin $name $port {*}$values
@@ -266,6 +332,7 @@ if {$side eq "model"} {
 # Model side of the same mode and corner
 set model_clocks {}
 set model_pins {}
+set model_slacks {}
 foreach fields [read_table $::env(COMPARE_MODEL)] {
     switch [lindex $fields 0] {
         session {
@@ -275,6 +342,7 @@ foreach fields [read_table $::env(COMPARE_MODEL)] {
         }
         clock {dict set model_clocks [lindex $fields 1] [lrange $fields 2 end]}
         pin {dict set model_pins [lrange $fields 1 2] [lrange $fields 3 end]}
+        slack {dict set model_slacks [lrange $fields 1 3] [lindex $fields 4]}
     }
 }
 if {![dict size $model_pins]} {
@@ -282,12 +350,13 @@ if {![dict size $model_pins]} {
 }
 
 # Comparison of every pin
-# Inputs: setup and hold against the clock pin. The model side gives the model's own arc, and the flat side
-# the same arc shifted by the change in required time at the pin, both counted from the clock pin.
-# Outputs: clock-to-output from the clock pin, late and early, as the top times it with its derates, and
-# beside it the model's value before the derate.
+# Each check is the worst path through the pin, late or early, on both sides with the top's derates. A
+# hierarchical pin has no timing point of its own in the flat layout, and its arrival and required time
+# are those of its net's driver, so they would leave out the wire between the driver and the pin. The
+# paths' slacks need no such point. Beside them stands the model's own arc as the top looks it up.
+set tolerance 1.0
 set unmatched {}
-set offsets {}
+set optimistic {}
 set shifted {}
 foreach key [dict keys $model_pins] {
     if {![dict exists $pins $key]} {
@@ -351,6 +420,10 @@ dict for {key values} $pins {
             lappend unmatched "$name/$port: the model has no $check arc"
             continue
         }
+        if {![dict exists $model_slacks [list $name $port $path_delay]]} {
+            lappend unmatched "$name/$port: the model session gives no $path_delay slack"
+            continue
+        }
 
         # Register at the inside end of the worst path
         set path [lindex [find_timing_paths -through [get_pins $name/$port] -path_delay $path_delay \
@@ -368,48 +441,30 @@ dict for {key values} $pins {
         set inside [string range $end_name [string length $name/] end]
         set sram [expr {[get_property [get_property $end instance] is_memory] ? "sram" : ""}]
 
-        # The model side's required time must follow from its own arc, or the shift below means nothing.
-        switch $check {
-            setup {
-                dict lappend offsets $check [expr {$model_required_max - $model_early + $table}]
-                set model_value $table
-                set flat_value [expr {$table + ($model_required_max - $model_early) - ($flat_required_max - $flat_early)}]
-                set pessimism [expr {$model_value - $flat_value}]
-            }
-            hold {
-                dict lappend offsets $check [expr {$model_required_min - $model_late - $table}]
-                set model_value $table
-                set flat_value [expr {$table + ($flat_required_min - $flat_late) - ($model_required_min - $model_late)}]
-                set pessimism [expr {$model_value - $flat_value}]
-            }
-            output_late {
-                set model_value [expr {$model_arrival_max - $model_late}]
-                set flat_value [expr {$flat_arrival_max - $flat_late}]
-                set pessimism [expr {$model_value - $flat_value}]
-            }
-            output_early {
-                set model_value [expr {$model_arrival_min - $model_early}]
-                set flat_value [expr {$flat_arrival_min - $flat_early}]
-                set pessimism [expr {$flat_value - $model_value}]
-            }
-        }
+        # Slack of the worst path through the pin on each side. A slack larger with the model than flat is
+        # optimism of the model.
+        set model_value [dict get $model_slacks [list $name $port $path_delay]]
+        set flat_value [get_property $path slack]
+        set pessimism [expr {$flat_value - $model_value}]
         row compare $mode $corner $name $port $direction $check [format %.2f $model_value] [format %.2f $flat_value] \
             [format %.2f $pessimism] [format %.2f $table] $inside $sram
+        if {$pessimism < -$tolerance} {
+            lappend optimistic [format "%s/%s: %s %.2f ps optimistic" $name $port $check [expr {-$pessimism}]]
+        }
     }
 }
 
-dict for {check values} $offsets {
-    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-    if {$spread > 0.1} {
-        lappend unmatched [format "the model side's %s required times stray %.2f ps from its arcs" $check $spread]
-    }
+foreach line $optimistic {
+    row optimistic $line
 }
-
 foreach line $unmatched {
     row unmatched $line
 }
 if {[llength $unmatched]} {
     give_up "pins or arcs that could not be matched: [llength $unmatched], first: [lindex $unmatched 0]"
+}
+if {[llength $optimistic]} {
+    give_up "arcs optimistic by more than $tolerance ps: [llength $optimistic], first: [lindex $optimistic 0]"
 }
 row done
 close $out
