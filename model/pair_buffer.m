@@ -3,12 +3,12 @@
 const
   HALF: 6;
   ROWS: 2 * HALF;
-  DEPTH: 2;
+  DEPTH: 4;
   LATENCY_MAX: 4;
 
   -- tightest bounds that hold: a command waits out one pass and the drain of
   -- its writes, a half waits for a partner up to one pass and the latency away
-  WAIT_LIMIT: ROWS + LATENCY_MAX + 4;
+  WAIT_LIMIT: ROWS + LATENCY_MAX + 5;
   AGE_LIMIT: ROWS + LATENCY_MAX - 1;
 
 type
@@ -49,7 +49,6 @@ type
   end;
 
   buffer_t: array [slot_t] of entry_t;
-  filling_t: 0..DEPTH+2;
 
   read_t: record
     valid: boolean;
@@ -181,6 +180,21 @@ begin
   return buffer[i].lo.valid & buffer[i].hi.valid;
 end;
 
+function waiting(): count_t;
+var
+  count: count_t;
+begin
+  count := 0;
+  for i: slot_t do
+    if i <= used then
+      if !complete(i) then
+        count := count + 1;
+      endif;
+    endif;
+  endfor;
+  return count;
+end;
+
 function pending_writes(c: copy_t; r: row_t; high: boolean): 0..DEPTH+1;
 var
   count: 0..DEPTH+1;
@@ -206,39 +220,6 @@ begin
   assert lo.valid & hi.valid "only complete words reach the macro";
   macro[copy][row].lo := lo.value;
   macro[copy][row].hi := hi.value;
-end;
-
-procedure insert(var next: buffer_t; var count: filling_t;
-                 copy: copy_t; row: row_t; lo: half_t; hi: half_t);
-var
-  match: 0..DEPTH;
-begin
-  match := 0;
-  for i: slot_t do
-    if i <= count then
-      if next[i].copy = copy & next[i].row = row then
-        match := i;
-      endif;
-    endif;
-  endfor;
-
-  -- a half already held is replaced, so the newer write wins
-  if match > 0 then
-    if lo.valid then
-      next[match].lo := lo;
-    endif;
-    if hi.valid then
-      next[match].hi := hi;
-    endif;
-  else
-    assert count < DEPTH "insertion finds a free entry";
-    count := count + 1;
-    next[count].copy := copy;
-    next[count].row := row;
-    next[count].lo := lo;
-    next[count].hi := hi;
-    next[count].age := 0;
-  endif;
 end;
 
 ruleset strap: 0..1 do
@@ -299,15 +280,18 @@ var
   forwarded: 0..DEPTH;
   data: word_t;
   leaving: array [slot_t] of boolean;
-  lo_done: boolean;
-  hi_done: boolean;
+  merged: array [slot_t] of boolean;
+  direct: boolean;
+  placed: 0..2;
+  place_lo: half_t;
+  place_hi: half_t;
   lo_match: 0..DEPTH;
   hi_match: 0..DEPTH;
   oldest: 0..DEPTH;
   lo_half: half_t;
   hi_half: half_t;
   none: half_t;
-  count: filling_t;
+  count: count_t;
   next: buffer_t;
   head: flight_t;
   next_write: arrival_t;
@@ -325,8 +309,6 @@ begin
   undefine none.value;
   undefine source;
   undefine target;
-  lo_done := true;
-  hi_done := true;
   undefine lo_half;
   undefine hi_half;
   if write_in.valid then
@@ -339,8 +321,6 @@ begin
     hi_half.value.tag := write_in.tag;
     hi_half.value.row := write_in.hi_row;
     hi_half.value.high := true;
-    lo_done := false;
-    hi_done := false;
   endif;
 
   -- compute read, forwarded from a complete entry of its row
@@ -360,68 +340,105 @@ begin
       "read returns the last value written";
   endif;
 
-  -- compute write on a copy that is not read: oldest complete entry, else a
-  -- complete arriving word, which may take its partner half from an entry
-  for c: copy_t do
-    if !(read_in.valid & c = source) then
-      oldest := 0;
-      for i: slot_t do
-        if oldest = 0 & i <= used then
-          if buffer[i].copy = c & complete(i) then
-            oldest := i;
-          endif;
-        endif;
-      endfor;
-
-      if oldest > 0 then
-        write_macro(c, buffer[oldest].row, buffer[oldest].lo, buffer[oldest].hi);
-        leaving[oldest] := true;
-      elsif write_in.valid & target = c then
-        lo_match := find(c, write_in.lo_row);
-        hi_match := find(c, write_in.hi_row);
-        if write_in.lo_row = write_in.hi_row then
-          write_macro(c, write_in.lo_row, lo_half, hi_half);
-          lo_done := true;
-          hi_done := true;
-          if lo_match > 0 then
-            leaving[lo_match] := true;
-          endif;
-        elsif lo_match > 0 & buffer[lo_match].hi.valid then
-          write_macro(c, write_in.lo_row, lo_half, buffer[lo_match].hi);
-          lo_done := true;
-          leaving[lo_match] := true;
-        elsif hi_match > 0 & buffer[hi_match].lo.valid then
-          write_macro(c, write_in.hi_row, buffer[hi_match].lo, hi_half);
-          hi_done := true;
-          leaving[hi_match] := true;
-        endif;
+  -- one buffer write a cycle: the oldest complete entry whose macro is free
+  oldest := 0;
+  for i: slot_t do
+    if oldest = 0 & i <= used then
+      if complete(i) & !(read_in.valid & buffer[i].copy = source) then
+        oldest := i;
       endif;
     endif;
   endfor;
+  if oldest > 0 then
+    write_macro(buffer[oldest].copy, buffer[oldest].row, buffer[oldest].lo, buffer[oldest].hi);
+    leaving[oldest] := true;
+  endif;
 
-  -- buffer: drop what left, then merge or insert the rest of the arrival
+  -- complete arriving word straight to a free macro with no complete entry
+  direct := false;
+  if write_in.valid & write_in.lo_row = write_in.hi_row then
+    direct := find(target, write_in.lo_row) = 0 & !(read_in.valid & target = source);
+    for i: slot_t do
+      if i <= used then
+        if buffer[i].copy = target & complete(i) then
+          direct := false;
+        endif;
+      endif;
+    endfor;
+    if direct then
+      write_macro(target, write_in.lo_row, lo_half, hi_half);
+    endif;
+  endif;
+
+  -- merge on copy and row, the newer half replacing a held one. An entry that
+  -- leaves in this cycle and takes a merge stays in the buffer.
+  for i: slot_t do
+    merged[i] := false;
+  endfor;
+  next := buffer;
+  placed := 0;
+  undefine place_lo;
+  undefine place_hi;
+  place_lo.valid := false;
+  place_hi.valid := false;
+  if write_in.valid & !direct then
+    lo_match := find(target, write_in.lo_row);
+    hi_match := find(target, write_in.hi_row);
+    if lo_match > 0 then
+      next[lo_match].lo := lo_half;
+      merged[lo_match] := true;
+    else
+      placed := placed + 1;
+      place_lo.valid := true;
+    endif;
+    if hi_match > 0 then
+      next[hi_match].hi := hi_half;
+      merged[hi_match] := true;
+    elsif write_in.lo_row != write_in.hi_row then
+      placed := placed + 1;
+      place_hi.valid := true;
+    endif;
+  endif;
+
+  -- an entry freed in this cycle takes a new one only in the next
+  assert used + placed <= DEPTH "insertion finds a free entry";
+
+  -- next buffer in placement order, the low half's entry first. A kept entry
+  -- that was written restarts its age, since its older halves are in the macro.
   count := 0;
-  undefine next;
+  undefine buffer;
   for i: slot_t do
     if i <= used then
-      if !leaving[i] then
-        assert buffer[i].age < AGE_LIMIT "every held write reaches the macro";
+      if !leaving[i] | merged[i] then
+        assert next[i].age < AGE_LIMIT "every held write reaches the macro";
         count := count + 1;
-        next[count] := buffer[i];
-        next[count].age := buffer[i].age + 1;
+        buffer[count] := next[i];
+        if leaving[i] then
+          buffer[count].age := 0;
+        else
+          buffer[count].age := next[i].age + 1;
+        endif;
       endif;
     endif;
   endfor;
-
-  if !lo_done & !hi_done & write_in.lo_row = write_in.hi_row then
-    insert(next, count, target, write_in.lo_row, lo_half, hi_half);
-  else
-    if !lo_done then
-      insert(next, count, target, write_in.lo_row, lo_half, none);
+  if place_lo.valid then
+    count := count + 1;
+    buffer[count].copy := target;
+    buffer[count].row := write_in.lo_row;
+    buffer[count].lo := lo_half;
+    buffer[count].hi := none;
+    if write_in.lo_row = write_in.hi_row then
+      buffer[count].hi := hi_half;
     endif;
-    if !hi_done then
-      insert(next, count, target, write_in.hi_row, none, hi_half);
-    endif;
+    buffer[count].age := 0;
+  endif;
+  if place_hi.valid then
+    count := count + 1;
+    buffer[count].copy := target;
+    buffer[count].row := write_in.hi_row;
+    buffer[count].lo := none;
+    buffer[count].hi := hi_half;
+    buffer[count].age := 0;
   endif;
 
   -- butterfly: take this cycle's read, return the oldest beat if told to
@@ -504,7 +521,6 @@ begin
   endif;
 
   used := count;
-  buffer := next;
   write_in := next_write;
   pair_busy := next_busy;
 end;
@@ -530,4 +546,4 @@ invariant "one entry per row"
 cover "buffer full" used = DEPTH;
 cover "back to back" seq_ready & port_valid & is_ntt(port_kind) & read_in.valid & read_in.beat = ROWS - 1;
 cover "forwarding" read_in.valid & find(source_of(read_in.tag), read_in.row) > 0;
-cover "two halves wait" used = DEPTH & forall i: slot_t do !complete(i) endforall;
+cover "two halves wait" waiting() >= 2;
