@@ -351,7 +351,51 @@
     drain_expect(2'd3, 8'd100, 64'hA000_0004_A000_0003);
     next_cycle();
 
+    // One arrival completes two entries, as the last beat of an automorphism pass can. Both
+    // words wait and leave one a cycle, so pair_busy stays high for three cycles after the
+    // arrival is in the input register and is low in the fourth.
+    present_write(2'd0, 1'b0, 8'd0, 32'h0, 1'b1, 8'd111, 32'hB111_0001);
+    next_cycle();
+    present_write(2'd0, 1'b1, 8'd110, 32'hB110_0000, 1'b0, 8'd0, 32'h0);
+    next_cycle();
+    wait_cycles(4);
+    present_write(2'd0, 1'b1, 8'd111, 32'hB111_0000, 1'b1, 8'd110, 32'hB110_0001);
+    next_cycle();
+    for (int k = 1; k <= 4; k++) begin
+      next_cycle();
+      if (pair_busy !== (k < 4 ? 1'b1 : 1'b0))
+        fail($sformatf("pair_busy is %b %0d cycles after an arrival that completes two entries", pair_busy, k));
+    end
+    drain_expect(2'd0, 8'd111, 64'hB111_0001_B111_0000);
+    next_cycle();
+    drain_expect(2'd0, 8'd110, 64'hB110_0001_B110_0000);
+    next_cycle();
+
     drain_all();
+  endtask
+
+  // Automorphism halves one beat early on macro 1, next to lone low halves of macro 0. Beat n
+  // brings the low half of row n, which completes the entry of beat n-1, and the high half of
+  // row n+1, and the last beat brings the high half of row 0. A completed entry is written in
+  // the cycle after its merge and can take a new half only in the cycle after that, so the
+  // stream needs four free entries although it holds three at the end of every cycle.
+  task automatic early_halves(input int lone, output logic [63:0] word [12], output int lost_beat);
+    for (int i = 0; i < lone; i++) begin
+      present_write(2'd0, 1'b1, 8'(200 + i), 32'h2000_0000 | 32'(i), 1'b0, 8'd0, 32'h0);
+      next_cycle();
+    end
+    for (int n = 0; n < 12; n++)
+      word[n] = random64();
+    lost_beat = -1;
+    for (int n = 0; n < 12; n++) begin
+      present_write(2'd1, 1'b1, 8'(n), word[n][31:0], 1'b1, 8'((n + 1) % 12), word[(n + 1) % 12][63:32]);
+      next_cycle();
+      if (pair_overflow === 1'b1 && lost_beat < 0)
+        lost_beat = n - 1;
+    end
+    wait_cycles(4);
+    if (pair_overflow === 1'b1 && lost_beat < 0)
+      lost_beat = 12;
   endtask
 
   // Full buffer: oldest-first writes with the age order out of index order, insertions that
@@ -359,6 +403,8 @@
   task automatic test_full();
     logic [63:0] value [256];
     logic [7:0] order [MAX_DEPTH];
+    logic [63:0] early_word [12];
+    int lost_beat;
 
     drive.modulus = 32'hFFFD_E001;
     fill_macro_now(2'd1);
@@ -478,6 +524,32 @@
     wait_cycles(4);
 
     // Reset clears the flag
+    rst_n = 1'b0;
+    next_cycle();
+    rst_n = 1'b1;
+    next_cycle();
+    wait_cycles(2);
+    if (pair_overflow !== 1'b0)
+      fail("pair_overflow is still set after reset");
+
+    // Early automorphism halves fit beside PAIR_DEPTH-4 lone halves, and one more lone half
+    // makes the high half of beat 2 find no free entry
+    early_halves(pair_depth - 4, early_word, lost_beat);
+    if (lost_beat >= 0)
+      fail($sformatf("early halves beside %0d lone halves lost a half at beat %0d", pair_depth - 4, lost_beat));
+    for (int n = 0; n < 12; n++) begin
+      drain_expect(2'd1, 8'(n), early_word[n]);
+      next_cycle();
+    end
+    for (int i = 0; i < pair_depth - 4; i++) begin
+      present_write(2'd0, 1'b0, 8'd0, 32'h0, 1'b1, 8'(200 + i), 32'h2100_0000 | 32'(i));
+      next_cycle();
+    end
+    wait_written(40);
+    early_halves(pair_depth - 3, early_word, lost_beat);
+    if (lost_beat != 2)
+      fail($sformatf("early halves beside %0d lone halves should lose the high half of beat 2, lost at beat %0d",
+                     pair_depth - 3, lost_beat));
     rst_n = 1'b0;
     next_cycle();
     rst_n = 1'b1;
