@@ -27,7 +27,10 @@ if {![info exists ::free_test_controls] || !$::free_test_controls} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without drivers, since the model would count the clock port's driver into every arc.
+if {![info exists ::writing_timing_views] || !$::writing_timing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Budgets against the mean clock arrival
