@@ -183,8 +183,28 @@ ci-flow: check-pmem_bank equivalence
 ci-early: $(BUILD)/pmem_bank/place/place.def $(BUILD)/pmem/synth/synth.v
 	$(SIGNOFF) run signoff/pmem_bank.toml -j $(THREADS) --early build/pmem_bank/place/place.def --out $(ci_function)/pmem_bank.early
 	$(SIGNOFF) run signoff/pmem.toml -j $(THREADS) -D bank_views=build/pmem_bank/views --early build/pmem/synth/synth.v --out $(ci_function)/pmem.early
-ci-selftest: own-checks-selftest sims-selftest cell-classes-selftest
+ci-selftest: own-checks-selftest sims-selftest cell-classes-selftest one-build-selftest
 .PHONY: ci ci-function ci-flow ci-early ci-selftest
+
+# One build of the layouts
+# The sign-off's own build of the layouts and the hand-off, run on a stand-in
+# flow in a copy of the tree, must run every stage exactly once. The
+# self-test names the budget views as plain prerequisites of the top's stamps
+# again, which must make the check fail.
+one_build := build/checks/one_build
+one_build_case := tests/cases/one_build
+one-build:
+	$(one_build_case)/check.sh $(one_build)/flow
+one-build-selftest: one-build
+	@log=$(one_build)/budget_prerequisite.log; status=0; \
+	$(one_build_case)/check.sh $(one_build)/budget_prerequisite $(one_build_case)/budget_prerequisite.sed \
+	  > $$log 2>&1 || status=$$?; \
+	if [ $$status = 1 ] && grep -qx "FAIL one_build: clock tree of pmem ran 2 times" $$log; then \
+	  echo "budget_prerequisite: fails as expected"; \
+	else \
+	  cat $$log; echo "budget_prerequisite: status $$status, expected 1 with the top's clock tree run twice"; exit 1; \
+	fi
+.PHONY: one-build one-build-selftest
 
 # Equivalence of the last CI netlist with the RTL
 equivalence: $(BUILD)/pmem_bank/place/place.def

@@ -174,11 +174,16 @@ handoff-routed $(addprefix handoff-routed-,$(LEVELS)):
 # comparison joins them where the Makefile reads flow/model_compare.mk.
 signoff_checks = own-checks scan-sim four-state $(if $(MODEL_COMPARE),model-compare)
 
-signoff:
+signoff: signoff-layouts
+	$(MAKE) --no-print-directory -j1 -k $(addprefix signoff-,$(LEVELS)) $(signoff_checks) signoff-verdicts
+
+# Layouts and hand-off that the sign-off reads
+# The check one-build runs these on a stand-in flow and fails where a stage
+# runs twice.
+signoff-layouts:
 	$(MAKE) --no-print-directory final-pmem_bank views-final-pmem_bank
 	$(MAKE) --no-print-directory final-pmem views-final-pmem $(BUILD)/pmem/floorplan/bumps.toml
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory -j1 -k $(addprefix signoff-,$(LEVELS)) $(signoff_checks) signoff-verdicts
 
 # The runs record their figures in runs/signoff.csv, which is committed
 # after a clean run, so that later runs compare against that build.
@@ -193,4 +198,4 @@ signoff-verdicts:
 	  python3 -c 'import json, sys; print("sign-off of", sys.argv[2] + ":", json.load(open(sys.argv[1]))["verdict"])' \
 	    build/signoff/$$level/report.json $$level; \
 	done
-.PHONY: signoff $(addprefix signoff-,$(LEVELS)) signoff-verdicts
+.PHONY: signoff signoff-layouts $(addprefix signoff-,$(LEVELS)) signoff-verdicts

@@ -26,7 +26,6 @@ $(budget_bank_views)/pmem_bank_%.lib: $(routed_bank_views)/pmem_bank_%.lib flow/
 	@mkdir -p $(@D)
 	python3 flow/common/budget_view.py --view $< --out $@ --config signoff/pmem_bank.toml \
 	  --limits signoff/pmem_bank.limits.toml --clock-slew $(BUDGET_CLOCK_SLEW) --hold-margin $(BUDGET_HOLD_MARGIN)
-$(foreach stage,cts route eco final,$(BUILD)/pmem/$(stage)/inputs.sha): $(budget_libs)
 
 post_libs_pmem_bank := $(macro_libs_pmem_bank)
 post_libs_pmem := $(sram_lib) $(addprefix $(routed_bank_views)/,pmem_bank.lef pmem_bank_SS.lib pmem_bank_TT.lib pmem_bank_FF.lib) \
@@ -156,6 +155,10 @@ $(foreach level,$(POST_LEVELS),$(eval image-final-$(level): $(BUILD)/$(level)/fi
 
 # Top level
 # Its stages time the banks by their routed views, which must exist first.
+# The budget views reach the top's stamps as an order-only prerequisite and
+# through the stamps' content. As plain prerequisites of those stamps they
+# made make redo the top from its clock tree in the hand-off, with no input
+# changed.
 level_scripts_pmem := flow/pmem/clock_trunk.tcl flow/pmem/clock_balance.tcl flow/common/cts_blocks.tcl flow/common/upper_rc.tcl flow/common/route_reserve.tcl tools/global_route.tcl
 $(BUILD)/pmem/cts/inputs.sha: | routed-bank-views
 routed-bank-views: $(budget_libs)

@@ -1,0 +1,1 @@
+MACRO fakeram_256x64 END fakeram_256x64

@@ -1,0 +1,1 @@
+library(fakeram_256x64) { }
