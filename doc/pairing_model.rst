@@ -358,4 +358,4 @@ Both models pass. The figures are from ``make model`` on four threads with the m
      - under 1 s
      - 6 MB
 
-The times are those of three runs of the bank model on the same machine, and the memory is the peak resident size of one run of each checker. The first version of the bank model, with two entries and the earlier rules, had 1,113,662 states and took 24 s in the same build. The small run used for the distance case (eight rows, latency 0 to 2) has 183,710 states and takes 4 s. A larger run with 14 rows and latency 0 to 5 has 3,613,862 states, takes 112 s and also passes. The faulty copies fail after 496 to 233,194 states, in 6 s or less, and the relaxed copies pass with 1,495,486 to 2,165,814 states.
+The times are those of four runs of the bank model on the same machine, and the memory is the peak resident size of one run of each checker. The first version of the bank model, with two entries and the earlier rules, had 1,113,662 states and took 24 s in the same build. The small run used for the distance case (eight rows, latency 0 to 2) has 183,710 states and takes 4 s. A larger run with 14 rows and latency 0 to 5 has 3,613,862 states, takes 112 s and also passes. The faulty copies fail after 496 to 233,194 states, in 6 s or less, and the relaxed copies pass with 1,495,486 to 2,165,814 states.
