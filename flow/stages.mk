@@ -15,14 +15,14 @@ routed_bank_views := $(BUILD)/pmem_bank/final/views
 # The top's stages time the banks by these at SS and FF, so that its repair
 # keeps every placement within the partition budgets. The bank pins see a
 # clock slew of about 20 ps from the column taps (top run 11), and the hold
-# arcs leave out the top's hold margin (HOLD_SLACK_MARGIN, 10 ps), which its
-# checks add again.
+# arcs leave out the top's hold margin (HOLD_SLACK_MARGIN, 5 ps), which its
+# checks add again. The rule reads the margin from this file.
 budget_bank_views := $(BUILD)/pmem_bank/final/budget
 budget_libs := $(budget_bank_views)/pmem_bank_SS.lib $(budget_bank_views)/pmem_bank_FF.lib
 BUDGET_CLOCK_SLEW := 20
-BUDGET_HOLD_MARGIN := 10
+BUDGET_HOLD_MARGIN := 5
 $(budget_bank_views)/pmem_bank_%.lib: $(routed_bank_views)/pmem_bank_%.lib flow/common/budget_view.py \
-  signoff/pmem_bank.toml signoff/pmem_bank.limits.toml
+  signoff/pmem_bank.toml signoff/pmem_bank.limits.toml flow/stages.mk
 	@mkdir -p $(@D)
 	python3 flow/common/budget_view.py --view $< --out $@ --config signoff/pmem_bank.toml \
 	  --limits signoff/pmem_bank.limits.toml --clock-slew $(BUDGET_CLOCK_SLEW) --hold-margin $(BUDGET_HOLD_MARGIN)
@@ -41,7 +41,7 @@ post_tools = $(POST_PLACE_TOOLS)$(if $(POST_PLACE_TOOLS_$(1)), $(POST_PLACE_TOOL
 # Settings of one stage: the lines of post_place.mk under its heading
 post_part = <(awk 'BEGIN {keep = 1} /^\# [A-Za-z]+$$/ {keep = ($$0 ~ /^\# ($(2))$$/)} keep' flow/$(1)/post_place.mk)
 
-post_scripts := flow/common/corner_report.tcl
+post_scripts := flow/common/corner_report.tcl flow/common/hold_prune.tcl
 cts_scripts := flow/common/cts.tcl flow/common/output_buffers.tcl flow/common/post_cts.tcl $(post_scripts)
 
 # Report of a saved database at both corners
@@ -79,7 +79,7 @@ $(BUILD)/%/route/route.def: $(BUILD)/%/route/inputs.sha
 # Timing ECO of the routed database
 # Levels named in ECO_LEVELS pass through it on their way to finishing. It
 # reads the routed stage's own copy, so that it can be run again.
-ECO_LEVELS := pmem
+ECO_LEVELS := pmem_bank pmem
 eco_scripts := flow/common/eco.tcl flow/common/route_reserve.tcl
 $(BUILD)/%/eco/inputs.sha: $(BUILD)/%/route/route.def FORCE
 	$(call write_stamp,$(call results,$*)/5_route_routed.odb $(BUILD)/$*/route/route.spef $(sdc_$*) $(post_libs_$*) \

@@ -50,6 +50,7 @@ foreach corner $::env(CORNERS) {
 puts $summary "setup_failing_endpoints [sta::endpoint_violation_count max]"
 puts $summary "hold_failing_endpoints [sta::endpoint_violation_count min]"
 
+
 # Electrical limits
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.txt
 
@@ -75,4 +76,15 @@ puts $summary "cells $cells"
 puts $summary "buffers $buffers"
 set violations [catch {check_placement -verbose -report_file_name $out/placement.rpt}]
 puts $summary "placement_violations $violations"
+
+# Hold buffers, and those that the timing no longer needs
+# Counted with the test controls free, so that shift paths keep theirs.
+source $::env(FLOW_COMMON)/hold_prune.tcl
+foreach port [all_inputs] {
+  unset_case_analysis $port
+}
+set ::free_test_controls 1
+read_sdc $::env(CONSTRAINTS_SDC)
+puts $summary "hold_buffers [dict size [hold_buffers $block]]"
+puts $summary "hold_buffers_unneeded [llength [unneeded_hold_buffers $::env(HOLD_SLACK_MARGIN)]]"
 close $summary

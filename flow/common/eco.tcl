@@ -42,7 +42,9 @@ foreach net [$block getNets] {
 
 # Routing settings, as the routing stage had them
 source $::env(FASTROUTE_TCL)
-source $::env(FLOW_COMMON)/route_reserve.tcl
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 global_route -start_incremental
 
 # Hold repair, shift paths included
@@ -50,7 +52,14 @@ global_route -start_incremental
 # hold buffers add and can size around them. The constraints are read with
 # the test controls free for it, and once more with them held for setup.
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+source $::env(FLOW_COMMON)/hold_prune.tcl
+prune_hold_buffers $::env(HOLD_SLACK_MARGIN)
+report_worst_slack -min
+set tool_options {}
+if {[info exists ::env(HOLD_REPAIR_TOOL_ARGS)]} {
+  set tool_options $::env(HOLD_REPAIR_TOOL_ARGS)
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$tool_options -verbose
 
 # Setup repair at both corners
 # Setup is repaired with the test controls held as in functional mode,

@@ -45,9 +45,11 @@ export POST_CTS_TCL           = $(TOP_FLOW)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R
 
-# Flat timing loses 4 to 6 ps of hold inside a bank that its view does not
-# show, so the top keeps 10 ps.
-export HOLD_SLACK_MARGIN = 10
+# Flat timing counts the port budgets from the mean arrival over every
+# register, the partitions' included, which lies up to 4 ps from the top's
+# own mean that the flow counts from. The margin covers that and the
+# extraction of the nets that the timing ECO routes again.
+export HOLD_SLACK_MARGIN = 5
 
 # Routing
 # The south half of the band between columns 1 and 2, where the crossbar

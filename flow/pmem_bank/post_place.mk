@@ -39,6 +39,11 @@ export HOLD_SLACK_MARGIN = 10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# The timing ECO after routing removes the hold buffers that the routed
+# timing no longer needs and repairs what is left, setup to 10 ps as at the
+# top.
+export ECO_SETUP_MARGIN = 10
+
 # Finishing
 # The platform has no layout for fakeram_256x64, so its cell stays empty in
 # the GDS and sign-off takes it as a black box.

@@ -48,7 +48,7 @@ expected=""
 for level in pmem_bank pmem; do
     for stage in $stages; do expected="$expected $stage:$level"; done
 done
-expected="$expected timing_ECO:pmem"
+expected="$expected timing_ECO:pmem_bank timing_ECO:pmem"
 failed=0
 for item in $expected; do
     stage=$(echo "${item%%:*}" | tr _ ' ')
