@@ -11,6 +11,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clock transition
+# The slowest stage of the trees as built, with room for a rebuilt tree, as derived in the constraints document
+set_max_transition -clock_path 90 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

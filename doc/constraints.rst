@@ -37,6 +37,26 @@ shift  1            1              every flop shifts, every clock gate is open
 
 Every file derates cells and nets by 5% early and late for on-chip variation. The SRAM ``fakeram_256x64`` has a typical timing view only, so its delays are derated by 10% each way instead. Every input, clocks included, is driven by ``BUFx4_ASAP7_75t_R``, and every output drives 4 fF.
 
+Clock transition
+----------------
+
+Every file limits the transition on clock paths to 90 ps (``set_max_transition -clock_path``), 9% of the ``clk`` period, at every corner and in both modes. The limit is set by the slowest stages that the trees have by design, with room for a rebuilt tree. The figures below are the worst slews at SS in top run 11 with bank run 6, timed flat.
+
+=====  ==============================================================  =========
+level  stage                                                           worst
+=====  ==============================================================  =========
+top    trunk, branches and column taps (BUFx12f on wide M6 and M7)     44 ps
+top    column register trees, at a buffer input                        54 ps
+top    register clock pins                                             34 ps
+top    clock gate copies (ICGx4 outputs) and the gated roots they feed  70 ps
+top    gated leaves, at a leaf buffer across the column from its root  84 ps
+bank   register clock pins                                             48 ps
+bank   clock gates, at the ICGx4 input                                 52 ps
+bank   SRAM clock buffers (BUFx4f beside the macro pin)                74 ps
+=====  ==============================================================  =========
+
+The gated leaves are the slowest stage, because one copy of a gate serves registers along the whole height of its column. Registers and SRAM pins see far less. A tree that is built again, or an ECO that loads a clock net more, must keep within the limit, and the project's own clock slew check measures every pin of both levels' trees against it at SS, TT and FF in both modes (Own sign-off checks, section Clock-path slew).
+
 Clock tree and port delays
 --------------------------
 
@@ -224,6 +244,22 @@ The sign-off configuration names the same crossings for the structural check.
      - func, and a separate entry for shift
 
 The APB input registers double as the request data, since the APB master holds address, direction and write data until ``apb_pready``. The reset synchronizers are left off the scan chains and have no test bypass, so both resets reach only their synchronizers in shift as well. The shift entry stays separate so that it can change on its own if scan ever adds a bypass.
+
+Hold margins
+------------
+
+Sign-off checks hold with the specification's 10 ps of hold uncertainty and nothing more. The flow repairs hold to a small margin above that, at each level, and only where a margin covers something that the level's own sign-off does not see.
+
+=====  ======  =====================================================================================
+level  margin  what it covers
+=====  ======  =====================================================================================
+top    5 ps    Flat timing counts the top's port budgets from the mean arrival over every register of the design, the partitions' included, which lay up to 4 ps from the top's own mean at FF. With no margin, flat timing missed hold by 3.9 ps on 186 input-port paths. The rest covers the nets that the timing ECO routes again, which it times by estimate (0.2 ps short on 3 ends).
+bank   10 ps   A placed copy of the partition is clocked from the top's column tap, with another slew at its clock pin than the partition's own sign-off assumes. Flat timing loses 4 to 6 ps of hold inside a placed copy against the partition alone.
+=====  ======  =====================================================================================
+
+The budget views that the top is repaired against leave the top's margin out of their hold arcs, so that each partition pin is held to its budget exactly (``BUDGET_HOLD_MARGIN``, equal to the top's margin).
+
+The flow repairs hold three times: after the clock tree, during global routing and in the timing ECO on the routed database. The first two work on estimated wires and against a mean arrival that routing moves, so many of their buffers are not needed once the layout is routed. The ECO therefore first removes every hold buffer whose paths keep the margin at SS and FF, with the test controls free so that shift paths count, without the whole delay from its driver to its loads (flow/common/hold_prune.tcl). It then repairs the ends that miss, and only those. Each stage report counts the hold buffers and those that the timing would still let go, which is 0 after the ECO. On the run-11 placement the top came down from 5,372 hold buffers to 1,706 and the partition from 1,186 to 853 (runs/pmem_12.rst).
 
 Flat timing
 -----------

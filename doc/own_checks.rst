@@ -127,7 +127,7 @@ The outline moves in steps of 0.432 um across and 0.27 um up, about 0.25 and 0.1
 Clock-path slew
 ~~~~~~~~~~~~~~~
 
-The specification asks us to measure clock-path slew ourselves wherever the constraints limit it with ``set_max_transition -clock_path``. The check looks for ``set_max_transition`` in every mode's constraint files of both levels, and in the project files that they source. Where there is none, it prints for that level and mode that the check is not applicable, which is not a measured pass. Today no file sets such a limit.
+The specification asks us to measure clock-path slew ourselves wherever the constraints limit it with ``set_max_transition -clock_path``. The check looks for ``set_max_transition`` in every mode's constraint files of both levels, and in the project files that they source. Where there is none, it prints for that level and mode that the check is not applicable, which is not a measured pass. Every file of both levels now sets 90 ps on all clocks (Timing constraints, section Clock transition).
 
 Where a file does, the check times that mode at every corner (the top flat, as above, and the partition alone) and records each limit as the file sets it. A limit on a clock without ``-data_path`` holds on its clock path too. It then reads the slew at every pin that the clock reaches from its source up to the register clock pins, that is buffers, gates, muxes and clock pins, and fails if any pin is over the limit.
 
