@@ -401,9 +401,9 @@ It also writes doc/bank_mapping.rst (``python3 model/pmem_model.py mapping-doc``
 Pairing-buffer and command-order models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make model`` runs two Murphi models, described with their findings in doc/pairing_model.rst. ``model/pair_buffer.m`` follows one bank cycle by cycle, with its pairing buffer, its macro port and the sequencer's gate, and the stalls and bypasses described above and nothing more. It has 12 rows a copy (12 beats a pass), two copies, two buffer entries and a butterfly latency of 0 to 4 that is free for every beat, with forward and inverse stages and automorphism passes whose halves arrive in the same beat, one beat early or one beat late. It checks that every read returns the last value written, that no write is lost and a newer write wins, that a row has at most one entry, that only complete words reach the macro, that no insertion overflows, and that every command and every held write is served within a fixed number of cycles. ``model/drain_order.m`` follows compute passes, fill and drain of one polynomial as messages between the sequencer and its engines, with every relative speed of the engines and ``LAYOUT`` writes at any time, and checks the copy ownership rules above and that every command can start. Both pass.
+``make model`` runs two Murphi models, described with their findings in doc/pairing_model.rst. ``model/pair_buffer.m`` follows one bank cycle by cycle, with its pairing buffer, its macro port and the sequencer's gate, and the stalls and bypasses described above and nothing more. It has 12 rows a copy (12 beats a pass), two copies, four buffer entries and a butterfly latency of 0 to 4 that is free for every beat, with forward and inverse stages and automorphism passes whose halves arrive in the same beat, one beat early or one beat late. It checks that every read returns the last value written, that no write is lost and a newer write wins, that a row has at most one entry, that only complete words reach the macro, that no insertion overflows, and that every command and every held write is served within a fixed number of cycles. ``model/drain_order.m`` follows compute passes, fill and drain of one polynomial as messages between the sequencer and its engines, with every relative speed of the engines and ``LAYOUT`` writes at any time, and checks the copy ownership rules above and that every command can start. Both pass.
 
-The models leave out the other polynomial, the other seven banks, the real sizes, negation and the real automorphism sequences, the crossbars and the resets. The reference model covers the real sizes and sequences. The bank model showed that the gate must count the write-back due in its decision cycle as late, which gives the count of 9 + ``L_bf`` above. It also showed that the path by which a newer half replaces a held one can't be reached by legal traffic, so it is kept and excluded from coverage.
+The models leave out the other polynomial, the other seven banks, the real sizes, negation and the real automorphism sequences, the crossbars and the resets. The reference model covers the real sizes and sequences. The bank model showed that the gate must count the write-back due in its decision cycle as late, which gives the count of 9 + ``L_bf`` above. It also showed that the path by which a newer half replaces a held one can't be reached by legal traffic from the top. The path is kept, and the partition's bench drives it at the bank's ports.
 
 Testbench
 ~~~~~~~~~
