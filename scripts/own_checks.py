@@ -341,6 +341,7 @@ def check_flat_timing(options):
     print('%-6s %-6s %10s %10s %16s %10s %10s %16s' % ('mode', 'corner', 'setup ps', 'TNS ps', 'failing',
                                                        'hold ps', 'TNS ps', 'failing'))
     worst = {}
+    most_failing = {'setup': 0, 'hold': 0}
     failing_paths = []
     first_mode = next(iter(top_modes))
     arrivals = {}
@@ -372,6 +373,7 @@ def check_flat_timing(options):
                 key = 'setup' if side == 'max' else 'hold'
                 if key not in worst or value < worst[key][0]:
                     worst[key] = (value, mode, corner, row[6], row[7], failing)
+                most_failing[key] = max(most_failing[key], failing)
             elif kind == 'failing':
                 failing_paths.append((mode, corner, 'setup' if row[1] == 'max' else 'hold', row[2], row[3], int(row[4]),
                                 number(row[5]), row[6], row[7]))
@@ -448,6 +450,8 @@ def check_flat_timing(options):
     kinds = ('input late', 'input early', 'output setup', 'output hold')
     print('%-9s' % 'placement' + ''.join('%34s' % kind for kind in kinds))
     budget_misses = []
+    budgets_judged = 0
+    least_margin = None
     for block in sorted(placements):
         cells = []
         for kind in kinds:
@@ -456,6 +460,9 @@ def check_flat_timing(options):
                 cells.append('%34s' % 'not timed')
                 continue
             margin, port, mode, corner = entry['worst']
+            budgets_judged += 1
+            if least_margin is None or margin < least_margin[0]:
+                least_margin = (margin, block, kind, port, mode, corner)
             cells.append('%34s' % ('%+.1f %s %s %s' % (margin, port, mode, corner)))
             if entry['misses']:
                 budget_misses.append('%s %s misses on %d pins, worst %s by %.1f ps at %s %s'
@@ -471,17 +478,22 @@ def check_flat_timing(options):
                       % ', '.join(sorted(unbudgeted)))
     misses += budget_misses
 
+    # Figures of the verdict line
+    # The failing endpoints are the most in any one mode and corner, and a
+    # budget is one kind of port budget at one placement over all of them.
     row = []
-    if worst['setup'][0] < 0:
-        value, mode, corner, start, end, failing = worst['setup']
-        row.append('setup %.1f ps at %s %s (%s to %s, %d endpoints)' % (value, mode, corner, start, end, failing))
-    if worst['hold'][0] < 0:
-        value, mode, corner, start, end, failing = worst['hold']
-        row.append('hold %.1f ps at %s %s (%s to %s, %d endpoints)' % (value, mode, corner, start, end, failing))
+    for key in ('setup', 'hold'):
+        value, mode, corner, start, end, _ = worst[key]
+        row.append('%s %.1f ps worst at %s %s (%s to %s), %d endpoints failing'
+                   % (key, value, mode, corner, start, end, most_failing[key]))
     if budget_misses:
-        row.append('%d placement budgets missed, first %s' % (len(budget_misses), budget_misses[0]))
-    if misses and not row:
-        row.append(misses[0])
+        row.append('%d of %d placement budgets missed, first %s' % (len(budget_misses), budgets_judged, budget_misses[0]))
+    elif least_margin is not None:
+        row.append('%d of %d placement budgets met, least margin %+.1f ps (%s %s at %s, %s %s)'
+                   % ((budgets_judged, budgets_judged) + least_margin))
+    other = [miss for miss in misses if miss not in budget_misses and not miss.startswith(('setup ', 'hold '))]
+    if other:
+        row.append('%d further misses, first %s' % (len(other), other[0]))
     return misses, '%s; %s' % ('; '.join(row), the_run(options))
 
 
