@@ -20,18 +20,22 @@ limits to compare with; CI runs it where they are.
 .. code-block:: text
 
    SIGNOFF PASS pmem_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-   OPEN  mutants      1 of 2 items passed
-           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   OPEN  mutants      1 of 2 items passed, 2518 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent) [...]
    SIGNOFF OPEN pmem (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, antenna, faults, record
-   PASS flat_timing (setup +14.80 ps func SS, hold +10.53 ps func FF, every placement within its budgets)
-   PASS slvt_share: pmem_bank 7.2% (952 of 13286), pmem 7.1% (2475 of 34766) against at most 35%
-   PASS channel_width: widest channel 8.208 um between u_bank5 and u_bank6 against at most 10 um
-   PASS start_utilization: pmem_bank starts at 53.06% against 53% +- 1 points
-   PASS ir_drop_sum: VDD 2.13% (1.77 + 0.37), VSS 2.17% (1.85 + 0.32) against 2.5% per rail
-   PASS clock_balance: -7.0 ps at func SS (column 0), -2.5 ps at func FF (column 0) against at most 10 ps
-   SCAN PASS pmem: chain lengths 5855, 83, 3249, 3249, 3249, 3249, 3249, 3249, 3249, 3249
-   SCAN PASS pmem_bank: chain lengths 3249
+   PASS flat_timing: ; run build/signoff/pmem with build/signoff/pmem_bank
+   PASS slvt_share: SLVT share pmem_bank 7.2% (952 of 13286), pmem 7.1% (2475 of 34766) against at most 35% at each level; run build/signoff/pmem with build/signoff/pmem_bank
+   PASS channel_width: widest channel 8.208 um between u_bank5 and u_bank6 against at most 10 um; run build/signoff/pmem
+   PASS start_utilization: pmem_bank starts at 53.06% utilization against 53% +- 1 points; run build/signoff/pmem_bank
+   PASS ir_drop_sum: static IR drop of pmem and pmem_bank added: VDD 2.13% (1.77 + 0.37), VSS 2.17% (1.85 + 0.32) against 2.5% per rail; run build/signoff/pmem with build/signoff/pmem_bank
+   PASS clock_balance: largest difference of column means, partition registers less top registers, -7.0 ps at func SS (column 0), -2.5 ps at func FF (column 0) against at most 10 ps; run build/signoff/pmem with build/signoff/pmem_bank
+   SCAN PASS pmem_bank: chain lengths 3249 (build/signoff/pmem_bank/layout/final.v)
+   SCAN PASS pmem: chain lengths 5855, 83, 3249, 3249, 3249, 3249, 3249, 3249, 3249, 3249 (build/signoff/pmem/layout/final.v)
    FOUR-STATE PASS rtl, netlist
+   sign-off of pmem_bank: PASS
+   sign-off of pmem: OPEN
+
+The lines are quoted as the run printed them, with the path and pending reason of the mutant line cut where ``[...]`` stands. At this commit the flat timing check printed its verdict without figures. The flat figures in the table below were read from its session reports (``build/checks/flat_timing/func_SS.rpt`` and ``func_FF.rpt``), and the check prints them in its verdict line from commit ad708b5 on.
 
 The figures went to runs/signoff.csv, which is committed as that run left it.
 
@@ -57,11 +61,15 @@ Release runs
 
 .. code-block:: text
 
+   # bank, signoff run signoff/pmem_bank.toml --release
+   PASS  drc          3 of 3 items passed, 1198 s
+   PASS  record       15 of 15 items passed, 0 s
    SIGNOFF PASS pmem_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-   PASS  drc          3 of 3 items passed
-   PASS  record       18 of 18 items passed
-   FAIL  mutants      1 of 2 items passed
-           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   # top, signoff run signoff/pmem.toml --release
+   PASS  drc          3 of 3 items passed, 4373 s
+   PASS  record       18 of 18 items passed, 0 s
+   FAIL  mutants      1 of 2 items passed, 3331 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent) [...]
    SIGNOFF FAIL pmem (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, antenna, faults
 
 A release run allows nothing open, so the top's pending mutant row turns
