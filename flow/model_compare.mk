@@ -37,7 +37,7 @@ define compare_session
 	@echo "$(1) session, $(2) at $(3)"
 	@test $(words $(wildcard $(call compare_libraries,$(3)))) = 16 || { echo "the kit's $(3) libraries are not all there"; exit 1; }
 	@env COMPARE_SIDE=$(1) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) COMPARE_BLOCK=pmem_bank \
-	  STA_TOP=pmem STA_SDC=$(ROOT)/constraints/pmem.$(2).sdc STA_OUT=$(basename $@) \
+	  STA_TOP=pmem STA_SDC=$(ROOT)/$(COMPARE_HANDOFF)/pmem.$(2).sdc STA_OUT=$(basename $@) \
 	  STA_BLOCK= STA_SPEF= STA_BLOCK_SPEF= $(4) \
 	  timeout $(COMPARE_TIMEOUT) $(LAYOUT_TCL) $(ROOT)/scripts/model_compare.tcl > $(basename $@).log 2>&1 \
 	  || { cp $@ $(basename $@).rejected || true; tail -5 $(basename $@).log; \
@@ -56,7 +56,7 @@ $(foreach mode,$(compare_modes),$(foreach corner,$(arrival_corners),$(eval $(cal
 # Both levels flat, against the model session of the same corner
 define flat_session
 $(MODEL_COMPARE)/flat_func_$(1).tsv: $(MODEL_COMPARE)/model_func_$(1).tsv $(compare_netlists) $(compare_parasitics) \
-  constraints/pmem.func.sdc $(compare_scripts)
+  $(COMPARE_HANDOFF)/pmem.func.sdc $(compare_scripts)
 	$$(call compare_session,flat,func,$(1),STA_LIBERTY='$$(call compare_libraries,$(1))' \
 	  STA_NETLISTS='$(compare_netlists)' STA_BLOCK=pmem_bank STA_SPEF=$(COMPARE_TOP_SPEF) \
 	  STA_BLOCK_SPEF=$(COMPARE_BANK_SPEF) COMPARE_MODEL=$$<)
