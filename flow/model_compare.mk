@@ -63,8 +63,53 @@ $(MODEL_COMPARE)/flat_func_$(1).tsv: $(MODEL_COMPARE)/model_func_$(1).tsv $(comp
 endef
 $(foreach corner,$(compare_corners),$(eval $(call flat_session,$(corner))))
 
+# The top's own model against the top flat
+# The top's views are written in functional mode like the partition's, so the
+# shift mode has no sessions here. The hand-off constraints count the port
+# budgets from a register inside the top, which the view hides, so both sides
+# read a copy whose port delays count from the clock's edge at its port.
+COMPARE_TOP_VIEWS ?= build/handoff/views
+top_context := $(MODEL_COMPARE)/top/pmem_context.v
+
+$(top_context): $(COMPARE_TOP_NETLIST) scripts/model_context.py
+	@mkdir -p $(@D)
+	python3 scripts/model_context.py --netlist $< --module pmem --name pmem_context --instance u_pmem --out $@
+
+$(MODEL_COMPARE)/top/pmem.func.sdc: $(COMPARE_HANDOFF)/pmem.func.sdc
+	@mkdir -p $(@D)
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $< > $@
+	@! grep -q reference_pin $@ || { echo "$@ still names a reference pin"; exit 1; }
+
+# One session at the top's ports: $(1) side, $(2) corner, $(3) further settings
+define port_session
+	@mkdir -p $(@D)
+	@echo "$(1) session at the top's ports, func at $(2)"
+	@test $(words $(wildcard $(call compare_libraries,$(2)))) = 16 || { echo "the kit's $(2) libraries are not all there"; exit 1; }
+	@env COMPARE_SIDE=$(1) COMPARE_MODE=func COMPARE_CORNER=$(2) COMPARE_LEVEL=pmem \
+	  STA_SDC=$(ROOT)/$(MODEL_COMPARE)/top/pmem.func.sdc STA_OUT=$(basename $@) \
+	  STA_BLOCK= STA_SPEF= STA_BLOCK_SPEF= $(3) \
+	  timeout $(COMPARE_TIMEOUT) $(LAYOUT_TCL) $(ROOT)/scripts/model_compare.tcl > $(basename $@).log 2>&1 \
+	  || { cp $@ $(basename $@).rejected || true; tail -5 $(basename $@).log; \
+	       grep -h -m 20 "^unmatched\|^optimistic" $@ || true; exit 1; }
+endef
+
+define top_sessions
+$(MODEL_COMPARE)/top/model_func_$(1).tsv: $(COMPARE_TOP_VIEWS)/pmem_$(1).lib $(top_context) \
+  $(MODEL_COMPARE)/top/pmem.func.sdc $(compare_scripts)
+	$$(call port_session,port_model,$(1),STA_TOP=pmem_context STA_NETLISTS=$(top_context) \
+	  STA_LIBERTY='$$(call compare_libraries,$(1)) $(COMPARE_TOP_VIEWS)/pmem_$(1).lib')
+
+$(MODEL_COMPARE)/top/flat_func_$(1).tsv: $(MODEL_COMPARE)/top/model_func_$(1).tsv $(compare_netlists) \
+  $(compare_parasitics) $(MODEL_COMPARE)/top/pmem.func.sdc $(compare_scripts)
+	$$(call port_session,port_flat,$(1),STA_TOP=pmem STA_NETLISTS='$(compare_netlists)' \
+	  STA_LIBERTY='$$(call compare_libraries,$(1))' STA_BLOCK=pmem_bank STA_SPEF=$(COMPARE_TOP_SPEF) \
+	  STA_BLOCK_SPEF=$(COMPARE_BANK_SPEF) COMPARE_MODEL=$$<)
+endef
+$(foreach corner,$(compare_corners),$(eval $(call top_sessions,$(corner))))
+
 # Table of all sessions
 compare_files := $(foreach corner,$(compare_corners),$(MODEL_COMPARE)/flat_func_$(corner).tsv) \
+  $(foreach corner,$(compare_corners),$(MODEL_COMPARE)/top/flat_func_$(corner).tsv) \
   $(foreach mode,$(compare_modes),$(foreach corner,$(arrival_corners),$(MODEL_COMPARE)/model_$(mode)_$(corner).tsv))
 
 $(MODEL_COMPARE)/model_compare.tsv: $(compare_files)
@@ -73,7 +118,7 @@ $(MODEL_COMPARE)/model_compare.tsv: $(compare_files)
 	  || { tail -5 $(basename $@).log; exit 1; }
 
 model-compare: $(MODEL_COMPARE)/model_compare.tsv
-	@echo "netlists $(compare_netlists), parasitics $(compare_parasitics), views in $(COMPARE_VIEWS)"
+	@echo "netlists $(compare_netlists), parasitics $(compare_parasitics), views in $(COMPARE_VIEWS) and $(COMPARE_TOP_VIEWS)"
 	@cat $(MODEL_COMPARE)/model_compare.txt
 
 # Self-test on bad input
@@ -123,8 +168,27 @@ $(compare_selftest)/far_reference.tsv: $(compare_selftest)/far_reference.sdc $(C
 	$(call compare_session,model,func,SS,STA_LIBERTY='$(call compare_libraries,SS) $(COMPARE_VIEWS)/pmem_bank_SS.lib' \
 	  STA_NETLISTS=$(COMPARE_TOP_NETLIST) STA_SPEF=$(COMPARE_TOP_SPEF) COMPARE_HANDOFF_SDC=$<)
 
+# A top view whose setup arcs of fd_fill_valid are 2 ps shorter must be found optimistic there. The real
+# view's setup figure at SS is within 0.1 ps of the flat top on that port.
+top_selftest_port := fd_fill_valid
+$(compare_selftest)/top_optimistic.lib: $(COMPARE_TOP_VIEWS)/pmem_SS.lib tests/cases/model_compare/shift_check_arc.py
+	@mkdir -p $(@D)
+	python3 tests/cases/model_compare/shift_check_arc.py --view $< --out $@ --pin '$(top_selftest_port)' \
+	  --type setup_rising --shift -2
+
+$(compare_selftest)/top_optimistic.model: $(compare_selftest)/top_optimistic.lib $(top_context) \
+  $(MODEL_COMPARE)/top/pmem.func.sdc $(compare_scripts)
+	$(call port_session,port_model,SS,STA_TOP=pmem_context STA_NETLISTS=$(top_context) \
+	  STA_LIBERTY='$(call compare_libraries,SS) $<')
+	mv $(basename $@).tsv $@
+
+$(compare_selftest)/top_optimistic.tsv: $(compare_selftest)/top_optimistic.model $(compare_netlists) $(compare_parasitics)
+	$(call port_session,port_flat,SS,STA_TOP=pmem STA_NETLISTS='$(compare_netlists)' \
+	  STA_LIBERTY='$(call compare_libraries,SS)' STA_BLOCK=pmem_bank STA_SPEF=$(COMPARE_TOP_SPEF) \
+	  STA_BLOCK_SPEF=$(COMPARE_BANK_SPEF) COMPARE_MODEL=$<)
+
 model-compare-selftest: $(MODEL_COMPARE)/model_func_SS.tsv $(compare_selftest)/optimistic.model \
-  $(compare_selftest)/far_reference.sdc
+  $(compare_selftest)/far_reference.sdc $(compare_selftest)/top_optimistic.model
 	@rm -f $(compare_selftest)/*.tsv $(compare_selftest)/*.rejected
 	$(call compare_expect_failure,missing_pin,grep -vP '^pin\tu_bank3\tdrain_valid\t',could not be matched)
 	$(call compare_expect_failure,short,sed '$$d',stops short)
@@ -141,6 +205,13 @@ model-compare-selftest: $(MODEL_COMPARE)/model_func_SS.tsv $(compare_selftest)/o
 	  echo "far_reference: fails as expected"; \
 	else \
 	  tail -20 $(compare_selftest)/far_reference.log; echo "far_reference: status $$status, expected the reference pin to be far from the mean"; exit 1; \
+	fi
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  $(compare_selftest)/top_optimistic.tsv > $(compare_selftest)/top_optimistic.make.log 2>&1 || status=$$?; \
+	if [ $$status != 0 ] && grep -qP '^optimistic\t\Q$(top_selftest_port)\E: setup ' $(compare_selftest)/top_optimistic.rejected; then \
+	  echo "top_optimistic: fails as expected"; \
+	else \
+	  tail -20 $(compare_selftest)/top_optimistic.log; echo "top_optimistic: status $$status, expected $(top_selftest_port) setup to be optimistic"; exit 1; \
 	fi
 
 # Timing sessions on 2 threads

@@ -149,6 +149,116 @@ if {$side eq "table"} {
 source [file join [file dirname [info script]] read_layout.tcl]
 set mode $::env(COMPARE_MODE)
 set corner $::env(COMPARE_CORNER)
+
+# A level's own model against the level flat, at the level's ports
+# The model side places the view once in a netlist with the same ports. Both sides read constraints whose
+# port delays count from the clock's edge at its port, because the reference register of the hand-off
+# constraints lies inside the view.
+if {$side in {port_model port_flat}} {
+    row session $side $mode $corner
+    set ::clock_tree_built 1
+    foreach file $::env(STA_SDC) {
+        read_sdc $file
+    }
+    set sta_crpr_enabled 0
+    set level $::env(COMPARE_LEVEL)
+
+    set slacks {}
+    set count 0
+    foreach port [get_ports] {
+        set name [get_full_name $port]
+        set direction [get_property $port direction]
+        if {[llength [get_property $port clocks]] && $direction eq "input"} {
+            continue
+        }
+        set side_of [expr {$direction eq "input" ? "-from" : "-to"}]
+        foreach path_delay {max min} {
+            set path [lindex [find_timing_paths $side_of $port -path_delay $path_delay -group_path_count 1] 0]
+            if {$path ne ""} {
+                dict set slacks [list $name $path_delay] [get_property $path slack]
+                row port $name $direction $path_delay [get_property $path slack]
+            }
+        }
+        dict set slacks [list $name direction] $direction
+        incr count
+    }
+    if {!$count} {
+        give_up "$::env(STA_TOP) has no port to compare"
+    }
+    if {$side eq "port_model"} {
+        row done
+        close $out
+        exit 0
+    }
+
+    set model_slacks {}
+    set model_ports {}
+    foreach fields [read_table $::env(COMPARE_MODEL)] {
+        switch [lindex $fields 0] {
+            session {
+                if {[lrange $fields 1 end] ne [list port_model $mode $corner]} {
+                    give_up "$::env(COMPARE_MODEL) holds the session [lrange $fields 1 end], not the port model at $mode $corner"
+                }
+            }
+            port {
+                dict set model_slacks [list [lindex $fields 1] [lindex $fields 3]] [lindex $fields 4]
+            }
+        }
+    }
+
+    set tolerance 1.0
+    set unmatched {}
+    set optimistic {}
+    foreach port [get_ports] {
+        set name [get_full_name $port]
+        if {![dict exists $slacks [list $name direction]]} {
+            continue
+        }
+        set direction [dict get $slacks [list $name direction]]
+        set checks [expr {$direction eq "input" ? {setup max hold min} : {output_late max output_early min}}]
+        set timed 0
+        foreach {check path_delay} $checks {
+            set key [list $name $path_delay]
+            set flat_timed [dict exists $slacks $key]
+            set model_timed [dict exists $model_slacks $key]
+            if {!$flat_timed && !$model_timed} {
+                continue
+            }
+            set timed 1
+            if {$flat_timed != $model_timed} {
+                set where [expr {$model_timed ? "by the model" : "in the flat layout"}]
+                lappend unmatched "$name: $check is timed only $where"
+                continue
+            }
+            set model_value [dict get $model_slacks $key]
+            set flat_value [dict get $slacks $key]
+            set pessimism [expr {$flat_value - $model_value}]
+            row compare $mode $corner $level $name $direction $check [format %.2f $model_value] \
+                [format %.2f $flat_value] [format %.2f $pessimism] - - ""
+            if {$pessimism < -$tolerance} {
+                lappend optimistic [format "%s: %s %.2f ps optimistic" $name $check [expr {-$pessimism}]]
+            }
+        }
+        if {!$timed} {
+            row untimed $mode $corner $level $name
+        }
+    }
+    foreach line $optimistic {
+        row optimistic $line
+    }
+    foreach line $unmatched {
+        row unmatched $line
+    }
+    if {[llength $unmatched]} {
+        give_up "ports or checks that could not be matched: [llength $unmatched], first: [lindex $unmatched 0]"
+    }
+    if {[llength $optimistic]} {
+        give_up "checks optimistic by more than $tolerance ps: [llength $optimistic], first: [lindex $optimistic 0]"
+    }
+    row done
+    close $out
+    exit 0
+}
 set block_name $::env(COMPARE_BLOCK)
 row session $side $mode $corner
 
