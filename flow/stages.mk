@@ -15,12 +15,12 @@ routed_bank_views := $(BUILD)/pmem_bank/final/views
 # The top's stages time the banks by these at SS and FF, so that its repair
 # keeps every placement within the partition budgets. The bank pins see a
 # clock slew of about 20 ps from the column taps (top run 11), and the hold
-# arcs leave out the top's hold margin (HOLD_SLACK_MARGIN, 5 ps), which its
+# arcs leave out the top's hold margin (HOLD_SLACK_MARGIN, 2 ps), which its
 # checks add again. The rule reads the margin from this file.
 budget_bank_views := $(BUILD)/pmem_bank/final/budget
 budget_libs := $(budget_bank_views)/pmem_bank_SS.lib $(budget_bank_views)/pmem_bank_FF.lib
 BUDGET_CLOCK_SLEW := 20
-BUDGET_HOLD_MARGIN := 5
+BUDGET_HOLD_MARGIN := 2
 $(budget_bank_views)/pmem_bank_%.lib: $(routed_bank_views)/pmem_bank_%.lib flow/common/budget_view.py \
   signoff/pmem_bank.toml signoff/pmem_bank.limits.toml flow/stages.mk
 	@mkdir -p $(@D)

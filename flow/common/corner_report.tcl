@@ -4,8 +4,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(STAGE_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set out $::env(STAGE_DIR)
@@ -18,10 +16,17 @@ if {![file exists $out/$stage.def]} {
   write_verilog -remove_cells [find_physical_only_masters] $out/$stage.v
 }
 
-# Parasitics
+# Parasitics, then the constraints
+# The port budgets count from the reference pin that the clock with its
+# wires gives, as at sign-off. Estimated wires need the clocks first, so
+# the constraints are read once with ideal clocks and again after them.
 if {$::env(STAGE_PARASITICS) eq "placement"} {
+  read_sdc $::env(CONSTRAINTS_SDC)
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+  foreach port [all_inputs] {
+    unset_case_analysis $port
+  }
 } else {
   set spef $out/$stage.spef
   if {![file exists $spef]} {
@@ -33,6 +38,8 @@ if {$::env(STAGE_PARASITICS) eq "placement"} {
     read_spef -corner $corner $spef
   }
 }
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
 
 # Timing at each corner
 set summary [open $out/summary.txt w]

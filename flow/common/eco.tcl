@@ -6,13 +6,17 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE_ODB)
-set ::clock_tree_built 1
-set ::free_test_controls 1
-read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+
+# The constraints come after the extraction, so that the port budgets count
+# from the reference pin that the routed clock gives, as at sign-off. Read
+# before it, they took a pin chosen on wires of no delay.
+set ::clock_tree_built 1
+set ::free_test_controls 1
+read_sdc $::env(CONSTRAINTS_SDC)
 
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)

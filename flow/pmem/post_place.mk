@@ -45,11 +45,11 @@ export POST_CTS_TCL           = $(TOP_FLOW)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R
 
-# Flat timing counts the port budgets from the mean arrival over every
-# register, the partitions' included, which lies up to 4 ps from the top's
-# own mean that the flow counts from. The margin covers that and the
-# extraction of the nets that the timing ECO routes again.
-export HOLD_SLACK_MARGIN = 5
+# The margin covers the nets that the timing ECO routes again, which its
+# repair times by estimate, and flat timing's mean arrival over every
+# register, the partitions' included, which lies a little off the top's
+# own mean.
+export HOLD_SLACK_MARGIN = 2
 
 # Routing
 # The south half of the band between columns 1 and 2, where the crossbar
