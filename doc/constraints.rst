@@ -253,18 +253,20 @@ Sign-off checks hold with the specification's 10 ps of hold uncertainty and noth
 =====  ======  =====================================================================================
 level  margin  what it covers
 =====  ======  =====================================================================================
-top    5 ps    Flat timing counts the top's port budgets from the mean arrival over every register of the design, the partitions' included, which lay up to 4 ps from the top's own mean at FF. With no margin, flat timing missed hold by 3.9 ps on 186 input-port paths. The rest covers the nets that the timing ECO routes again, which it times by estimate (0.2 ps short on 3 ends).
+top    2 ps    The timing ECO routes the nets that it changes again, and its repair times them by estimate until the final extraction, which came out up to 0.6 ps short at FF with no margin (runs/pmem_12.rst, try d).
 bank   10 ps   A placed copy of the partition is clocked from the top's column tap, with another slew at its clock pin than the partition's own sign-off assumes. Flat timing loses 4 to 6 ps of hold inside a placed copy against the partition alone.
 =====  ======  =====================================================================================
 
 The budget views that the top is repaired against leave the top's margin out of their hold arcs, so that each partition pin is held to its budget exactly (``BUDGET_HOLD_MARGIN``, equal to the top's margin).
 
-The flow repairs hold three times: after the clock tree, during global routing and in the timing ECO on the routed database. The first two work on estimated wires and against a mean arrival that routing moves, so many of their buffers are not needed once the layout is routed. The ECO therefore first removes every hold buffer whose paths keep the margin at SS and FF, with the test controls free so that shift paths count, without the whole delay from its driver to its loads (flow/common/hold_prune.tcl). It then repairs the ends that miss, and only those. Each stage report counts the hold buffers and those that the timing would still let go, which is 0 after the ECO. On the run-11 placement the top came down from 5,372 hold buffers to 1,706 and the partition from 1,186 to 853 (runs/pmem_12.rst).
+Every session that repairs or reports timing on a routed layout reads the constraint file after the extraction, so that the port budgets count from the reference register that the routed clock gives, as at sign-off. Read before it, as until top run 12, the file took a register chosen on wires of no delay, up to 4 ps from the routed mean, and the ECO repaired the top's input ports against that.
+
+The flow repairs hold three times: after the clock tree, during global routing and in the timing ECO on the routed database. The first two work on estimated wires and against a mean arrival that routing moves, so many of their buffers are not needed once the layout is routed. The ECO therefore first removes every hold buffer whose paths keep the margin at SS and FF, with the test controls free so that shift paths count, without the whole delay from its driver to its loads (flow/common/hold_prune.tcl). It then repairs the ends that miss, and only those. Each stage report counts the hold buffers and those that the timing would still let go, a handful after the ECO (2 of 1,451 in try e), where the final extraction differs a little from the timing the ECO worked with. On the run-11 placement the top came down from 5,372 hold buffers to 1,451 and the partition from 1,186 to 853 (runs/pmem_12.rst).
 
 Flat timing
 -----------
 
-Each level is signed off alone, the top with the partition's timing views, which leave out the paths inside the partition. Flat timing joins them. It reads each level's final netlist, links the top, reads the top's parasitics and each partition's parasitics under its instance (``read_spef -path u_bank3``, and so on), and applies the top's constraint file of each mode at the slow and fast corners. It checks setup and hold on every path, and then holds each placement to the partition budgets. Times are counted from the mean clock arrival at that placement's registers, and the uncertainty is counted once, inside the partition.
+Each level is signed off alone, the top with the partition's timing views, which leave out the paths inside the partition. Flat timing joins them. It reads each level's final netlist, links the top, reads the top's parasitics and each partition's parasitics under its instance (``read_spef -path u_bank3``, and so on), and applies the top's hand-off constraint file of each mode at the slow, typical and fast corners. The hand-off file names the top's own reference register for the port budgets, as the top's sign-off counts them. It checks setup and hold on every path, and then holds each placement to the partition budgets. Times are counted from the mean clock arrival at that placement's registers, and the uncertainty is counted once, inside the partition.
 
 - Input pins: the late arrival at the pin is at most the outside share (600 ps, 400 ps for ``rst_n``, 700 ps for the scan and test pins), and the early arrival is at least 0.
 - Output pins: the required time at the pin, counted back from the band register that captures it, is at least the inside share (370 ps, 270 ps for ``scan_out``). That is the same as saying that the part from the pin to the band register, with its setup time, takes at most 600 ps. The hold requirement at the pin is at most 0.

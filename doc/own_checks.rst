@@ -75,11 +75,11 @@ Flat timing
 
 We read the top's and the partition's final netlists, link ``pmem``, and read the top's SPEF and then the partition's SPEF once under each of its eight instances (``read_spef -path u_bank3``). Each mode of ``signoff/pmem.toml`` is timed at SS, TT and FF, one mode and corner to a session, because a session can't read a constraint file twice once port delays carry a reference pin. The libraries are the kit's RVT, LVT and SLVT cells at that corner and the typical view of ``fakeram_256x64``.
 
-The constraint files are read as sign-off reads them. ``::clock_tree_built`` is set, so the clocks are propagated and the port delays count from the measured mean arrival, and ``free_test_controls`` and ``writing_timing_views`` stay unset. The 5% derate for on-chip variation and the 10% on the SRAM come from the files themselves, as at sign-off, and the check fails if a file sets no 5% derate early and late.
+The top's constraints are the hand-off files of each mode (``build/handoff/pmem/pmem.MODE.sdc``), which the timer wrote back out from the top's final layout with its own reference register for the port budgets, the register that the top's own sign-off counts from. The committed files would pick, in a flat session, a register near the mean over every register of the design, the partitions' included, and in top run 11 that one lay 8.6 ps from the top's (Integration notes, section Models against the flat layout). ``make check-flat-timing FLAT_TOP_SDC=`` reads the committed files instead. ``free_test_controls`` and ``writing_timing_views`` stay unset, and the clocks are propagated. The 5% derate for on-chip variation and the 10% on the SRAM come from the files themselves, as at sign-off, and the check fails if a file sets no 5% derate early and late.
 
 For each mode and corner the check prints worst slack, TNS and the number of failing endpoints for setup and hold, and sorts the failing endpoints by where their worst path starts and ends (top port, top register or partition). It also fails if a register gets no clock or if a driver with loads has no parasitics, because either would leave paths untimed.
 
-Note that the top's port delays here count from the mean arrival over every register of the flat layout, the partitions' registers included, while the top's own sign-off sees only the top's registers. Where the partitions' clock arrives earlier than the top's, the flat run moves the top's port paths by that much. The check prints the mean arrival of the top's registers and of each placement at each corner, so the shift can be read off directly.
+The check prints the mean arrival of the top's registers and of each placement at each corner, so the balance between the levels can be read off directly.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~

@@ -18,8 +18,14 @@ timing_options = --tool '$(check_session)' --timeout $(CHECK_TIMEOUT) --liberty 
 
 own_checks := flat-timing slvt channels utilization clock-slew ir-sum clock-balance
 
+# Flat timing reads the top's hand-off constraints, whose port budgets count
+# from the register that the top's own sign-off takes as its mean. The
+# committed files would pick one near the mean over every register, the
+# partitions' included, which lay up to 8.6 ps away in top run 11.
+FLAT_TOP_SDC ?= --top-sdc func=build/handoff/pmem/pmem.func.sdc --top-sdc shift=build/handoff/pmem/pmem.shift.sdc
+
 check-flat-timing:
-	$(own_check) flat-timing $(check_inputs) $(timing_options) --out $(checks_dir)/flat_timing
+	$(own_check) flat-timing $(check_inputs) $(timing_options) $(FLAT_TOP_SDC) --out $(checks_dir)/flat_timing
 
 check-slvt:
 	$(own_check) slvt $(check_inputs)

@@ -304,6 +304,11 @@ def judge_pin(row, mean, budget, periods, uncertainty):
 
 def check_flat_timing(options):
     top_modes = modes_of(options.top_config)
+    for entry in options.top_sdc:
+        mode, _, path = entry.partition('=')
+        if mode not in top_modes or not path:
+            raise CannotRun('--top-sdc %s names no mode of %s' % (entry, relative(options.top_config)))
+        top_modes[mode] = [need(os.path.join(ROOT, path))]
     block_modes = modes_of(options.block_config)
     for mode in top_modes:
         if mode not in block_modes:
@@ -1019,6 +1024,8 @@ def main():
     parser.add_argument('--liberty', action='append', default=[], help='macro Liberty, read at every corner')
     parser.add_argument('--lef', action='append', default=[], help='macro LEF')
     parser.add_argument('--corners', nargs='+', default=['SS', 'TT', 'FF'])
+    parser.add_argument('--top-sdc', action='append', default=[],
+                        help='MODE=FILE, the top constraints of that mode for flat timing in place of the configuration\'s')
     parser.add_argument('--tool', default='', help='batch command of the layout tool, without the script')
     parser.add_argument('--timeout', type=int, default=1200, help='seconds for each session')
     parser.add_argument('--out', default='build/checks')
