@@ -27,7 +27,7 @@ endif
 # bank's slow view, so each session gets the bank's view of its own corner.
 top_views := $(HANDOFF)/views
 define top_view
-$(top_views)/pmem_$(1).lib: $(BUILD)/pmem/final/final.def flow/common/final_views.tcl $(views_of_pmem_bank)/pmem_bank_$(1).lib
+$(top_views)/pmem_$(1).lib: $(BUILD)/pmem/final/final.def $(view_scripts) $(views_of_pmem_bank)/pmem_bank_$(1).lib
 	@mkdir -p $$(@D) $(HANDOFF)/logs/pmem
 	$$(call handoff_session,pmem) ADDITIONAL_LIBS='$(abspath $(views_of_pmem_bank))/pmem_bank_$(1).lib $(sram_lib)' \
 	  run RUN_SCRIPT=$(ROOT)/flow/common/final_views.tcl \

@@ -118,8 +118,9 @@ $(BUILD)/%/final/final.gds: $(BUILD)/%/final/final.def
 # Abstract and timing views of the routed level
 # One session a corner, each with that corner's libraries alone.
 view_corners := SS:WC TT:TC FF:BC
+view_scripts := flow/common/final_views.tcl flow/common/view_signals.tcl
 define final_view
-$(BUILD)/$(1)/final/views/$(1)_$(2).lib: $(BUILD)/$(1)/final/final.def flow/common/final_views.tcl
+$(BUILD)/$(1)/final/views/$(1)_$(2).lib: $(BUILD)/$(1)/final/final.def $(view_scripts)
 	@mkdir -p $$(@D)
 	$$(call orfs_post,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/final_views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(2) CORNERS= CORNER=$(3) VIEW_CORNER=$(2) VIEW_DIR=$$(@D) \
