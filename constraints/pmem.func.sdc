@@ -83,7 +83,10 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[1]}]
 # Both resets assert asynchronously and are released through synchronizers in their own domains, so they get no
 # input budget. Assertion is bounded to one clk period across the die, and hold is cut because only the
 # synchronizers see the raw edge.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n presetn}]
+# The timing views read the list and the limit to write these inputs' arcs without the clock latency.
+set latency_free_inputs {rst_n presetn}
+set latency_free_limit 1000
+set_max_delay -ignore_clock_latency $latency_free_limit -from [get_ports $latency_free_inputs]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB crossing

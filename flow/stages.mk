@@ -118,7 +118,7 @@ $(BUILD)/%/final/final.gds: $(BUILD)/%/final/final.def
 # Abstract and timing views of the routed level
 # One session a corner, each with that corner's libraries alone.
 view_corners := SS:WC TT:TC FF:BC
-view_scripts := flow/common/final_views.tcl flow/common/view_signals.tcl
+view_scripts := flow/common/final_views.tcl flow/common/view_signals.tcl flow/common/view_latency.tcl
 define final_view
 $(BUILD)/$(1)/final/views/$(1)_$(2).lib: $(BUILD)/$(1)/final/final.def $(view_scripts)
 	@mkdir -p $$(@D)

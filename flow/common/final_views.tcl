@@ -19,6 +19,7 @@ write_timing_model -library_name ${name}_$::env(VIEW_CORNER) $::env(VIEW_DIR)/${
 # bank_id is tied to each placement's number at the top, so it never switches there.
 set view_tied_ports bank_id*
 source [file join [file dirname [info script]] view_signals.tcl]
+source [file join [file dirname [info script]] view_latency.tcl]
 if {$::env(VIEW_CORNER) eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }
