@@ -15,12 +15,12 @@ routed_bank_views := $(BUILD)/pmem_bank/final/views
 # The top's stages time the banks by these at SS and FF, so that its repair
 # keeps every placement within the partition budgets. The bank pins see a
 # clock slew of about 20 ps from the column taps (top run 11), and the hold
-# arcs leave out the top's hold margin (HOLD_SLACK_MARGIN, 2 ps), which its
+# arcs leave out the top's hold margin (HOLD_SLACK_MARGIN, 5 ps), which its
 # checks add again. The rule reads the margin from this file.
 budget_bank_views := $(BUILD)/pmem_bank/final/budget
 budget_libs := $(budget_bank_views)/pmem_bank_SS.lib $(budget_bank_views)/pmem_bank_FF.lib
 BUDGET_CLOCK_SLEW := 20
-BUDGET_HOLD_MARGIN := 2
+BUDGET_HOLD_MARGIN := 5
 $(budget_bank_views)/pmem_bank_%.lib: $(routed_bank_views)/pmem_bank_%.lib flow/common/budget_view.py \
   signoff/pmem_bank.toml signoff/pmem_bank.limits.toml flow/stages.mk
 	@mkdir -p $(@D)
@@ -83,25 +83,39 @@ ECO_LEVELS := pmem_bank pmem
 eco_scripts := flow/common/eco.tcl flow/common/route_reserve.tcl
 $(BUILD)/%/eco/inputs.sha: $(BUILD)/%/route/route.def FORCE
 	$(call write_stamp,$(call results,$*)/5_route_routed.odb $(BUILD)/$*/route/route.spef $(sdc_$*) $(post_libs_$*) \
-	  $(eco_scripts) $(level_scripts_$*) $(call post_part,$*,Corners|Routing),$(call post_settings,$*))
+	  $(eco_scripts) signoff/$*.toml $(level_scripts_$*) $(call post_part,$*,Corners|Routing),$(call post_settings,$*))
 
+# The repair times the routed layout on sign-off's own extraction of it, a
+# run of the sign-off command with that check alone, in a folder of its own.
+# The layout is named by a path from the project's root, as every path of
+# the configuration is, and the run's report must name it.
+# The flow's extraction gives long wires finer segments, and timed some
+# paths up to 19 ps faster than sign-off does.
+eco_parasitics = $(BUILD)/$(1)/eco/extraction/parasitics
 $(BUILD)/%/eco/eco.def: $(BUILD)/%/eco/inputs.sha
 	@echo "timing ECO of $*"
 	rm -f $(@D)/eco.*
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) -D routed_def=$(patsubst $(ROOT)/%,%,$(BUILD))/$*/route/route.def --only parasitics \
+	  --out $(@D)/extraction > $(@D)/extraction.log 2>&1 || { tail -20 $(@D)/extraction.log; exit 1; }
+	test -s $(call eco_parasitics,$*)/SS.spef && test -s $(call eco_parasitics,$*)/FF.spef
+	grep -q '"build/$*/route/route.def"' $(@D)/extraction/report.json || { echo "the extraction did not read the routed stage's layout"; exit 1; }
 	$(call orfs_post,$*) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE_ODB=5_route_routed.odb ECO_RESULT_ODB=5_route.odb ECO_SPEF=$(BUILD)/$*/route/route.spef \
+	  ECO_SPEF_SLOW=$(call eco_parasitics,$*)/SS.spef ECO_SPEF_FAST=$(call eco_parasitics,$*)/FF.spef \
 	  ECO_DIR=$(@D) > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
 	grep -E "FLW-0950|DRT-0199|Number of violations" $(@D)/flow.log | tail -3
 	$(call corner_report,$*,eco,5_route.odb,extracted)
 
 # Final database, extraction, GDS and report
-# The report and the views read the flow's own extraction, once for each
-# corner.
+# The report, the views, the hand-off and the project's own timing checks
+# read sign-off's extraction of the final layout (final.spef), like the
+# timing ECO, once for each corner; the flow's own stays in ORFS's results.
+# Sign-off extracts once for all corners, so its slow and fast files agree.
 final_source = $(if $(filter $(1),$(ECO_LEVELS)),eco/eco.def,route/route.def)
 .SECONDEXPANSION:
 $(BUILD)/%/final/inputs.sha: $(BUILD)/%/$$(call final_source,$$*) FORCE
-	$(call write_stamp,$(call results,$*)/5_route.odb $(sdc_$*) $(post_libs_$*) $(post_scripts) $(level_scripts_$*) \
-	  $(call post_part,$*,Corners|Finishing),$(call post_settings,$*))
+	$(call write_stamp,$(call results,$*)/5_route.odb $(sdc_$*) $(post_libs_$*) $(post_scripts) signoff/$*.toml \
+	  $(level_scripts_$*) $(call post_part,$*,Corners|Finishing),$(call post_settings,$*))
 
 $(BUILD)/%/final/final.def: $(BUILD)/%/final/inputs.sha
 	@echo "finishing of $*"
@@ -109,9 +123,13 @@ $(BUILD)/%/final/final.def: $(BUILD)/%/final/inputs.sha
 	$(call orfs_post,$*) do-finish do-gds > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
 	cp $(call results,$*)/6_final.gds $(@D)/final.gds
 	cp $(call results,$*)/6_final.v $(@D)/final.v
-	cp $(call results,$*)/6_final.spef $(@D)/final.spef
 	cp $(call results,$*)/6_final.sdc $(@D)/final.sdc
 	cp $(call results,$*)/6_final.def $(@D)/final.def
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) -D routed_def=$(patsubst $(ROOT)/%,%,$(BUILD))/$*/final/final.def \
+	  --only parasitics --out $(@D)/extraction > $(@D)/extraction.log 2>&1 || { tail -20 $(@D)/extraction.log; exit 1; }
+	grep -q '"build/$*/final/final.def"' $(@D)/extraction/report.json || { echo "the extraction did not read the final layout"; exit 1; }
+	cmp -s $(@D)/extraction/parasitics/SS.spef $(@D)/extraction/parasitics/FF.spef || { echo "sign-off's slow and fast extractions differ"; exit 1; }
+	cp $(@D)/extraction/parasitics/SS.spef $(@D)/final.spef
 	$(call corner_report,$*,final,6_final.odb,extracted)
 $(BUILD)/%/final/final.gds: $(BUILD)/%/final/final.def
 

@@ -2,10 +2,12 @@
 include = ["signoff/pmem.limits.toml", "signoff/pmem.bumps.toml"]
 design = "design.json"
 
-# Where the partition's views are; CI's early run points them at the placed bank's with -D
+# Where the partition's views are; CI's early run points them at the placed bank's with -D.
+# The timing ECO points routed_def at the routed stage's layout to take the extraction alone.
 [vars]
 bank_views = "build/pmem_bank/final/views"
 bank_gds = "build/pmem_bank/final/final.gds"
+routed_def = "build/pmem/final/final.def"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -18,7 +20,7 @@ lib = { slow = "$bank_views/pmem_bank_SS.lib", typical = "$bank_views/pmem_bank_
 
 [files]
 synth = "build/pmem/synth/synth.v"
-def = "build/pmem/final/final.def"
+def = "$routed_def"
 gds = "build/pmem/final/final.gds"
 
 # Modes

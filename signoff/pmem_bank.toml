@@ -4,9 +4,13 @@ design = "designs/pmem_bank.json"
 [[macro]]
 name = "fakeram_256x64"
 
+# The timing ECO points routed_def at the routed stage's layout to take the extraction alone.
+[vars]
+routed_def = "build/pmem_bank/final/final.def"
+
 [files]
 synth = "build/pmem_bank/synth/synth.v"
-def = "build/pmem_bank/final/final.def"
+def = "$routed_def"
 gds = "build/pmem_bank/final/final.gds"
 
 # Modes

@@ -1,5 +1,6 @@
 # Timing ECO on the routed database
-# Repair reads the extraction of the routed stage at both corners. Cells
+# Repair reads sign-off's own extraction of the routed stage, named for each
+# corner in ECO_SPEF_<CORNER>, where it is given, else the flow's. Cells
 # that the repair leaves alone keep their place, and only the nets whose
 # pins were added, removed, resized or moved lose their wires and are
 # routed again.
@@ -8,7 +9,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
+  set spef $::env(ECO_SPEF)
+  if {[info exists ::env(ECO_SPEF_[string toupper $corner])]} {
+    set spef $::env(ECO_SPEF_[string toupper $corner])
+  }
+  utl::info FLW 947 "corner $corner reads $spef"
+  read_spef -corner $corner $spef
 }
 
 # The constraints come after the extraction, so that the port budgets count

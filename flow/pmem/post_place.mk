@@ -46,10 +46,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R
 
 # The margin covers the nets that the timing ECO routes again, which its
-# repair times by estimate, and flat timing's mean arrival over every
-# register, the partitions' included, which lies a little off the top's
-# own mean.
-export HOLD_SLACK_MARGIN = 2
+# repair times by estimate, and the port budgets' reference register: the
+# flow's sessions load both corners and take the register nearest the mean
+# at both, while sign-off takes, at each corner alone, the register nearest
+# that corner's mean, 1 to 2 ps away in top run 12.
+export HOLD_SLACK_MARGIN = 5
 
 # Routing
 # The south half of the band between columns 1 and 2, where the crossbar

@@ -27,14 +27,14 @@ git -C "$out/tree" init -q
 mkdir -p "$out/tree/build/handoff/pmem"
 echo "Bank mapping: stand-in of the one-build check" > "$out/tree/build/handoff/pmem/bank_mapping.rst"
 
-# Stand-in flow, synthesis and tools
+# Stand-in flow, synthesis, sign-off's extraction and tools
 stub=$out/tree/tests/cases/one_build
 mkdir -p "$out/stub"
 python3 "$stub/stub_files.py" def "$out/stub/layout.def" pmem
 python3 "$stub/stub_files.py" lib "$out/stub/view.lib" @NAME@
 status=0
 make -C "$out/tree" --no-print-directory signoff-layouts THREADS=2 \
-    FLOW_HOME="$stub/flow" STUB_FILES="$out/stub" SYNTHESIZE="$stub/synthesize" FLOW_TOOLS= \
+    FLOW_HOME="$stub/flow" STUB_FILES="$out/stub" SYNTHESIZE="$stub/synthesize" SIGNOFF="$stub/signoff" FLOW_TOOLS= \
     > "$out/signoff.log" 2>&1 || status=$?
 if [ $status != 0 ]; then
     tail -20 "$out/signoff.log"
