@@ -13,6 +13,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing_helper -setup

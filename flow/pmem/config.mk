@@ -50,6 +50,8 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 
 # Placement
+# Buffer that a port without one gets, beside its pin
+export PORT_BUFFER_CELL      = BUFx2_ASAP7_75t_R
 # The port buffers are made at the floorplan, inside the port regions.
 export DONT_BUFFER_PORTS     = 1
 export PLACE_DENSITY         = 0.60

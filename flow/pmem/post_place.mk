@@ -43,7 +43,6 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS
 export PRE_CTS_TCL            = $(TOP_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R
 
 # The margin covers the nets that the timing ECO routes again, which its
 # repair times by estimate, and the port budgets' reference register: the

@@ -45,6 +45,8 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 
 # Placement
+# Buffer that a port without one gets, beside its pin
+export PORT_BUFFER_CELL      = BUFx2_ASAP7_75t_R
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export SCAN_CHAINS           = {clk scan_in scan_out}

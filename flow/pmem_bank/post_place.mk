@@ -29,7 +29,6 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS
 export PRE_CTS_TCL            = $(FLOW_COMMON)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R
 
 # The margin covers the 4 to 6 ps of hold that flat timing loses inside a
 # placed copy of the bank, with a few ps to spare.
