@@ -50,6 +50,53 @@ foreach net [$block getNets] {
   }
 }
 
+# Clock drivers over the clock-path transition limit
+# The tree is built on estimated wires. On sign-off's extraction a clock
+# driver can come out above the constraint files' limit on clock paths: the
+# partition's SRAM clock buffers (BUFx3, from the tree builder) reached
+# 93.6 ps at SS against 90. Each buffer that drives a clock net with more
+# than 95% of the limit at its output takes the next stronger buffer of its
+# kind, until it is below that or none is stronger.
+proc clock_path_limit {sdc} {
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  if {![regexp {set_max_transition\s+-clock_path\s+([0-9.]+)} $text -> limit]} {
+    error "eco: $sdc sets no clock-path transition"
+  }
+  return $limit
+}
+set clock_limit [expr {0.95 * [clock_path_limit $::env(CONSTRAINTS_SDC)]}]
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set resized_clock 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> size kind]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/Y]
+  set slew [get_property $pin slew_max]
+  set before $master
+  while {$slew > $clock_limit} {
+    set next [lindex $buffer_sizes [expr {[lsearch -exact $buffer_sizes $size] + 1}]]
+    if {$next eq "" || [[ord::get_db] findMaster ${next}_$kind] eq "NULL"} {
+      break
+    }
+    set size $next
+    replace_cell [$inst getName] ${size}_$kind
+    set slew [get_property $pin slew_max]
+  }
+  if {[[$inst getMaster] getName] ne $before} {
+    utl::info FLW 953 "[$inst getName]: $before -> [[$inst getMaster] getName], clock slew [format %.1f $slew] ps"
+    incr resized_clock
+  }
+}
+utl::info FLW 954 "$resized_clock clock drivers resized for the clock-path transition limit"
+
 # Routing settings, as the routing stage had them
 source $::env(FASTROUTE_TCL)
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {

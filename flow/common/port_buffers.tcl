@@ -62,4 +62,4 @@ foreach {buffer net} $moved {
   $buffer setPlacementStatus FIRM
   $net setDoNotTouch 1
 }
-utl::info FLW 945 "[expr {[llength $moved] / 2}] input buffers fixed beside their pins"
+utl::info FLW 948 "[expr {[llength $moved] / 2}] input buffers fixed beside their pins"
