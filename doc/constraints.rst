@@ -42,18 +42,18 @@ Clock transition
 
 Every file limits the transition on clock paths to 90 ps (``set_max_transition -clock_path``), 9% of the ``clk`` period, at every corner and in both modes. The limit is set by the slowest stages that the trees have by design, with room for a rebuilt tree. The figures below are the worst slews at SS in top run 11 with bank run 6, timed flat.
 
-=====  ==============================================================  =========
-level  stage                                                           worst
-=====  ==============================================================  =========
-top    trunk, branches and column taps (BUFx12f on wide M6 and M7)     44 ps
-top    column register trees, at a buffer input                        54 ps
-top    register clock pins                                             34 ps
+=====  ===============================================================  =========
+level  stage                                                            worst
+=====  ===============================================================  =========
+top    trunk, branches and column taps (BUFx12f on wide M6 and M7)      44 ps
+top    column register trees, at a buffer input                         54 ps
+top    register clock pins                                              34 ps
 top    clock gate copies (ICGx4 outputs) and the gated roots they feed  70 ps
-top    gated leaves, at a leaf buffer across the column from its root  84 ps
-bank   register clock pins                                             48 ps
-bank   clock gates, at the ICGx4 input                                 52 ps
-bank   SRAM clock buffers (BUFx4f beside the macro pin)                74 ps
-=====  ==============================================================  =========
+top    gated leaves, at a leaf buffer across the column from its root   84 ps
+bank   register clock pins                                              48 ps
+bank   clock gates, at the ICGx4 input                                  52 ps
+bank   SRAM clock buffers (BUFx4f beside the macro pin)                 74 ps
+=====  ===============================================================  =========
 
 The gated leaves are the slowest stage, because one copy of a gate serves registers along the whole height of its column. Registers and SRAM pins see far less. A tree that is built again, or an ECO that loads a clock net more, must keep within the limit, and the project's own clock slew check measures every pin of both levels' trees against it at SS, TT and FF in both modes (Own sign-off checks, section Clock-path slew).
 
@@ -253,7 +253,7 @@ Sign-off checks hold with the specification's 10 ps of hold uncertainty and noth
 =====  ======  =====================================================================================
 level  margin  what it covers
 =====  ======  =====================================================================================
-top    2 ps    The timing ECO routes the nets that it changes again, and its repair times them by estimate until the final extraction, which came out up to 0.6 ps short at FF with no margin (runs/pmem_12.rst, try d).
+top    5 ps    The port budgets count from one reference register. The flow's sessions load SS and FF together and take the register nearest the mean at both corners; sign-off times each corner alone and takes the register nearest that corner's own mean, 1 to 2 ps away in top run 12. The timing ECO also routes the nets that it changes again and times them by estimate until the final extraction. With 2 ps, the clean build of commit 0d55811 ended sign-off with hold -3.9 ps at FF on 53 input ends (runs/pmem_12.rst).
 bank   10 ps   A placed copy of the partition is clocked from the top's column tap, with another slew at its clock pin than the partition's own sign-off assumes. Flat timing loses 4 to 6 ps of hold inside a placed copy against the partition alone.
 =====  ======  =====================================================================================
 
@@ -261,7 +261,9 @@ The budget views that the top is repaired against leave the top's margin out of 
 
 Every session that repairs or reports timing on a routed layout reads the constraint file after the extraction, so that the port budgets count from the reference register that the routed clock gives, as at sign-off. Read before it, as until top run 12, the file took a register chosen on wires of no delay, up to 4 ps from the routed mean, and the ECO repaired the top's input ports against that.
 
-The flow repairs hold three times: after the clock tree, during global routing and in the timing ECO on the routed database. The first two work on estimated wires and against a mean arrival that routing moves, so many of their buffers are not needed once the layout is routed. The ECO therefore first removes every hold buffer whose paths keep the margin at SS and FF, with the test controls free so that shift paths count, without the whole delay from its driver to its loads (flow/common/hold_prune.tcl). It then repairs the ends that miss, and only those. Each stage report counts the hold buffers and those that the timing would still let go, a handful after the ECO (2 of 1,451 in try e), where the final extraction differs a little from the timing the ECO worked with. On the run-11 placement the top came down from 5,372 hold buffers to 1,451 and the partition from 1,186 to 853 (runs/pmem_12.rst).
+The timing ECO and the final timing read sign-off's own extraction of the layout, a run of the sign-off command with its parasitics check alone. The router's extraction agreed with it on each net's resistance and capacitance but cut long wires into short segments, and timed some paths up to 19 ps faster than sign-off: the clean build of commit 0d55811 closed at +7.3 ps of setup at SS in the flow and ended sign-off at -5.0 ps. Read with sign-off's file, the flow's timer gives sign-off's delays to 0.5 ps.
+
+The flow repairs hold three times: after the clock tree, during global routing and in the timing ECO on the routed database. The first two work on estimated wires and against a mean arrival that routing moves, so many of their buffers are not needed once the layout is routed. The ECO therefore first removes every hold buffer whose paths keep the margin at SS and FF, with the test controls free so that shift paths count, without the whole delay from its driver to its loads (flow/common/hold_prune.tcl). It then repairs the ends that miss, and only those. Each stage report counts the hold buffers and those that the timing would still let go, a handful after the ECO, where the final extraction differs a little from the timing the ECO worked with. runs/pmem_12.rst gives the counts of each try and of the release build.
 
 Flat timing
 -----------
