@@ -50,3 +50,7 @@ pmem,11,flat,14.8,0.0,10.5,,,4997.0,34766,flat with bank run 6: every placement 
 pmem_bank,6,signoff,24.4,0.0,8.2,0,0,2249.5,13286,whole sign-off with --record: SIGNOFF PASS, 28 checks; bench of the partition's own ports, mutants 30 of 30, 28.8 mW
 pmem,11,signoff-clean,20.5,0.0,12.4,0,0,4997.0,34766,clean make signoff of f59d741 with --record: SIGNOFF OPEN, 28 checks pass, mutants 25 of 30 open; drop 1.77% VDD 1.85% VSS; 253.3 mW; flat +14.8/+10.5 ps, every budget met
 pmem_bank,6,signoff-clean,24.4,0.0,8.2,0,0,2249.5,13286,clean make signoff of f59d741 with --record: SIGNOFF PASS, 27 checks (lock not applicable outside the project folder); the release run passes too
+pmem_bank,7,signoff-clean,46.6,0.0,10.4,0,0,2227.4,13243,clean make signoff of 7c69beb (release candidate) with --record: SIGNOFF PASS 28 checks; release run PASS 29; 771 hold buffers; timing ECO on sign-off's extraction; own clock_slew check failed at its SRAM clock buffers (93.6 ps against 90)
+pmem,12,signoff-clean,61.0,0.0,5.4,0,0,4715.9,31205,clean make signoff of 7c69beb (release candidate) with --record: SIGNOFF OPEN 29 checks pass, mutants 25 of 30 open; release run FAIL on mutants alone (30 pass); 2356 hold buffers; flat +46.4/+5.5 ps
+pmem_bank,8,signoff-clean,46.6,0.0,10.3,0,0,2228.2,13251,release 1.1: clean make signoff of 7863b31 with --record: SIGNOFF PASS 28 checks; release run PASS 29; 779 hold buffers; clock-path slew 75.0 ps at worst
+pmem,13,signoff-clean,57.6,0.0,5.0,0,0,4725.0,31143,release 1.1: clean make signoff of 7863b31 with --record: SIGNOFF OPEN 29 checks pass, mutants 25 of 30 open; 2432 hold buffers; drop 1.76% VDD 1.84% VSS; 251.1 mW; flat +46.5/+5.0 ps; model comparison fails (early outputs up to 1.85 ps)
