@@ -131,6 +131,8 @@ The specification asks us to measure clock-path slew ourselves wherever the cons
 
 Where a file does, the check times that mode at every corner (the top flat, as above, and the partition alone) and records each limit as the file sets it. A limit on a clock without ``-data_path`` holds on its clock path too. It then reads the slew at every pin that the clock reaches from its source up to the register clock pins, that is buffers, gates, muxes and clock pins, and fails if any pin is over the limit.
 
+In the clean build of commit 7c69beb it failed at one pin of each placement, the output of the partition's SRAM clock buffer ``u_ram_p0b_u_macro_clock_buffer`` (93.6 ps at func and shift SS against 90 ps), once the final timing read sign-off's extraction. The timing ECO now gives such a driver a stronger buffer, and in release 1.1 (commit 7863b31) the check passes with 77.9 ps at worst, at the top's func SS, and 75.0 ps in the partition.
+
 IR drop of both levels
 ~~~~~~~~~~~~~~~~~~~~~~
 
