@@ -1,12 +1,12 @@
 Own sign-off checks
 ===================
 
-The sign-off command signs off each level of PMEM on its own: the bank partition ``pmem_bank`` and the top ``pmem``, which places it eight times as ``u_bank0`` to ``u_bank7``. A few of the specification's targets span both levels or are not measured by the command, so we check them with scripts of our own. They read only the folders that ``signoff run`` writes for each level (``layout/final.v``, ``layout/final.def``, ``parasitics/CORNER.spef`` and ``report.json``) and the constraint files, and change nothing but their own row in ``signoff/pending``.
+The sign-off command signs off each level of PMEM on its own: the bank partition ``pmem_bank`` and the top ``pmem``, which places it eight times as ``u_bank0`` to ``u_bank7``. A few of the specification's targets span both levels or are not measured by the command, so we check them with scripts of our own. They read only the folders that ``signoff run`` writes for each level (``layout/final.v``, ``layout/final.def``, ``parasitics/CORNER.spef`` and ``report.json``) and the constraint files, and change nothing but their own row in a pending list.
 
 Running them
 ------------
 
-``make own-checks`` runs every check, goes on past a failure, and fails at the end if any check failed. Each check is also a target of its own. The inputs are make variables, and the sign-off folders default to those of ``make signoff``. To try the checks on other runs, name them on the command line::
+``make own-checks`` runs every check and goes on past a failure. A summary at the end holds the outcome of each check to ``signoff/pending`` (Pending list, below). Each check is also a target of its own. The inputs are make variables, and the sign-off folders default to those of ``make signoff``. To try the checks on other runs, name them on the command line::
 
     make own-checks TOP_SIGNOFF=build/signoff/pmem.full BANK_SIGNOFF=build/signoff/pmem_bank.rec
 
@@ -21,7 +21,7 @@ CHECK_TIMEOUT     1200                                               seconds all
 
 The timing checks run batch sessions of the place-and-route tool (tools/README.rst) on 4 threads. A flat session of both levels takes about 10 s and 1 GB. Logs, tables and path reports go to ``build/checks``.
 
-Each check prints its figure and exits with one of three codes. On a pass it removes its row from ``signoff/pending``. On a miss it writes the row, with the figure and the folders it read. A check that can't run (a missing file, a report it can't read, a session that fails or runs out of time) writes a row that says so and fails as well, so nothing passes unmeasured.
+Each check prints its figure and exits with one of three codes. On a pass it removes its row from the pending list. On a miss it writes the row, with the figure and the folders it read. A check that can't run (a missing file, a report it can't read, a session that fails or runs out of time) writes a row that says so and fails as well, so nothing passes unmeasured. A check run alone as its own target writes to ``signoff/pending`` itself. Under ``make own-checks`` and ``make signoff`` the checks write to a list of the run's own instead, and ``signoff/pending`` is left as it was.
 
 ======  ================================================================
 status  meaning
@@ -30,6 +30,24 @@ status  meaning
 1       the target is missed
 2       the check could not run
 ======  ================================================================
+
+Pending list
+~~~~~~~~~~~~
+
+A check that fails stays open as long as ``signoff/pending`` has a row under its key (a key without a colon, such as ``model_compare``) with its figure and cause. The summary that ends ``make own-checks`` compares each outcome with that list, the same way the sign-off command treats its own rows:
+
+=================  ==================  ============================================
+outcome            row in the list     summary
+=================  ==================  ============================================
+pass               none                ``PASS``
+pass               present             ``FAIL``, since the row is stale
+fail               present             ``OPEN``, printed with the row
+fail               none                ``FAIL``, with the row that the check wrote
+=================  ==================  ============================================
+
+A row under a key without a colon that belongs to no own check fails too, because nothing could ever clear it. The last line is ``OWN CHECKS PASS``, ``OPEN`` or ``FAIL``, and only ``FAIL`` fails the target. The run's own list and the summary are in ``build/checks/own_checks``. To put a new failure on the list, we copy its row from the run's list into ``signoff/pending`` and give the cause.
+
+``make signoff`` runs the same summary over all of its own checks in ``build/checks/signoff``: the seven below, the scan shift simulations (keys ``scan_shift_pmem_bank`` and ``scan_shift_pmem``), the four-state run (``four_state``) and the model comparison (``model_compare``, Integration notes, section Models against the flat layout). The model comparison writes no row of its own, so its row in ``signoff/pending`` is written by hand. A failure that the list names leaves ``make signoff`` at status 0 with ``OWN CHECKS OPEN``, as a level that ends ``SIGNOFF OPEN`` does, and the design is signed off only where both levels and the own checks say ``PASS``.
 
 The checks
 ----------
@@ -201,7 +219,7 @@ On top run 11 with bank run 6, after the clock of our own (runs/pmem_11.rst), it
 Self-test
 ---------
 
-``make own-checks-selftest`` runs every check on a bad input kept in tests/cases and succeeds only if each one fails there as expected: with the expected status, with the expected line in its output and with a row in a pending list of the self-test's own (in ``build/checks/selftest``). It takes about 15 seconds.
+``make own-checks-selftest`` runs every check on a bad input kept in tests/cases and succeeds only if each one fails there as expected: with the expected status, with the expected line in its output and with a row in a pending list of the self-test's own (in ``build/checks/selftest``). It also runs the summary of the pending list on four small runs in tests/cases/own_summary, each a file of keys and exit codes, the rows that the checks wrote and a pending list. It takes about 15 seconds.
 
 ============================  ====================================================================  ==========================
 case                          bad input                                                             expected
@@ -215,4 +233,8 @@ case                          bad input                                         
 ``ir_sum/no_ir``              a report whose ``ir`` check did not run                               could not run (status 2)
 ``clock_balance``             two columns of partitions, the top registers four buffers behind      column miss at ``func`` SS
 ``clock_balance/unplaced``    the same layout, one top register missing from the DEF                could not run (status 2)
+``own_summary/unlisted``      ``flat_timing`` fails and the list has no row for it                  summary fails
+``own_summary/stale``         ``model_compare`` passes and the list still has its row               summary fails
+``own_summary/unknown_key``   a row under ``model_comparison``, the key of no check                 summary fails
+``own_summary/open``          ``model_compare`` fails and the list has its row                      ``OPEN``, status 0
 ============================  ====================================================================  ==========================

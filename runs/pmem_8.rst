@@ -65,7 +65,7 @@ report counts no overflow on any layer:
 Reserve of M2, M4 and M6   25%        20%        15%        10%
 =========================  =========  =========  =========  =========
 edges in the report        64         5          1          1
-tracks over (GRT-0096)                                    0
+tracks over (GRT-0096)                                      0
 router violations          0          0          0          0
 =========================  =========  =========  =========  =========
 

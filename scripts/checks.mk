@@ -45,14 +45,72 @@ check-ir-sum:
 check-clock-balance:
 	$(own_check) clock-balance $(check_inputs) $(timing_options) --out $(checks_dir)/clock_balance
 
-# Every check runs, and the target fails if any of them did.
+# Own checks and their keys in signoff/pending
+# The simulations (tb/sim.mk) and the model comparison (flow/model_compare.mk)
+# are own checks of make signoff too.
+own_check_keys := check-flat-timing:flat_timing check-slvt:slvt_share check-channels:channel_width \
+  check-utilization:start_utilization check-clock-slew:clock_slew check-ir-sum:ir_drop_sum \
+  check-clock-balance:clock_balance
+simulation_keys := scan-sim-pmem_bank:scan_shift_pmem_bank scan-sim-pmem:scan_shift_pmem four-state:four_state
+compare_keys := model-compare:model_compare
+project_keys := $(foreach pair,$(own_check_keys) $(simulation_keys) $(compare_keys),$(lastword $(subst :, ,$(pair))))
+
+# Run of several own checks
+# Every check runs, and every part of it, even after a failure. The rows
+# that the checks write go to a list of the run's own, so that
+# signoff/pending stays as it was given and the summary can hold each
+# outcome to it.
+# $(1): target:key pairs, $(2): folder of the run
+define run_own_checks
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@touch $(2)/results $(2)/pending
+	@for pair in $(1); do \
+	  status=0; \
+	  PENDING=$(abspath $(2))/pending $(MAKE) -k --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $${pair%%:*} || status=$$?; \
+	  echo "$${pair#*:} $$status" >> $(2)/results; \
+	done
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-summary OWN_RUN=$(2) | tee $(2)/summary.txt
+endef
+
 own-checks:
-	@failed=""; \
-	for check in $(own_checks); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
+	$(call run_own_checks,$(own_check_keys),$(checks_dir)/own_checks)
+
+# Summary of a run against the pending list
+# A failing check that the list names is open, and one that it does not name
+# fails. A listed check that passes fails too, since its row is stale, and so
+# does a row of the project's that names no own check. The sign-off command's
+# rows, whose keys hold a colon, are its own business.
+OWN_RUN ?= $(checks_dir)/own_checks
+OWN_PENDING ?= signoff/pending
+
+own-summary:
+	@status=0; passed=""; open=""; failed=""; \
+	row() { awk -v key="$$1" '$$1 == key' "$$2"; }; \
+	test -f $(OWN_PENDING) || { echo "FAIL  no pending list $(OWN_PENDING)"; exit 1; }; \
+	test -s $(OWN_RUN)/results || { echo "FAIL  no results in $(OWN_RUN)"; exit 1; }; \
+	while read -r key result; do \
+	  listed=$$(row $$key $(OWN_PENDING)); \
+	  if [ "$$result" = 0 ] && [ -z "$$listed" ]; then \
+	    echo "PASS  $$key"; passed="$$passed $$key"; \
+	  elif [ "$$result" = 0 ]; then \
+	    echo "FAIL  $$key passes but $(OWN_PENDING) still lists it: $$listed"; failed="$$failed $$key"; \
+	  elif [ -n "$$listed" ]; then \
+	    echo "OPEN  $$listed"; open="$$open $$key"; \
+	  else \
+	    written=$$(row $$key $(OWN_RUN)/pending | sed -E 's/^[^ ]+ +//'); \
+	    echo "FAIL  $$key is not in $(OWN_PENDING)$${written:+: $$written}"; failed="$$failed $$key"; \
+	  fi; \
+	done < $(OWN_RUN)/results; \
+	for key in $$(awk '$$1 !~ /:|^#/ {print $$1}' $(OWN_PENDING)); do \
+	  case " $(project_keys) " in \
+	    *" $$key "*) ;; \
+	    *) echo "FAIL  $$key in $(OWN_PENDING) is the key of no own check"; failed="$$failed $$key";; \
+	  esac; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed"
+	verdict=PASS; [ -z "$$open" ] || verdict=OPEN; [ -z "$$failed" ] || { verdict=FAIL; status=1; }; \
+	echo "OWN CHECKS $$verdict: $$(echo $$passed | wc -w) passed$${open:+; open:$$open}$${failed:+; failed:$$failed}"; \
+	exit $$status
 
 # Self-test on the bad inputs in tests/cases
 # Each check must fail there with the expected status (1 a miss, 2 unable to run), print the expected
@@ -115,9 +173,33 @@ selftest-clock-balance:
 	$(call expect_failure,clock_balance_unplaced,clock_balance,2,CANNOT RUN clock_balance,clock-balance \
 	  --top-signoff $(balance_case)/unplaced $(balance_timing) --out $(selftest_dir)/clock_balance_unplaced)
 
+# Summary on fabricated runs
+# A listed failure must give OPEN and status 0, and an unlisted failure, a
+# stale row and a row under an unknown key must each make it fail.
+summary_case := $(cases)/own_summary
+
+# $(1): case, $(2): pending list, $(3): expected status, $(4): line that the output must hold
+define expect_summary
+	@mkdir -p $(selftest_dir)
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-summary \
+	  OWN_RUN=$(summary_case)/$(1) OWN_PENDING=$(2) > $(selftest_dir)/summary_$(1).log 2>&1 || status=$$?; \
+	if [ $$status = $(3) ] && grep -qF -- '$(4)' $(selftest_dir)/summary_$(1).log; then \
+	  echo "summary_$(1): status $(3) as expected"; \
+	else \
+	  cat $(selftest_dir)/summary_$(1).log; \
+	  echo "summary_$(1): status $$status, expected $(3) with '$(4)'"; exit 1; \
+	fi
+endef
+
+selftest-summary:
+	$(call expect_summary,open,$(summary_case)/pending,0,OWN CHECKS OPEN: 1 passed; open: model_compare)
+	$(call expect_summary,unlisted,$(summary_case)/pending,2,FAIL  flat_timing is not in $(summary_case)/pending: setup)
+	$(call expect_summary,stale,$(summary_case)/pending,2,FAIL  model_compare passes but $(summary_case)/pending still lists it)
+	$(call expect_summary,unknown_key,$(summary_case)/unknown_key.pending,2,FAIL  model_comparison in)
+
 own-checks-selftest:
 	@failed=""; \
-	for check in $(own_checks); do \
+	for check in $(own_checks) summary; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) selftest-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "self-test failed:$$failed"; exit 1; fi; \
@@ -126,4 +208,4 @@ own-checks-selftest:
 # The place-and-route tool's batch command takes its thread count from THREADS.
 $(addprefix check-,$(own_checks)) $(addprefix selftest-,$(own_checks)): THREADS := 4
 
-.PHONY: own-checks own-checks-selftest $(addprefix check-,$(own_checks)) $(addprefix selftest-,$(own_checks))
+.PHONY: own-checks own-summary selftest-summary own-checks-selftest $(addprefix check-,$(own_checks)) $(addprefix selftest-,$(own_checks))
