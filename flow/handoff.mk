@@ -44,6 +44,12 @@ views-final-pmem: $(foreach corner,SS TT FF,$(top_views)/pmem_$(corner).lib)
 
 views_of_pmem := $(top_views)
 
+# The top's stages read every view of the routed bank, the typical one and
+# the abstract included, and their check stops the hand-off where one is
+# missing. It therefore writes them all first, so that the hand-off also
+# runs from an empty build folder.
+routed-bank-views: views-final-pmem_bank
+
 # Constraints of each mode on the routed level
 # Written back out by the timer, they carry the reference pin of every port
 # budget and need none of the sign-off helper's procedures.
@@ -60,11 +66,14 @@ $(foreach level,$(LEVELS),$(foreach mode,$(handoff_modes),$(eval $(call handoff_
 
 # Layout, netlist, parasitics and views of each level
 # ASAP7 has one set of extraction rules, so the final extraction serves
-# every corner and the three SPEF files are links to one.
+# every corner and the three SPEF files are links to one. The GDS, like the
+# netlist and SPEF, is named through the final DEF, because the final GDS has
+# no recipe of its own and make searches its implicit rules for one in an
+# empty build folder.
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final/final.def
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(BUILD)/$(1)/final/final.gds $$@
 
 $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final/final.def
 	@mkdir -p $$(@D)
@@ -170,12 +179,18 @@ handoff-routed $(addprefix handoff-routed-,$(LEVELS)):
 # The levels are built in order, since the top's clock tree reads the routed
 # bank's views. The sign-off runs and the own checks then go one at a time,
 # the bank before the top and both before the checks that read their
-# outputs, and all of them run even when an earlier one fails. The model
-# comparison joins them where the Makefile reads flow/model_compare.mk.
-signoff_checks = own-checks scan-sim four-state $(if $(MODEL_COMPARE),model-compare)
+# outputs, and all of them run even when an earlier one fails. The own
+# checks are the scripts of scripts/checks.mk, the scan and four-state
+# simulations and the model comparison, and their summary holds them to
+# signoff/pending.
+signoff_checks = $(own_check_keys) $(simulation_keys) $(compare_keys)
+signoff_checks_run := $(BUILD)/checks/signoff
 
 signoff: signoff-layouts
-	$(MAKE) --no-print-directory -j1 -k $(addprefix signoff-,$(LEVELS)) $(signoff_checks) signoff-verdicts
+	$(MAKE) --no-print-directory -j1 -k $(addprefix signoff-,$(LEVELS)) signoff-own-checks signoff-verdicts
+
+signoff-own-checks:
+	$(call run_own_checks,$(signoff_checks),$(signoff_checks_run))
 
 # Layouts and hand-off that the sign-off reads
 # The check one-build runs these on a stand-in flow and fails where a stage
@@ -191,11 +206,13 @@ SIGNOFF_RECORD ?= --record
 $(addprefix signoff-,$(LEVELS)):
 	$(SIGNOFF) run signoff/$(patsubst signoff-%,%,$@).toml -j $(THREADS) $(SIGNOFF_RECORD)
 
-# A level that ends OPEN has every failure in signoff/pending and exits 0,
-# so the design is signed off only where both say PASS.
+# A level or the own checks that end OPEN have every failure in
+# signoff/pending and exit 0, so the design is signed off only where all
+# three say PASS.
 signoff-verdicts:
 	@for level in $(LEVELS); do \
 	  python3 -c 'import json, sys; print("sign-off of", sys.argv[2] + ":", json.load(open(sys.argv[1]))["verdict"])' \
 	    build/signoff/$$level/report.json $$level; \
 	done
-.PHONY: signoff signoff-layouts $(addprefix signoff-,$(LEVELS)) signoff-verdicts
+	@tail -n 1 $(signoff_checks_run)/summary.txt
+.PHONY: signoff signoff-layouts $(addprefix signoff-,$(LEVELS)) signoff-own-checks signoff-verdicts
