@@ -22,6 +22,7 @@ include tools/tools.mk
 -include tb/sim.mk
 -include scripts/checks.mk
 -include scripts/cell_classes.mk
+-include scripts/power.mk
 
 LEVELS := pmem_bank pmem
 
