@@ -92,3 +92,10 @@ built = "build/handoff/pmem/bank_mapping.rst"
 [[rebuilt]]
 committed = "signoff/pmem.bumps.toml"
 built = "build/pmem/floorplan/bumps.toml"
+
+# Power on the workload at TT, eight partitions included, 10% of the logic,
+# clock and leakage power of release 1.1 (251.10 mW, 96.0 of it the macros'
+# figure) recovered
+[[goal]]
+figure = "power_mw"
+max = 235.6

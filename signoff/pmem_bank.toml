@@ -63,3 +63,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the clock gates' test enable is low in functional use"
+
+# Power on the workload at TT, 10% of the logic, clock and leakage power of
+# release 1.1 (28.77 mW, 12.0 of it the macros' figure) recovered
+[[goal]]
+figure = "power_mw"
+max = 27.1
