@@ -212,6 +212,8 @@ Both levels have full scan with mux-D scan flops (ASAP7 ``SDFH``). These have on
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``pmem_clock_gate`` wrapper in the RTL, at both levels, and the layout sizes every gate up to ``ICGx4_ASAP7_75t_SL`` ahead of the clock tree. The wrapper's enable is ``enable | ~rst_n``, so gated registers are clocked during reset and their synchronous reset acts, and ``test_mode`` drives the gate's test enable so that every gate is open in shift.
 
+In the partition, each SRAM sits behind a gate of its own inside its wrapper (``pmem_sram``), enabled by the macro's ``ce``. The macro's clock pin draws 1.345 pJ on each edge whether ``ce`` is high or not, 2.69 mW at 1 GHz, and on the workload ``ce`` is high in 40 to 73% of the cycles. The address registers of each macro port load only in a cycle with an access and the write data registers only for a write, behind two more gates for each port, since the macro ignores both otherwise. The partition thus has 90 gates, 12 of them for its macros and their ports.
+
 The synchronizer flops are off the chains, so no pattern loads them, but both resets stay under the tester's control in test. The synchronizers assert at once, so ``rst_n`` pulled low in a capture cycle resets every top register at that edge through the core synchronizer's output, and ``presetn`` does the same for the ``pclk`` side. The banks take their reset from the four column reset registers, which are plain scan flops on chain 0, so a pattern sets or clears each column's bank reset directly. Both reset pins are held high during shift, which leaves the synchronizers released after their first two edges. The reset terms of the top's registers are thus tested by patterns that pull a reset pin low in capture, and those of the banks by the column registers' shifted value, so the synchronizers need no ``test_mode`` bypass.
 
 Floorplan
@@ -344,7 +346,7 @@ column  bank registers, SS late    top registers, SS late     banks less top, SS
 
 The top's registers are clocked 338 to 383 ps after the pin at SS (late), against 624 to 629 ps with the tree builder's own tree in top run 10, so each picosecond of the path that two registers do not share, and its 5% OCV, is about 40% shorter. Columns 0 and 2 have their bank pins about 40 ps later than columns 1 and 3, because their column trees come out longer. ``pclk`` feeds only the west end and has its own tree.
 
-Inside the partition the tree reaches all 3,249 registers, the branches behind the 78 clock gates included, with a skew bound of 25 ps, and puts them 134 to 146 ps behind the clock pin at SS (bank run 6, against 254 to 263 ps with RVT buffers and ICGx1 gates in bank run 5). The four SRAM clock pins are taken off the clock net while the tree is built and then hung on the register tree, each with a buffer of its own. Left on the net, they would get a macro tree of their own that clocks them well ahead of the registers and costs hold buffers.
+Inside the partition the tree reaches all 3,249 registers, the branches behind the clock gates included, with a skew bound of 25 ps, and puts them 134 to 146 ps behind the clock pin at SS (bank run 6, against 254 to 263 ps with RVT buffers and ICGx1 gates in bank run 5). The four SRAM gates are taken off the clock net while the tree is built and then hung on the register tree, each beside its SRAM's clock pin. Left on the net, they would get a macro tree of their own that clocks them well ahead of the registers and costs hold buffers.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~

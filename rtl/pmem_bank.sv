@@ -253,46 +253,80 @@ module pmem_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    ram_addr_q <= ram_addr;
-    ram_wdata_q <= ram_wdata;
+  // The address registers load only for an access and the data registers
+  // only for a write, since the macro ignores both otherwise.
+  for (genvar m = 0; m < 4; m++) begin : g_port
+    logic addr_clk;
+    logic wdata_clk;
+
+    pmem_clock_gate u_addr_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (ram_ce[m]),
+      .test_mode (test_mode),
+      .gclk      (addr_clk)
+    );
+
+    pmem_clock_gate u_wdata_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (ram_we[m]),
+      .test_mode (test_mode),
+      .gclk      (wdata_clk)
+    );
+
+    always_ff @(posedge addr_clk) begin
+      ram_addr_q[m] <= ram_addr[m];
+    end
+
+    always_ff @(posedge wdata_clk) begin
+      ram_wdata_q[m] <= ram_wdata[m];
+    end
   end
 
   // Macros, indexed by {poly, copy}
   pmem_sram u_ram_p0a (
-    .clk   (clk),
-    .ce    (ram_ce_q[0]),
-    .we    (ram_we_q[0]),
-    .addr  (ram_addr_q[0]),
-    .wdata (ram_wdata_q[0]),
-    .rdata (ram_rdata[0])
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .ce        (ram_ce_q[0]),
+    .we        (ram_we_q[0]),
+    .addr      (ram_addr_q[0]),
+    .wdata     (ram_wdata_q[0]),
+    .rdata     (ram_rdata[0])
   );
 
   pmem_sram u_ram_p0b (
-    .clk   (clk),
-    .ce    (ram_ce_q[1]),
-    .we    (ram_we_q[1]),
-    .addr  (ram_addr_q[1]),
-    .wdata (ram_wdata_q[1]),
-    .rdata (ram_rdata[1])
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .ce        (ram_ce_q[1]),
+    .we        (ram_we_q[1]),
+    .addr      (ram_addr_q[1]),
+    .wdata     (ram_wdata_q[1]),
+    .rdata     (ram_rdata[1])
   );
 
   pmem_sram u_ram_p1a (
-    .clk   (clk),
-    .ce    (ram_ce_q[2]),
-    .we    (ram_we_q[2]),
-    .addr  (ram_addr_q[2]),
-    .wdata (ram_wdata_q[2]),
-    .rdata (ram_rdata[2])
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .ce        (ram_ce_q[2]),
+    .we        (ram_we_q[2]),
+    .addr      (ram_addr_q[2]),
+    .wdata     (ram_wdata_q[2]),
+    .rdata     (ram_rdata[2])
   );
 
   pmem_sram u_ram_p1b (
-    .clk   (clk),
-    .ce    (ram_ce_q[3]),
-    .we    (ram_we_q[3]),
-    .addr  (ram_addr_q[3]),
-    .wdata (ram_wdata_q[3]),
-    .rdata (ram_rdata[3])
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .ce        (ram_ce_q[3]),
+    .we        (ram_we_q[3]),
+    .addr      (ram_addr_q[3]),
+    .wdata     (ram_wdata_q[3]),
+    .rdata     (ram_rdata[3])
   );
 
   // Read tracking through the macro cycle

@@ -4,7 +4,9 @@ set block [ord::get_db_block]
 # SRAM clock pins off the clock net
 # Left on, the tree builder puts the SRAMs on a macro tree of their own,
 # which clocks them well before the registers and costs hold buffers. The
-# pins are hung on the register tree once it is built (post_cts.tcl).
+# pins are hung on the register tree once it is built (post_cts.tcl). An
+# SRAM behind its own clock gate stays on the gate, and the gate's clock
+# input comes off the net in its place.
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -15,8 +17,20 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || ![$iterm isClocked]} {
       continue
     }
-    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-    $iterm disconnect
+    set gate ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate ne ""} {
+      set gate_clock [$gate findITerm CLK]
+      lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$gate_clock getNet] getName] [$gate getName]]
+      $gate_clock disconnect
+    } else {
+      lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName] ""]
+      $iterm disconnect
+    }
   }
 }
 utl::info FLW 940 "[llength $::sram_clock_pins] SRAM clock pins taken off the clock net"

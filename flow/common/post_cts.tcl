@@ -45,9 +45,10 @@ proc net_driver {net} {
 # SRAM clocks onto the register tree
 # Each SRAM clock pin gets a buffer of its own beside the pin, of the same
 # cell and on the same net as the nearest leaf buffer, so that the SRAM is
-# clocked with the registers around it.
+# clocked with the registers around it. An SRAM's own clock gate takes the
+# buffer's place.
 foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name root_name
+  lassign $entry inst_name pin_name root_name gate_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [$iterm getAvgXY] -> pin_x pin_y
   set best ""
@@ -74,18 +75,24 @@ foreach entry $::sram_clock_pins {
       set parent [$input getNet]
     }
   }
-  set name [string map {. _} $inst_name]_clock
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
-  foreach pin [$buffer getITerms] {
-    if {[$pin isInputSignal]} {
-      $pin connect $parent
-    } elseif {[$pin isOutputSignal]} {
-      $pin connect $net
+  if {$gate_name ne ""} {
+    set buffer [$block findInst $gate_name]
+    [$buffer findITerm CLK] connect $parent
+    [$iterm getNet] setSigType CLOCK
+  } else {
+    set name [string map {. _} $inst_name]_clock
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $parent
+      } elseif {[$pin isOutputSignal]} {
+        $pin connect $net
+      }
     }
+    $iterm connect $net
+    $net setSigType CLOCK
   }
-  $iterm connect $net
-  $net setSigType CLOCK
   set macro_box [[$iterm getInst] getBBox]
   set away [expr {2 * $dbu}]
   if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
