@@ -89,6 +89,64 @@ proc column_difference {bank_pins top_pins} {
   return [tcl::mathop::+ {*}[corner_differences $bank_pins $top_pins]]
 }
 
+# Largest of the two corners' differences
+proc column_error {bank_pins top_pins} {
+  lassign [corner_differences $bank_pins $top_pins] slow fast
+  return [expr {max(abs($slow), abs($fast))}]
+}
+
+# The stage whose input is the given pin takes the cell that leaves the
+# smallest column error
+proc trim_stage {pin cells bank_pins top_pins column} {
+  set stage [[ord::get_db_block] findInst [lindex [split $pin /] 0]]
+  $stage setDoNotTouch 0
+  set best [[$stage getMaster] getName]
+  set best_error [column_error $bank_pins $top_pins]
+  foreach cell $cells {
+    replace_cell [$stage getName] $cell
+    estimate_parasitics -placement
+    set error [column_error $bank_pins $top_pins]
+    utl::info FLW 968 [format "column %d: %s as %s leaves %.1f ps" $column [$stage getName] $cell $error]
+    if {$error < $best_error} {
+      set best $cell
+      set best_error $error
+    }
+  }
+  replace_cell [$stage getName] $best
+  $stage setDoNotTouch 1
+  estimate_parasitics -placement
+}
+
+# A stage taken out again: its loads go back on its input net
+proc remove_stage {pin} {
+  set block [ord::get_db_block]
+  set stage [$block findInst [lindex [split $pin /] 0]]
+  set input [[$stage findITerm A] getNet]
+  set output [[$stage findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set input_held [$input isDoNotTouch]
+  $input setDoNotTouch 0
+  foreach iterm $loads {
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $load setDoNotTouch $held
+  }
+  $stage setDoNotTouch 0
+  $output setDoNotTouch 0
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $output
+  $input setDoNotTouch $input_held
+  estimate_parasitics -placement
+}
+
 for {set c 0} {$c < 4} {incr c} {
   set tap [$block findNet clock_tap_$c]
   set bank_pins {}
@@ -133,27 +191,44 @@ for {set c 0} {$c < 4} {incr c} {
       $c $stages $difference $step]
   }
 
-  # Trim: the last stage takes the size that leaves the smallest sum
-  # Only a stage in front of the column root is trimmed. The bank pins keep a
-  # strong driver, since the banks' insertion grows with the slew at their pins.
+  # Trim and fine step
+  # The last stage takes the size that leaves the smaller largest corner
+  # difference, among strong buffers where it drives the bank pins, since
+  # the banks' insertion grows with the slew at their pins. A column still
+  # more than CLOCK_BALANCE_FINE ps off then tries a stage in front of its
+  # root where the banks are late, or one more in front of the bank pins and
+  # then one in front of the root where they are early. A try that leaves
+  # the column no closer is taken out again.
   if {$last_pin ne ""} {
-    set last [$block findInst [lindex [split $last_pin /] 0]]
-    $last setDoNotTouch 0
-    set best [[$last getMaster] getName]
-    set best_sum [expr {abs([column_difference $bank_pins $top_pins])}]
-    foreach cell $::env(CLOCK_TRIM_CELLS) {
-      replace_cell [$last getName] $cell
-      estimate_parasitics -placement
-      set sum [expr {abs([column_difference $bank_pins $top_pins])}]
-      utl::info FLW 968 [format "column %d: last stage as %s leaves %.1f ps" $c $cell $sum]
-      if {$sum < $best_sum} {
-        set best $cell
-        set best_sum $sum
-      }
+    trim_stage $last_pin $::env(CLOCK_TRIM_CELLS) $bank_pins $top_pins $c
+  } elseif {$bank_root ne ""} {
+    trim_stage $bank_root $::env(CLOCK_BANK_TRIM_CELLS) $bank_pins $top_pins $c
+  }
+  set error [column_error $bank_pins $top_pins]
+  if {$error > $::env(CLOCK_BALANCE_FINE)} {
+    set tried {}
+    if {[column_difference $bank_pins $top_pins] < 0 && $bank_root ne ""} {
+      set bank_root [delay_stage [list $bank_root] clock_bank_delay_${c}_ $::env(CLOCK_BANK_DELAY_CELL)]
+      trim_stage $bank_root $::env(CLOCK_BANK_TRIM_CELLS) $bank_pins $top_pins $c
+      lappend tried $bank_root
     }
-    replace_cell [$last getName] $best
-    $last setDoNotTouch 1
-    estimate_parasitics -placement
+    if {[column_difference $bank_pins $top_pins] > 0} {
+      set root_pin [delay_stage [list $root_pin] clock_delay_${c}_]
+      trim_stage $root_pin $::env(CLOCK_TRIM_CELLS) $bank_pins $top_pins $c
+      lappend tried $root_pin
+    }
+    set tried_error [column_error $bank_pins $top_pins]
+    if {$tried_error < $error} {
+      incr stages [llength $tried]
+      utl::info FLW 969 [format "column %d: %d fine stages take the largest difference from %.1f to %.1f ps" \
+        $c [llength $tried] $error $tried_error]
+    } else {
+      foreach pin [lreverse $tried] {
+        remove_stage $pin
+      }
+      utl::info FLW 969 [format "column %d: fine stages would leave %.1f ps against %.1f, taken out" \
+        $c $tried_error [column_error $bank_pins $top_pins]]
+    }
   }
   lassign [corner_differences $bank_pins $top_pins] slow fast
   utl::info FLW 966 [format "column %d: banks minus top registers %.1f ps at SS (late), %.1f ps at FF (early),\
