@@ -97,6 +97,55 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 954 "$resized_clock clock drivers resized for the clock-path transition limit"
 
+# Clock gates over the limit
+# A gate that drives the leaf buffers of a whole column can leave its far
+# loads above the limit even as ICGx4 (109 ps at SS in the top's clean build
+# of commit cbb37bf), and no stronger gate of its kind exists. Such a gate
+# gets a buffer of ECO_CLOCK_GATE_BUFFER on its output, on the gate's place.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+set dbu [$block getDbUnitsPerMicron]
+set buffered_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  set slew [worst_load_slew $net]
+  if {$slew <= $clock_limit} {
+    continue
+  }
+  set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]_clock
+  lassign [$inst getLocation] x y
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(ECO_CLOCK_GATE_BUFFER) \
+    -buffer_name ${name}_buffer -net_name ${name}_net \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set buffered [$iterm getInst]
+    }
+  }
+  set load_net [[$buffered findITerm Y] getNet]
+  $load_net setSigType CLOCK
+  [[$inst findITerm GCLK] getNet] setSigType CLOCK
+  utl::info FLW 955 "[$inst getName]: [format %.1f $slew] ps at its loads, buffered by [$buffered getName],\
+    now [format %.1f [worst_load_slew $load_net]] ps"
+  incr buffered_gates
+}
+utl::info FLW 956 "$buffered_gates clock gates buffered for the clock-path transition limit"
+
 # Routing settings, as the routing stage had them
 source $::env(FASTROUTE_TCL)
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {

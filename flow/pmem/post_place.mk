@@ -72,6 +72,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # extraction.
 export ECO_SETUP_MARGIN = 10
 
+# A clock gate whose loads the timing ECO finds above 95% of the clock-path
+# transition limit gets this buffer on its output.
+export ECO_CLOCK_GATE_BUFFER = BUFx16f_ASAP7_75t_SL
+
 # Finishing
 # The banks come in from their own GDS. Their SRAMs have no layout and
 # stay empty cells, as in the bank.

@@ -43,6 +43,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # top.
 export ECO_SETUP_MARGIN = 10
 
+# A clock gate whose loads the timing ECO finds above 95% of the clock-path
+# transition limit gets this buffer on its output.
+export ECO_CLOCK_GATE_BUFFER = BUFx16f_ASAP7_75t_SL
+
 # Finishing
 # The platform has no layout for fakeram_256x64, so its cell stays empty in
 # the GDS and sign-off takes it as a black box.
