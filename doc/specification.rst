@@ -331,7 +331,7 @@ Clock tree
 
 Each tap drives the clock pins of its column's north and south banks, 27 um away on either side, and the root of the column's own tree, which reaches the column's band registers and its part of both strips. The west end counts with column 0. A clock gate whose registers lie in several columns gets a copy in each of them, with the same enable and test enable, so that no gated tree crosses a column (15 gates, 37 copies), and every gate is an ``ICGx4``. The tree builder builds the gated trees first and then the column trees, so that it balances each column's free registers against its gates with the gated trees' delay counted, and it builds nothing above the column roots.
 
-In each column the banks' registers and the top's registers must have the same mean clock arrival, at SS and at FF, within 10 ps, because a bank's outputs are captured and its inputs launched by the column's top registers. The banks' registers lie a fixed time behind their clock pin (123 ps late at SS and 74 ps early at FF, as the clock report measured them in the routed partition with its SRAM gates), so ``flow/pmem/clock_balance.tcl`` puts delay stages in front of the column root, or a strong buffer in front of the two bank pins where the column's own registers come later, one at a time until the SS and FF differences sum to less than half a stage. It then sizes the last stage for the smaller of the two corners' differences. A column still more than 4 ps off tries one fine stage in front of its root (with one more bank stage ahead of it where the banks are early) and keeps it only where it brings the column closer. A bank stage of about 42 ps alone had left a column 11.9 ps off at FF. Both levels build their trees of SLVT buffers behind ``ICGx4`` gates, so that the two sides move alike between the corners. With RVT buffers in the bank and LVT or SLVT at the top, a column balanced at SS was 20 to 35 ps apart at FF.
+In each column the banks' registers and the top's registers must have the same mean clock arrival, at SS and at FF, within 10 ps, because a bank's outputs are captured and its inputs launched by the column's top registers. The banks' registers lie a fixed time behind their clock pin (134 ps late at SS and 71 ps early at FF), so ``flow/pmem/clock_balance.tcl`` puts delay stages in front of the column root, or a strong buffer in front of the two bank pins where the column's own registers come later, one at a time until the SS and FF differences sum to less than half a stage, and then sizes the last stage. Both levels build their trees of SLVT buffers behind ``ICGx4`` gates, so that the two sides move alike between the corners. With RVT buffers in the bank and LVT or SLVT at the top, a column balanced at SS was 20 to 35 ps apart at FF.
 
 The project's clock report (``make check-clock-balance``, doc/own_checks.rst) measures the result on the routed layouts of both levels. On top run 11 with bank run 6:
 
@@ -383,8 +383,6 @@ South edge
 ~~~~~~~~~~
 
 The butterfly array uses 650 ps of each cycle on both directions, which leaves 350 ps inside PMEM. With 30 ps of setup uncertainty, 320 ps remain. On the output side the south output register (``SDFHx1``, RVT, SS) takes about 85 ps from clock to output into the pin buffer, and a ``BUFx4`` takes about 45 ps into the 4 fF port load, about 130 ps in all. About 190 ps remain for the register's clock offset from the tree's mean arrival and for the wire to the pin. On the input side the pin buffer and the setup of the south input register take about 80 ps and leave about 240 ps. No logic fits between these registers and the pins. The 1,024 crossbar bits therefore converge on the band lane registers one cycle earlier, and only register-to-pin wiring lies inside the 350 ps.
-
-The south and north input registers load in every cycle, since an enable from the pins would not fit the 350 ps. Their data are undefined at the pins while ``bf_wb_valid`` or ``fd_fill_valid`` is low, and the bench drives random words there, so behind each register the data are held at zero by the registered valid before they reach the write crossbar or the partitions' fill inputs. In the workload run this took the top's own power from 21.17 to 20.82 mW.
 
 Verification
 ------------

@@ -346,13 +346,6 @@ module pmem (
     end
   end
 
-  // South data held at zero while not valid
-  // The port's data are undefined without bf_wb_valid and change in every
-  // cycle there, which would keep the crossbar and its long lanes toggling.
-  logic [511:0] writeback_word;
-
-  assign writeback_word = writeback_data & {512{writeback_valid}};
-
   // Write crossbar
   logic [1:0]   wr_macro;
   logic [7:0]   wr_lo_valid;
@@ -366,7 +359,7 @@ module pmem (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
-    .writeback_data (writeback_word),
+    .writeback_data (writeback_data),
     .write_valid    (write_valid),
     .write_inverse  (write_inverse),
     .write_odd      (write_odd),
@@ -401,11 +394,6 @@ module pmem (
       fill_beat_data <= fd_fill_data;
     end
   end
-
-  // North data held at zero while not valid, as on the south side
-  logic [255:0] fill_word;
-
-  assign fill_word = fill_beat_data & {256{fill_beat_valid}};
 
   // Fill and drain engines
   logic [7:0]   fill_valid;
@@ -483,7 +471,7 @@ module pmem (
     .fill_valid       (fill_valid[0]),
     .fill_macro       (fill_macro),
     .fill_row         (fill_row),
-    .fill_data        (fill_word[63:0]),
+    .fill_data        (fill_beat_data[63:0]),
     .drain_valid      (drain_valid[0]),
     .drain_macro      (drain_macro),
     .drain_row        (drain_row),
@@ -523,7 +511,7 @@ module pmem (
     .fill_valid       (fill_valid[1]),
     .fill_macro       (fill_macro),
     .fill_row         (fill_row),
-    .fill_data        (fill_word[127:64]),
+    .fill_data        (fill_beat_data[127:64]),
     .drain_valid      (drain_valid[1]),
     .drain_macro      (drain_macro),
     .drain_row        (drain_row),
@@ -563,7 +551,7 @@ module pmem (
     .fill_valid       (fill_valid[2]),
     .fill_macro       (fill_macro),
     .fill_row         (fill_row),
-    .fill_data        (fill_word[191:128]),
+    .fill_data        (fill_beat_data[191:128]),
     .drain_valid      (drain_valid[2]),
     .drain_macro      (drain_macro),
     .drain_row        (drain_row),
@@ -603,7 +591,7 @@ module pmem (
     .fill_valid       (fill_valid[3]),
     .fill_macro       (fill_macro),
     .fill_row         (fill_row),
-    .fill_data        (fill_word[255:192]),
+    .fill_data        (fill_beat_data[255:192]),
     .drain_valid      (drain_valid[3]),
     .drain_macro      (drain_macro),
     .drain_row        (drain_row),
@@ -643,7 +631,7 @@ module pmem (
     .fill_valid       (fill_valid[4]),
     .fill_macro       (fill_macro),
     .fill_row         (fill_row),
-    .fill_data        (fill_word[63:0]),
+    .fill_data        (fill_beat_data[63:0]),
     .drain_valid      (drain_valid[4]),
     .drain_macro      (drain_macro),
     .drain_row        (drain_row),
@@ -683,7 +671,7 @@ module pmem (
     .fill_valid       (fill_valid[5]),
     .fill_macro       (fill_macro),
     .fill_row         (fill_row),
-    .fill_data        (fill_word[127:64]),
+    .fill_data        (fill_beat_data[127:64]),
     .drain_valid      (drain_valid[5]),
     .drain_macro      (drain_macro),
     .drain_row        (drain_row),
@@ -723,7 +711,7 @@ module pmem (
     .fill_valid       (fill_valid[6]),
     .fill_macro       (fill_macro),
     .fill_row         (fill_row),
-    .fill_data        (fill_word[191:128]),
+    .fill_data        (fill_beat_data[191:128]),
     .drain_valid      (drain_valid[6]),
     .drain_macro      (drain_macro),
     .drain_row        (drain_row),
@@ -763,7 +751,7 @@ module pmem (
     .fill_valid       (fill_valid[7]),
     .fill_macro       (fill_macro),
     .fill_row         (fill_row),
-    .fill_data        (fill_word[255:192]),
+    .fill_data        (fill_beat_data[255:192]),
     .drain_valid      (drain_valid[7]),
     .drain_macro      (drain_macro),
     .drain_row        (drain_row),
