@@ -238,3 +238,16 @@ case                          bad input                                         
 ``own_summary/unknown_key``   a row under ``model_comparison``, the key of no check                 summary fails
 ``own_summary/open``          ``model_compare`` fails and the list has its row                      ``OPEN``, status 0
 ============================  ====================================================================  ==========================
+
+``make power-selftest`` does the same for the power reports, the breakdown of sign-off's power (``scripts/power_breakdown.py``) and the leakage by corner (``scripts/leakage.tcl``), on small inputs in tests/cases/power_breakdown and tests/cases/leakage. A good case of each must pass. It takes about 20 seconds.
+
+=======================================  ===========================================================  ==========================
+case                                     bad input                                                    expected
+=======================================  ===========================================================  ==========================
+``power_breakdown/wrong_total``          instances that add up to 3.07 mW against a total of 3.50     sum miss (status 1)
+``power_breakdown/no_activity``          a sign-off folder without its workload activity              could not run (status 2)
+``power_breakdown/no_leakage_column``    a power table without its leakage column                     could not run (status 2)
+``power_breakdown/not_a_number``         a power table with ``NaN`` in one row                        could not run (status 2)
+``power_breakdown/short_row``            a power table with one row cut short                         could not run (status 2)
+``leakage/unknown_cell``                 a netlist with a cell that no library holds                  ``LEAKAGE FAIL`` (status 1)
+=======================================  ===========================================================  ==========================

@@ -7,6 +7,7 @@ import csv
 import gzip
 import itertools
 import json
+import math
 import os
 import re
 import sys
@@ -100,7 +101,12 @@ def read_instances(folder):
         if reader.fieldnames != expected:
             raise ParseError(f"{path}: columns {reader.fieldnames}, not {expected}")
         for row in reader:
-            values = [float(row[key]) for key in expected[2:]]
+            try:
+                values = [float(row[key]) for key in expected[2:]]
+            except (TypeError, ValueError):
+                raise ParseError(f"{path}: unreadable row {row}")
+            if not all(math.isfinite(value) for value in values):
+                raise ParseError(f"{path}: a figure that is not a number in row {row}")
             rows[row["instance"]] = (row["cell"], *values)
     if not rows:
         raise ParseError(f"{path}: no instances")
