@@ -54,3 +54,12 @@ pmem_bank,7,signoff-clean,46.6,0.0,10.4,0,0,2227.4,13243,clean make signoff of 7
 pmem,12,signoff-clean,61.0,0.0,5.4,0,0,4715.9,31205,clean make signoff of 7c69beb (release candidate) with --record: SIGNOFF OPEN 29 checks pass, mutants 25 of 30 open; release run FAIL on mutants alone (30 pass); 2356 hold buffers; flat +46.4/+5.5 ps
 pmem_bank,8,signoff-clean,46.6,0.0,10.3,0,0,2228.2,13251,release 1.1: clean make signoff of 7863b31 with --record: SIGNOFF PASS 28 checks; release run PASS 29; 779 hold buffers; clock-path slew 75.0 ps at worst
 pmem,13,signoff-clean,57.6,0.0,5.0,0,0,4725.0,31143,release 1.1: clean make signoff of 7863b31 with --record: SIGNOFF OPEN 29 checks pass, mutants 25 of 30 open; 2432 hold buffers; drop 1.76% VDD 1.84% VSS; 251.1 mW; flat +46.5/+5.0 ps; model comparison fails (early outputs up to 1.85 ps)
+pmem_bank,9,signoff,25.7,0.0,8.4,0,0,2221.9,12865,SRAMs behind their own clock gates and macro port registers loaded only when used (e83910c): SIGNOFF FAIL on record alone (figures of 1.1); 23.683 mW against 28.766; 997 hold buffers
+pmem,14,signoff,65.4,0.0,4.7,0,0,4808.3,31928,top RTL of 1.1 with bank run 9: SIGNOFF open on mutants (25 of 30) with levels and record failing on the bank's record; 210.64 mW against 251.10; own clock_balance failed (-11.9 ps at FF; column 3)
+pmem,15,place-power,,,,,,4832.1,32501,try 15a: input data held at zero and a root fine stage kept wherever the banks are late; power and slack checks only: top cells 20.82 mW; column 2 at -12.9 ps (SS) at the clock tree
+pmem_bank,10,signoff-clean,25.7,0.0,8.4,0,0,2221.9,12865,clean make signoff of cbb37bf with --record: SIGNOFF PASS 28 checks; the same layout as bank run 9
+pmem,16,signoff-clean,55.4,0.0,5.3,0,0,4788.3,31459,clean make signoff of cbb37bf with --record: SIGNOFF OPEN on mutants (29 pass); 210.53 mW; own clock_slew failed (109.1 ps at the read crossbar's lane gate in column 1)
+pmem_bank,11,signoff-clean,25.7,0.0,8.4,0,0,2221.9,12865,clean make signoff of 106fb7c with --record: SIGNOFF PASS 28 checks
+pmem,17,signoff-clean,55.8,0.0,4.6,0,0,4788.6,31459,clean make signoff of 106fb7c with --record: SIGNOFF FAIL on clocks (port skew 50.2 ps against 50 at u_regs.response_data[4]) with mutants open; 210.53 mW; own checks pass but the model comparison
+pmem_bank,12,signoff-clean,25.7,0.0,8.4,0,0,2221.9,12865,clean make signoff of f6596f6 with --record: SIGNOFF PASS 28 checks; 23.683 mW; 997 hold buffers
+pmem,18,signoff-clean,51.8,0.0,4.5,0,0,4725.1,31320,clean make signoff of f6596f6 with --record: SIGNOFF OPEN on mutants alone (29 pass); 210.53 mW; 2477 hold buffers; flat +24.6/+4.0 ps; own clock_balance failed (+11.1 ps at SS; column 1); model comparison fails (up to 2.09 ps)
