@@ -218,6 +218,31 @@ hold buffers, partition / top      779 / 2,432           997 / 2,477
 mutants, top                       25 of 30              25 of 30
 =================================  ====================  ====================
 
+Power by group, release 1.1 against the build of f6596f6, from ``make
+power-breakdown`` on both sign-off runs (mW; register clock pins are the
+breakdown's estimate):
+
+========================================  ===========  ===========  ===========  ===========
+group                                     bank, 1.1    bank, now    top, 1.1     top, now
+========================================  ===========  ===========  ===========  ===========
+macros, configured figure                 12.000       12.000
+macros, Liberty                           10.989       6.285
+partitions at their own run's figure                                230.125      189.465
+clock tree buffers                        0.902        0.744        2.954        3.051
+clock gates                               0.054        0.108        0.114        0.106
+register clock pins                       1.536        1.305        3.557        3.556
+registers, rest                           1.061        1.032        2.247        2.197
+combinational logic                       0.789        0.702        1.851        1.849
+repair and port buffers                   0.710        0.734        9.301        9.351
+hold buffers                              0.183        0.225        0.864        0.860
+leakage                                   0.541        0.548        0.087        0.095
+total                                     28.766       23.683       251.099      210.530
+========================================  ===========  ===========  ===========  ===========
+
+The partition's logic, clock and leakage power (all but the configured
+figure) went from 16.77 to 11.68 mW, 30% less, and the top's own from 20.97
+to 21.07 mW.
+
 Both power goals are met: 23.68 mW against at most 27.1 in the partition,
 and 210.53 mW against at most 235.6 for the whole block. The partition
 setup slack went to the negation adder's path, which the change does not
