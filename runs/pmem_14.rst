@@ -246,7 +246,16 @@ to 21.07 mW.
 Both power goals are met: 23.68 mW against at most 27.1 in the partition,
 and 210.53 mW against at most 235.6 for the whole block. The partition
 setup slack went to the negation adder's path, which the change does not
-touch. The release runs at both levels and the hand-off of release 1.2 are
+touch. The partition's release run (``signoff run signoff/pmem_bank.toml
+--release``) was made in the same checkout after ``make signoff``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS pmem_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run, the hand-off record and runs/release_1_2.rst are
 not made yet, because the clock balance fails.
 
 The clock balance is set at the clock tree on placement estimates. Column
