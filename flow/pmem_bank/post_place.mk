@@ -28,6 +28,10 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS
                                 -buf_list {$(CLOCK_TREE_CELLS)}
 export PRE_CTS_TCL            = $(FLOW_COMMON)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
+# The clock pin drives one buffer beside it, and the tree is built behind
+# it (cts.tcl), so that the view's lumped pin capacitance is what the
+# top's driver sees.
+export CLOCK_PIN_BUFFER       = BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # The margin covers the 4 to 6 ps of hold that flat timing loses inside a
