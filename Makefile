@@ -95,7 +95,7 @@ $(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha
 
 # Floorplan: die, pins, scan swap, macros, taps and grid
 $(BUILD)/%/floorplan/inputs.sha: $(BUILD)/%/synth/synth.v FORCE
-	$(call write_stamp,$< $(sdc_$*) $(macro_libs_$*) $(macro_lefs_$*) $(wildcard flow/$*/*.tcl) $(floorplan_scripts) \
+	$(call write_stamp,$< $(sdc_$*) $(macro_libs_$*) $(macro_lefs_$*) $(filter-out $(eco_level_scripts_$*),$(wildcard flow/$*/*.tcl)) $(floorplan_scripts) \
 	  $(call config_part,$*,Synthesis|Floorplan),$(call orfs_settings,$*))
 
 $(BUILD)/%/floorplan/floorplan.def: $(BUILD)/%/floorplan/inputs.sha

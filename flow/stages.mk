@@ -79,11 +79,14 @@ $(BUILD)/%/route/route.def: $(BUILD)/%/route/inputs.sha
 # Timing ECO of the routed database
 # Levels named in ECO_LEVELS pass through it on their way to finishing. It
 # reads the routed stage's own copy, so that it can be run again.
+# A level's own scripts of the ECO alone (eco_level_scripts_LEVEL) count
+# for no earlier stage.
 ECO_LEVELS := pmem_bank pmem
 eco_scripts := flow/common/eco.tcl flow/common/route_reserve.tcl
+eco_level_scripts_pmem := flow/pmem/column_trim.tcl
 $(BUILD)/%/eco/inputs.sha: $(BUILD)/%/route/route.def FORCE
 	$(call write_stamp,$(call results,$*)/5_route_routed.odb $(BUILD)/$*/route/route.spef $(sdc_$*) $(post_libs_$*) \
-	  $(eco_scripts) signoff/$*.toml $(level_scripts_$*) $(call post_part,$*,Corners|Routing),$(call post_settings,$*))
+	  $(eco_scripts) signoff/$*.toml $(level_scripts_$*) $(eco_level_scripts_$*) $(call post_part,$*,Corners|Routing),$(call post_settings,$*))
 
 # The repair times the routed layout on sign-off's own extraction of it, a
 # run of the sign-off command with that check alone, in a folder of its own.

@@ -24,6 +24,14 @@ set ::clock_tree_built 1
 set ::free_test_controls 1
 read_sdc $::env(CONSTRAINTS_SDC)
 
+# A level's own clock trim, on the extraction and ahead of any repair
+# It may only swap cells for others of the same footprint and pins, which
+# leaves the routed wires as they are: the cells are taken as unchanged
+# from here on.
+if {[info exists ::env(ECO_CLOCK_TRIM_TCL)]} {
+  source $::env(ECO_CLOCK_TRIM_TCL)
+}
+
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers

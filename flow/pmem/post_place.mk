@@ -22,9 +22,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_BUDGET_VIEWS)/pmem_bank_FF.l
 # and the column trees. A delay line per column (clock_balance.tcl) then
 # brings the top's registers onto the banks' mean arrival, which lies
 # BANK_CLOCK_LATE ps (late, at SS) and BANK_CLOCK_EARLY ps (early, at FF)
-# behind the bank pin, as the clock report measures them with the routed
-# bank in place. Both levels build their trees of SLVT buffers behind
-# ICGx4 gates, so that the two sides move alike from SS to FF.
+# behind the bank's clock pin as the top's own sessions time it, through
+# the bank's view. The figures are the clock balance check's partition
+# register means less that pin arrival, over the four columns of a top
+# run on the routed bank whose clock pin drives a buffer beside it (147.7
+# to 147.9 and 82.7 to 82.9 ps). Figures that counted from the pin's first
+# loads inside the bank, where the flat check reads it (123.0 and 73.7 ps
+# before the pin buffer), put the banks 3.8 ps early at SS and 4.9 ps late
+# at FF in the flow's sessions. Both levels build their trees of SLVT
+# buffers behind ICGx4 gates, so that the two sides move alike from SS to
+# FF.
 export CLOCK_TRUNK_CELL       = BUFx12f_ASAP7_75t_SL
 export CLOCK_ROOT_CELL        = BUFx12f_ASAP7_75t_SL
 export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_SL
@@ -35,8 +42,8 @@ export CLOCK_TRIM_CELLS       = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx5_ASAP
 export CLOCK_BANK_TRIM_CELLS  = BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL \
                                 BUFx24_ASAP7_75t_SL
 export CLOCK_BALANCE_FINE     = 4.0
-export BANK_CLOCK_LATE        = 123.0
-export BANK_CLOCK_EARLY       = 73.7
+export BANK_CLOCK_LATE        = 147.8
+export BANK_CLOCK_EARLY       = 82.8
 export CTS_MAX_SKEW           = 25
 CLOCK_TREE_CELLS              = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
                                 BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
@@ -75,6 +82,18 @@ export ECO_SETUP_MARGIN = 10
 # A clock gate whose loads the timing ECO finds above 95% of the clock-path
 # transition limit gets this buffer on its output.
 export ECO_CLOCK_GATE_BUFFER = BUFx16f_ASAP7_75t_SL
+
+# The delay lines are set on estimated wires, and routing moved the banks
+# 1 to 7 ps later against the top's registers (late at SS, early at FF) in
+# every column of top run 18. The timing ECO trims each column on sign-off's extraction by the
+# threshold flavour of its root and bank delay stages (column_trim.tcl).
+# The trim sees the late mean at SS and the early one at FF; the check's
+# early mean at SS lay 2.0 to 3.4 ps below the late one, and its late mean
+# at FF 1.1 to 2.5 ps above the early one, in the top runs on the routed
+# bank with its clock pin buffer and before it.
+export ECO_CLOCK_TRIM_TCL = $(TOP_FLOW)/column_trim.tcl
+export ECO_CLOCK_TRIM_SS_SPREAD = 3.0
+export ECO_CLOCK_TRIM_FF_SPREAD = 2.5
 
 # Finishing
 # The banks come in from their own GDS. Their SRAMs have no layout and
