@@ -13,6 +13,11 @@
 # Inputs without a buffer of their own (the scan inputs, stitched after the
 # port buffers are made) are left alone: given one here, the partition's
 # test inputs slowed it by 24 ps and the top then missed setup by 19 ps.
+# Where placement repair has put a buffer of its own for wire length
+# (max_length*) between a pin and the cells behind it, as on four of the
+# top's scan inputs, that buffer is the pin's first cell and moves too:
+# left 75 um inside, it made the top's view optimistic for hold at
+# scan_in[6] by 1.7 to 2.5 ps.
 #
 # Sourced at the placement stage, after legal placement. Each buffer moves
 # to the nearest site to its pin, is legalised with the rest, and is then
@@ -35,7 +40,7 @@ proc port_buffer_of {bterm} {
   }
   set inst [[lindex $iterms 0] getInst]
   set master [[$inst getMaster] getName]
-  if {[$bterm getIoType] ne "INPUT" || ![string match BUF* $master] || ![regexp {^input[0-9_]} [$inst getName]]} {
+  if {[$bterm getIoType] ne "INPUT" || ![string match BUF* $master] || ![regexp {^(input|max_length)[0-9_]} [$inst getName]]} {
     return ""
   }
   return $inst
