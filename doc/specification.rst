@@ -331,7 +331,7 @@ Clock tree
 
 Each tap drives the clock pins of its column's north and south banks, 27 um away on either side, and the root of the column's own tree, which reaches the column's band registers and its part of both strips. The west end counts with column 0. A clock gate whose registers lie in several columns gets a copy in each of them, with the same enable and test enable, so that no gated tree crosses a column (15 gates, 37 copies), and every gate is an ``ICGx4``. The tree builder builds the gated trees first and then the column trees, so that it balances each column's free registers against its gates with the gated trees' delay counted, and it builds nothing above the column roots.
 
-In each column the banks' registers and the top's registers must have the same mean clock arrival, at SS and at FF, within 10 ps, because a bank's outputs are captured and its inputs launched by the column's top registers. The banks' registers lie a fixed time behind their clock pin (134 ps late at SS and 71 ps early at FF), so ``flow/pmem/clock_balance.tcl`` puts delay stages in front of the column root, or a strong buffer in front of the two bank pins where the column's own registers come later, one at a time until the SS and FF differences sum to less than half a stage, and then sizes the last stage. Both levels build their trees of SLVT buffers behind ``ICGx4`` gates, so that the two sides move alike between the corners. With RVT buffers in the bank and LVT or SLVT at the top, a column balanced at SS was 20 to 35 ps apart at FF.
+In each column the banks' registers and the top's registers must have the same mean clock arrival, at SS and at FF, within 10 ps, because a bank's outputs are captured and its inputs launched by the column's top registers. The banks' registers lie a fixed time behind their clock pin as the top's sessions time it through the bank's view (147.8 ps late at SS and 82.8 ps early at FF for bank run 14, ``BANK_CLOCK_LATE`` and ``BANK_CLOCK_EARLY``), so ``flow/pmem/clock_balance.tcl`` puts delay stages in front of the column root, or a strong buffer in front of the two bank pins where the column's own registers come later, one at a time until the SS and FF differences sum to less than half a stage, and then sizes the last stage. That is done on placement estimates, and routing moved the banks 1 to 10 ps later against the top's registers. The timing ECO therefore measures each column again on sign-off's extraction of the routed top and swaps the threshold flavour of the column root, of the buffers the root drives and of the bank delay stages, one cell at a time, where that brings the column closer (``flow/pmem/column_trim.tcl``). A flavour swap keeps the cell's footprint and pins, so no wire moves. Both levels build their trees of SLVT buffers behind ``ICGx4`` gates, so that the two sides move alike between the corners. With RVT buffers in the bank and LVT or SLVT at the top, a column balanced at SS was 20 to 35 ps apart at FF.
 
 The project's clock report (``make check-clock-balance``, doc/own_checks.rst) measures the result on the routed layouts of both levels. On top run 11 with bank run 6:
 
@@ -346,7 +346,7 @@ column  bank registers, SS late    top registers, SS late     banks less top, SS
 
 The top's registers are clocked 338 to 383 ps after the pin at SS (late), against 624 to 629 ps with the tree builder's own tree in top run 10, so each picosecond of the path that two registers do not share, and its 5% OCV, is about 40% shorter. Columns 0 and 2 have their bank pins about 40 ps later than columns 1 and 3, because their column trees come out longer. ``pclk`` feeds only the west end and has its own tree.
 
-Inside the partition the tree reaches all 3,249 registers, the branches behind the clock gates included, with a skew bound of 25 ps, and puts them 134 to 146 ps behind the clock pin at SS (bank run 6, against 254 to 263 ps with RVT buffers and ICGx1 gates in bank run 5). The four SRAM gates are taken off the clock net while the tree is built and then hung on the register tree, each beside its SRAM's clock pin. Left on the net, they would get a macro tree of their own that clocks them well ahead of the registers and costs hold buffers.
+Inside the partition the clock pin drives one ``BUFx12f`` beside it, and the tree is built behind that buffer, so that the pin's capacitance in the bank's view is one buffer input and the top's driver sees the same load through the view as in the flat layout. The tree reaches all 3,249 registers, the branches behind the clock gates included, with a skew bound of 25 ps, and puts them 148 ps behind the clock pin on average at SS (bank run 14; 134 to 146 ps without the pin buffer in bank run 6, and 254 to 263 ps with RVT buffers and ICGx1 gates in bank run 5). The four SRAM gates are taken off the clock net while the tree is built and then hung on the register tree, each beside its SRAM's clock pin. Left on the net, they would get a macro tree of their own that clocks them well ahead of the registers and costs hold buffers.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
