@@ -454,4 +454,4 @@ The partition has a bench of its own ports (``tb/bank/pmem_bank_tb.sv``, tb/bank
 Status
 ~~~~~~
 
-The design is not signed off. ``python3 model/pmem_model.py check`` passes all ten of its proofs, and the gate and occupancy figures above are its results. Both Murphi models pass. In the clean ``make signoff`` of commit 7863b31 (release 1.1) the bank partition ends SIGNOFF PASS (bank run 8: setup +46.6 ps at SS, hold +10.3 ps at FF, a drop of 0.36%, 30 of 30 mutants) and the top ends SIGNOFF OPEN on its mutant score alone (top run 13: setup +57.6 ps at SS, hold +5.0 ps at FF, a drop of 1.84% from the bumps, mutants 25 of 30 against 26). Flat timing across the levels meets setup by 46.5 ps and hold by 5.0 ps with every placement within its budgets, the clock report puts each column's bank and top registers within 8.1 ps of each other, every clock pin of both levels sees 77.9 ps of slew or less, and the scan shift of every chain and the four-state run from reset pass. Figures above that rest on the typical-only SRAM model or on cell estimates are marked as estimates.
+The design is not signed off. ``python3 model/pmem_model.py check`` passes all ten of its proofs, and the gate and occupancy figures above are its results. Both Murphi models pass. In the clean ``make signoff`` of commit 60fe004 (release 1.2) the bank partition ends SIGNOFF PASS (bank run 14: setup +57.7 ps at SS, hold +8.5 ps at FF, a drop of 0.31%, 23.75 mW on the workload at TT) and the top ends SIGNOFF OPEN on its mutant score alone (top run 24: setup +76.0 ps at SS, hold +2.3 ps at FF, a drop of 1.73% from the bumps, 210.66 mW, mutants 25 of 30 against 26). Flat timing across the levels meets setup by 57.5 ps and hold by 3.1 ps with every placement within its budgets, the clock report puts each column's bank and top registers within 7.2 ps of each other, every clock pin of both levels sees 79.3 ps of slew or less, and the scan shift of every chain and the four-state run from reset pass. The partition's timing model stays optimistic by up to 1.85 ps at single outputs. Figures above that rest on the typical-only SRAM model or on cell estimates are marked as estimates.

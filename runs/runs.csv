@@ -63,3 +63,13 @@ pmem_bank,11,signoff-clean,25.7,0.0,8.4,0,0,2221.9,12865,clean make signoff of 1
 pmem,17,signoff-clean,55.8,0.0,4.6,0,0,4788.6,31459,clean make signoff of 106fb7c with --record: SIGNOFF FAIL on clocks (port skew 50.2 ps against 50 at u_regs.response_data[4]) with mutants open; 210.53 mW; own checks pass but the model comparison
 pmem_bank,12,signoff-clean,25.7,0.0,8.4,0,0,2221.9,12865,clean make signoff of f6596f6 with --record: SIGNOFF PASS 28 checks; 23.683 mW; 997 hold buffers
 pmem,18,signoff-clean,51.8,0.0,4.5,0,0,4725.1,31320,clean make signoff of f6596f6 with --record: SIGNOFF OPEN on mutants alone (29 pass); 210.53 mW; 2477 hold buffers; flat +24.6/+4.0 ps; own clock_balance failed (+11.1 ps at SS; column 1); model comparison fails (up to 2.09 ps)
+pmem,19,final,15.5,0.0,5.3,0,,4729.0,31358,"run 18's layouts to routing, then the column trim in the timing ECO with the bank figures 126.8/68.8 ps for the trim alone: own clock_balance passes at -5.2 ps (func SS early, column 2)"
+pmem,20,final,12.5,0.0,4.8,0,,4765.8,31568,"bank figures 126.8/68.8 ps at the clock tree and the trim: own clock_balance passes at -5.1 ps (func SS early, column 1); 2524 hold buffers"
+pmem_bank,13,final,23.3,0.0,9.4,0,,2237.6,13192,"tree root moved beside the clock pin after the tree: skew of a column's bank registers 36.1 -> 46.9 ps at SS; insertion 136.8 ps; 1168 hold buffers; not kept"
+pmem,21,final,7.8,0.0,5.0,0,,4724.2,31241,"top on bank run 13 with the figures of run 20: partition view's worst early output 1.46/1.34/1.17 ps at SS/TT/FF; top view scan_in[6] hold 2.56 ps"
+pmem_bank,14,final,57.5,0.0,8.5,0,,2247.1,13214,"BUFx12f beside the clock pin and the tree built behind it: skew 25.7 ps at SS; insertion 151.2 ps at SS, 99.3 ps at FF; 1049 hold buffers"
+pmem,22,final,-3.9,-3.9,6.2,0,,4736.2,31591,"top on bank run 14 with the figures of run 20: column balance off by up to +23.6 ps, which gave the figures 147.8/82.8 ps"
+pmem,23,final,18.0,0.0,3.5,0,,4775.6,31780,"figures 147.8/82.8 ps: own clock_balance fails at +10.3 ps (func FF late, column 0); partition view 1.52/1.35/1.14 ps; top view scan_in[6] hold 1.83 ps"
+pmem,24,final,19.0,0.0,2.0,0,,4675.7,30746,"wire-length buffers of the scan inputs at their pins and the trim counting the check's late-early spreads: own clock_balance passes at +7.2 ps (func FF late, column 1); partition view 1.85/1.60/1.57 ps; top view within 1 ps; 1841 hold buffers"
+pmem_bank,14,signoff-clean,57.7,0.0,8.5,0,0,2247.1,13214,"release 1.2: clean make signoff of 60fe004 with --record: SIGNOFF PASS 28 checks; release run PASS 29; 23.752 mW; 1049 hold buffers; the same layout as bank run 14"
+pmem,24,signoff-clean,76.0,0.0,2.3,0,0,4675.7,30746,"release 1.2: clean make signoff of 60fe004 with --record: SIGNOFF OPEN on mutants alone (29 pass); 210.66 mW; 1841 hold buffers; flat +57.5/+3.1 ps; own checks pass but the model comparison (partition 1.85/1.60/1.57 ps)"
