@@ -1,5 +1,5 @@
 Top runs 19 to 24, bank runs 13 and 14: column trim and the models' clock pin
-===========================================================================
+=============================================================================
 
 The clean build of f6596f6 (bank run 12, top run 18) met the power goals of
 release 1.2 but failed two of the project's own checks: the clock balance

@@ -102,14 +102,14 @@ Power by fix
 Sign-off's power on the locked workload at TT, from the sign-off runs that
 the records name.
 
-==========================================================  ================  ================
-change                                                      partition         whole block
-==========================================================  ================  ================
-release 1.1 (bank run 8, top run 13)                        28.77 mW          251.10 mW
-SRAM clock gates and port register enables (runs 9 and 14)  23.68 mW          210.64 mW
-column balance, clock gate buffer (clean build of f6596f6)  23.68 mW          210.53 mW
-clock pin buffer, column trim, scan input buffers (60fe004) 23.75 mW          210.66 mW
-==========================================================  ================  ================
+============================================================  ================  ================
+change                                                        partition         whole block
+============================================================  ================  ================
+release 1.1 (bank run 8, top run 13)                          28.77 mW          251.10 mW
+SRAM clock gates and port enables (bank run 9, top run 14)    23.68 mW          210.64 mW
+column balance, clock gate buffer (clean build of f6596f6)    23.68 mW          210.53 mW
+clock pin buffer, column trim, scan input buffers (60fe004)   23.75 mW          210.66 mW
+============================================================  ================  ================
 
 The last line costs 0.07 mW in the partition (the clock pin buffer and 52
 more hold buffers) and 0.13 mW in the block, within what layouts of the same
