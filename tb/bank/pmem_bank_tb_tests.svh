@@ -371,7 +371,65 @@
     drain_expect(2'd0, 8'd110, 64'hB110_0001_B110_0000);
     next_cycle();
 
+    complete_entry_positions();
     drain_all();
+  endtask
+
+  // A complete word that arrives in the first free cycle of its macro, while the buffer's only
+  // complete entry of that macro is written, takes an entry of its own and goes out in the next
+  // free cycle. Lone low halves of macro 0 hold the positions below, so the held word of macro
+  // 1 sits in each position in turn. In the last position the arrival finds no free entry, is
+  // lost and sets pair_overflow, and a reset ends the case.
+  task automatic complete_entry_positions();
+    logic [63:0] held_word;
+    logic [63:0] new_word;
+    logic [63:0] old_new_row;
+
+    for (int position = 0; position < pair_depth; position++) begin
+      held_word = random64();
+      new_word = random64();
+      old_new_row = memory[1][150 + position];
+      blocked_macro = 1;
+      present_write(2'd1, 1'b1, 8'(120 + position), held_word[31:0], 1'b1, 8'(120 + position), held_word[63:32]);
+      steps(3);
+      if (held != position + 1 || !model_holds(2'd1, 8'(120 + position)))
+        fail($sformatf("bench: the model should hold %0d entries, the last one row %0d of macro 1",
+                       position + 1, 120 + position));
+
+      blocked_macro = -1;
+      present_write(2'd1, 1'b1, 8'(150 + position), new_word[31:0], 1'b1, 8'(150 + position), new_word[63:32]);
+      next_cycle();
+      wait_cycles(4);
+
+      if (position < pair_depth - 1) begin
+        if (held != position || pair_overflow !== 1'b0)
+          fail($sformatf("position %0d: %0d entries held, pair_overflow %b", position, held, pair_overflow));
+        drain_expect(2'd1, 8'(120 + position), held_word);
+        next_cycle();
+        drain_expect(2'd1, 8'(150 + position), new_word);
+        next_cycle();
+        present_write(2'd0, 1'b1, 8'(160 + position), 32'hC000_0000 | 32'(position), 1'b0, 8'd0, 32'h0);
+        next_cycle();
+        wait_cycles(2);
+      end
+      else begin
+        if (pair_overflow !== 1'b1)
+          fail("pair_overflow is not set for a word that meets a full buffer");
+        drain_expect(2'd1, 8'(120 + position), held_word);
+        next_cycle();
+        drain_expect(2'd1, 8'(150 + position), old_new_row);
+        next_cycle();
+        wait_cycles(4);
+      end
+    end
+
+    rst_n = 1'b0;
+    next_cycle();
+    rst_n = 1'b1;
+    next_cycle();
+    wait_cycles(2);
+    if (pair_overflow !== 1'b0 || held != 0)
+      fail("the reset leaves pair_overflow set or entries held");
   endtask
 
   // Automorphism halves one beat early on macro 1, next to lone low halves of macro 0. Beat n
