@@ -423,7 +423,7 @@ bits     field       meaning
 others               ignored
 =======  ==========  ============================================================
 
-A command is bad when its opcode is 0 or 6 to 15, when an NTT stage has a stage field outside 1 to 12, or when an automorphism has an even g. A bad command is accepted as soon as PMEM has decoded it, without waiting for anything else. It changes no pointer, pass or transfer and sets ``ERROR.bad_command``. The stage field of a good NTT command and the g field of a fill or drain are not used.
+A command is bad when its opcode is 0 or 6 to 15, when an NTT stage has a stage field outside 1 to 12, or when an automorphism has an even g. A bad command is accepted as soon as PMEM has decoded it, without waiting for anything else. It changes no pointer, pass or transfer and sets ``ERROR.bad_command``, and from release 1.3 the first bad command after a clear of that bit is kept in ``ERROR_CMD`` (see Registers). The stage field of a good NTT command and the g field of a fill or drain are not used.
 
 Handshakes
 ----------
@@ -478,7 +478,7 @@ The core acts on a write in one ``clk`` cycle while the access is in its wait st
 Registers
 ---------
 
-Registers are 32 bits wide at byte offsets from 0. Unused bits read as 0 and ignore writes. An address other than the five below, including an unaligned one, completes with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. A write to ``STATUS`` has no effect and no error.
+Registers are 32 bits wide at byte offsets from 0. Unused bits read as 0 and ignore writes. An address other than the six below, including an unaligned one and every offset from 0x018 up, completes with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. A write to ``STATUS`` or ``ERROR_CMD`` has no effect and no error. ``ERROR_CMD`` arrives with ECO 1 in release 1.3. In release 1.2 its offset 0x014 is unmapped like 0x018.
 
 .. list-table::
    :header-rows: 1
@@ -514,6 +514,15 @@ Registers are 32 bits wide at byte offsets from 0. Unused bits read as 0 and ign
      - RW1C
      - 0
      - 0 ``bad_command``, 1 ``stray_writeback``, 2 ``layout_refused``, 3 ``pair_overflow``. Writing 1 clears a bit, and a bit that is set by an event in the cycle of its clear stays set.
+   * - 0x014
+     - ``ERROR_CMD``
+     - RO
+     - 0
+     - 31:0 bits 31:0 of the bad command that last set ``ERROR.bad_command`` from clear (release 1.3).
+
+``ERROR_CMD`` tells firmware which command went wrong. It takes bits 31:0 of a bad command in the cycle in which that command sets ``ERROR.bad_command``, provided the bit is clear at the start of that cycle or is cleared by an ``ERROR`` write in the same cycle (the bit then stays set). While the bit stays set, later bad commands leave ``ERROR_CMD`` as it is, so it always shows the first bad command since the last clear. Good commands never load it, and a clear of the bit leaves it too, so it keeps the old command until the next bad one. Bits 63:32 of the command are not kept. The core reset sets it to 0, and ``presetn`` alone leaves it. A read takes the usual 5 wait states.
+
+For example, with ``ERROR.bad_command`` clear, an automorphism of P1 with the even g = 6 arrives as ``seq_cmd`` = 0x0000_0000_0006_0013. ``ERROR`` then reads 0x1 and ``ERROR_CMD`` reads 0x0006_0013. A stage 13 sent next (0x0000_0000_0000_0D01) leaves ``ERROR_CMD`` at 0x0006_0013. After a write of 0x1 to ``ERROR``, the next bad command replaces it.
 
 A polynomial is idle when it has no compute pass running or with writes pending, no active fill or drain, and no command accepted in the current cycle. A command that waits at the port does not make its polynomial busy.
 
@@ -586,6 +595,10 @@ The outcome is fixed wherever two requests meet on one address, copy or resource
      - The running pass keeps its modulus and the next pass takes the new one. A write in the accept cycle itself leaves the old value to the pass.
    * - ``ERROR`` clear and a new event on the same bit in one cycle
      - The bit stays set.
+   * - clear of ``ERROR.bad_command`` and the cycle in which a bad command sets it
+     - The bit stays set and ``ERROR_CMD`` takes the new command (release 1.3). A bad command that sets the bit one cycle earlier is handled as if the clear had not come, and the clear then leaves the bit clear.
+   * - bad command while ``ERROR.bad_command`` is set
+     - ``ERROR_CMD`` keeps the first command (release 1.3).
    * - two writes to one row in the pairing buffer
      - They merge into one entry. A half that is already present is replaced, so the newer write wins.
    * - compute write and a read of the same row in one cycle
