@@ -14,12 +14,23 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS := 8
 export THREADS
 
+# Top that is handed off and checked
+# Release 1.3 delivers the top after ECO 1. Its layout files stand in
+# build/pmem_eco1/final, its databases under the flow variant eco1 of the
+# top's ORFS results, and its sign-off in build/signoff/pmem_eco1. The scan
+# and four-state runs read TOP_SIGNOFF as well, so it is set ahead of them.
+DELIVERED_TOP := pmem_eco1
+DELIVERED_TOP_VARIANT := eco1
+DELIVERED_TOP_DESIGN := build/eco1/design.json
+TOP_SIGNOFF ?= build/signoff/$(DELIVERED_TOP)
+
 include tools/tools.mk
 -include model/model.mk
 -include model/murphi.mk
 -include tb/bench.mk
 -include tb/bank/bench.mk
 -include tb/sim.mk
+-include eco/eco1/source.mk
 -include scripts/checks.mk
 -include scripts/cell_classes.mk
 -include scripts/power.mk
@@ -169,43 +180,65 @@ check-%: $(BUILD)/%/place/place.def
 check_lefs_pmem := --lef $(bank_views)/pmem_bank.lef
 
 # Continuous integration
-# The bench with its coverage and mutants, the bank flow through placement
-# with its checks and the equivalence proof, and the early sign-off of both
-# levels: the bank on its placed DEF, the top on its synthesized netlist
-# with the placed bank's views. The project's own checks and simulations
-# are each seen to fail on their bad inputs in tests/cases.
+# The bench with its coverage and mutants, the design and bench checks of
+# ECO 1 on its patched copy, the bank flow through placement with its checks
+# and the equivalence proof, and the early sign-off of both levels: the bank
+# on its placed DEF, the top on its synthesized netlist with the placed
+# bank's views. The project's own checks and simulations are each seen to
+# fail on their bad inputs in tests/cases.
 SIGNOFF := signoff
 ci_function = build/signoff/ci
 ci: ci-function ci-flow ci-early ci-selftest
 ci-function:
 	$(SIGNOFF) run signoff/pmem.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(ci_function)/pmem
 	$(SIGNOFF) run signoff/pmem_bank.toml -j $(THREADS) --only lock,design --out $(ci_function)/pmem_bank
+	$(MAKE) --no-print-directory eco1-source
+	$(SIGNOFF) run signoff/pmem_eco1.toml -j $(THREADS) --only lock,design,bench --out $(ci_function)/pmem_eco1
 ci-flow: check-pmem_bank equivalence
 ci-early: $(BUILD)/pmem_bank/place/place.def $(BUILD)/pmem/synth/synth.v
 	$(SIGNOFF) run signoff/pmem_bank.toml -j $(THREADS) --early build/pmem_bank/place/place.def --out $(ci_function)/pmem_bank.early
 	$(SIGNOFF) run signoff/pmem.toml -j $(THREADS) -D bank_views=build/pmem_bank/views --early build/pmem/synth/synth.v --out $(ci_function)/pmem.early
-ci-selftest: own-checks-selftest sims-selftest cell-classes-selftest one-build-selftest power-selftest
+ci-selftest: own-checks-selftest sims-selftest cell-classes-selftest one-build-selftest power-selftest runs-csv-selftest
 .PHONY: ci ci-function ci-flow ci-early ci-selftest
 
 # One build of the layouts
-# The sign-off's own build of the layouts and the hand-off, run on a stand-in
-# flow in a copy of the tree, must run every stage exactly once. The
-# self-test names the budget views as plain prerequisites of the top's stamps
-# again, which must make the check fail.
+# The sign-off's own build of the layouts, ECO 1 and the hand-off, run on a
+# stand-in flow in a copy of the tree, must run every stage exactly once. In
+# the self-test the timing ECO's stamp hashes the database that the ECO
+# rewrites in place, which must make the check fail.
 one_build := build/checks/one_build
 one_build_case := tests/cases/one_build
 one-build:
 	$(one_build_case)/check.sh $(one_build)/flow
 one-build-selftest: one-build
-	@log=$(one_build)/budget_prerequisite.log; status=0; \
-	$(one_build_case)/check.sh $(one_build)/budget_prerequisite $(one_build_case)/budget_prerequisite.sed \
+	@log=$(one_build)/eco_source.log; status=0; \
+	$(one_build_case)/check.sh $(one_build)/eco_source $(one_build_case)/eco_source.sed \
 	  > $$log 2>&1 || status=$$?; \
-	if [ $$status = 1 ] && grep -qx "FAIL one_build: clock tree of pmem ran 2 times" $$log; then \
-	  echo "budget_prerequisite: fails as expected"; \
+	if [ $$status = 1 ] && grep -qx "FAIL one_build: timing ECO of pmem ran 2 times" $$log; then \
+	  echo "eco_source: fails as expected"; \
 	else \
-	  cat $$log; echo "budget_prerequisite: status $$status, expected 1 with the top's clock tree run twice"; exit 1; \
+	  cat $$log; echo "eco_source: status $$status, expected 1 with the top's timing ECO run twice"; exit 1; \
 	fi
 .PHONY: one-build one-build-selftest
+
+# Run table
+# Every row of runs/runs.csv must parse to the header's column count. The
+# case holds a note with an unquoted comma, on which the check must fail.
+runs_csv_dir := build/checks/runs_csv
+runs_csv_check = python3 -c 'import csv, sys; rows = list(csv.reader(open(sys.argv[1], newline=""))); \
+  bad = [f"{sys.argv[1]}:{number}: {len(row)} fields, the header has {len(rows[0])}" for number, row in enumerate(rows, 1) if len(row) != len(rows[0])]; \
+  print("\n".join(bad) or f"{sys.argv[1]}: {len(rows) - 1} rows of {len(rows[0])} fields"); sys.exit(1 if bad else 0)'
+runs-csv:
+	@$(runs_csv_check) runs/runs.csv
+runs-csv-selftest: runs-csv
+	@mkdir -p $(runs_csv_dir)
+	@status=0; $(runs_csv_check) tests/cases/runs_csv/unquoted_comma.csv > $(runs_csv_dir)/unquoted_comma.log 2>&1 || status=$$?; \
+	if [ $$status = 1 ] && grep -qF 'unquoted_comma.csv:3: 13 fields' $(runs_csv_dir)/unquoted_comma.log; then \
+	  echo "unquoted_comma: fails as expected"; \
+	else \
+	  cat $(runs_csv_dir)/unquoted_comma.log; echo "unquoted_comma: status $$status, expected 1 at line 3"; exit 1; \
+	fi
+.PHONY: runs-csv runs-csv-selftest
 
 # Equivalence of the last CI netlist with the RTL
 equivalence: $(BUILD)/pmem_bank/place/place.def
@@ -235,3 +268,4 @@ clean-%:
 -include flow/stages.mk
 -include flow/handoff.mk
 -include flow/model_compare.mk
+-include eco/eco1/layout.mk

@@ -7,8 +7,9 @@ COMPARE_TIMEOUT ?= 600
 # Layouts and views
 # They are taken as they stand. These relative paths name no rule of the
 # flow, so make compares dates here but never redoes a stage for a check.
-COMPARE_TOP_NETLIST ?= build/pmem/final/final.v
-COMPARE_TOP_SPEF ?= build/pmem/final/final.spef
+# The top is the delivered one, whose views the hand-off writes.
+COMPARE_TOP_NETLIST ?= build/$(DELIVERED_TOP)/final/final.v
+COMPARE_TOP_SPEF ?= build/$(DELIVERED_TOP)/final/final.spef
 COMPARE_BANK_NETLIST ?= build/pmem_bank/final/final.v
 COMPARE_BANK_SPEF ?= build/pmem_bank/final/final.spef
 COMPARE_VIEWS ?= build/pmem_bank/final/views

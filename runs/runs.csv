@@ -18,42 +18,42 @@ pmem,6,place,93.0,0.0,-5.2,0.0913,,4744.8,29780,west end 10.8 um as drawn; SLVT 
 pmem,7,synth,-67.9,-547.2,,,,3015.3,18492,synthesis against the 92.88 x 99.36 um bank view; 15 clock gates
 pmem,7,place,71.2,0.0,-4.5,0.0929,,4726.2,29914,outline 412.128 x 273.24 um (3:2) with the 53.1% bank; channels 8.208 um; SLVT 3.3%
 pmem,7,groute,85.9,0.0,,61,,4726.2,29914,trial global route of the placed database outside the flow (no clock tree); 61 tracks over on 61 edges (at most 3) in the middle of the band; M4 24% and M7 16% used
-pmem_bank,5,cts,8.1,0.0,28.1,,,2312.5,14042,skew bound 25 ps, SRAM clock pins on the register tree, repair at slow and fast; fast-corner hold +8.6 ps
-pmem_bank,5,route,23.5,0.0,8.8,0,0,2352.5,14357,extracted, both corners (hold is the fast corner's); router violations 1374 to 0 by iteration 5; antenna 0
-pmem_bank,5,signoff,27.9,0.0,9.3,0,0,2352.5,14357,sign-off run: every layout, timing and deck check passes; coverage 85.7% of branches, mutants 14 of 30 and 11 of 20 (one bench run only)
+pmem_bank,5,cts,8.1,0.0,28.1,,,2312.5,14042,"skew bound 25 ps, SRAM clock pins on the register tree, repair at slow and fast; fast-corner hold +8.6 ps"
+pmem_bank,5,route,23.5,0.0,8.8,0,0,2352.5,14357,"extracted, both corners (hold is the fast corner's); router violations 1374 to 0 by iteration 5; antenna 0"
+pmem_bank,5,signoff,27.9,0.0,9.3,0,0,2352.5,14357,"sign-off run: every layout, timing and deck check passes; coverage 85.7% of branches, mutants 14 of 30 and 11 of 20 (one bench run only)"
 pmem,8,place,60.6,0.0,-4.6,,,4756.6,29992,placed again after the M8 and M9 straps got 1.0 um of spacing; SLVT 2.4%
 pmem,8,cts,-105.4,-372.9,6.3,,,4977.1,35754,routed bank views; skew bound 25 ps; banks on the tree by their insertion delay; repair at slow and fast (hold is the fast corner's); 14 failing ends
 pmem,8,route,-45.5,-74.6,7.1,0,0,5493.6,41600,extracted at both corners; no neighbour cures over the banks; reserve 10% on M2 M4 M6; scan pass-through into banks 3 and 7 (-45.5 and -28 ps) and three bf_wb_data lane registers (-0.9 ps at most) fail setup
-pmem_bank,5,signoff-record,27.9,0.0,9.3,0,0,2352.5,14357,sign-off with the twelve-run bench and --record: 26 checks pass (coverage 100%); mutants 20 of 30 caught, open
-pmem,8,signoff,-45.8,-74.2,4.8,0,0,5493.6,41600,sign-off FAIL: slack (scan_in[5] to u_bank3 and scan_in[9] to u_bank7), ir (3.39% fed over all M9 straps), coverage 86.5%, mutants 12 of 30, levels (bank run FAIL), record (no row); drc on 236 windows, routing, lvs, grid, power and clocks pass; 246.6 mW
+pmem_bank,5,signoff-record,27.9,0.0,9.3,0,0,2352.5,14357,"sign-off with the twelve-run bench and --record: 26 checks pass (coverage 100%); mutants 20 of 30 caught, open"
+pmem,8,signoff,-45.8,-74.2,4.8,0,0,5493.6,41600,"sign-off FAIL: slack (scan_in[5] to u_bank3 and scan_in[9] to u_bank7), ir (3.39% fed over all M9 straps), coverage 86.5%, mutants 12 of 30, levels (bank run FAIL), record (no row); drc on 236 windows, routing, lvs, grid, power and clocks pass; 246.6 mW"
 pmem,9,place,71.5,0.0,-7.1,,,4772.6,29951,scan pass-through pins in the middle of each bank column; M7 every 5.4 um and M8/M9 every 10.8 um; SLVT 1.3%
 pmem,9,cts,-12.5,-46.2,6.4,,,4930.9,35000,hold repair at FF puts buffers on fd_drain_ready and bf_wb_data port paths
 pmem,9,route,-15.2,-69.6,10.2,0,0,5355.3,39511,extracted at both corners; nine port ends fail setup behind hold buffers
-pmem,9,eco,0.9,0.0,12.1,0,0,5352.5,39864,timing ECO on the routed database: setup in functional mode at a 10 ps margin, hold with the test controls free; router violations 0
+pmem,9,eco,0.9,0.0,12.1,0,0,5352.5,39864,"timing ECO on the routed database: setup in functional mode at a 10 ps margin, hold with the test controls free; router violations 0"
 pmem,9,signoff,2.7,0.0,11.9,0,0,5352.5,39864,sign-off without bench coverage mutants gatesim: slack met; drop 2.60% VDD 2.28% VSS from the bumps at the band's south edge; drc (236 windows) lvs routing clocks pass
 pmem,9,flat,5.1,0.0,3.8,,,5352.5,39864,flat timing with bank run 5 meets setup and hold; 14 placement budgets missed (bank outputs up to 108 ps over)
 pmem,10,place,75.9,0.0,-6.1,,,4708.9,29849,M5 every 5.4 um at the top; SLVT 2.5%
 pmem,10,cts,-28.1,-63.5,-20.4,,,4949.9,35456,hold is the fast corner's
 pmem,10,route,-3.3,-29.5,0.9,0,0,5625.6,43372,extracted at both corners; global route ends without overflow
-pmem,10,eco,2.5,0.0,12.5,0,0,5747.8,44839,ECO repairs hold first, then setup, within the dont-use list; router violations 0
+pmem,10,eco,2.5,0.0,12.5,0,0,5747.8,44839,"ECO repairs hold first, then setup, within the dont-use list; router violations 0"
 pmem,10,signoff,13.5,0.0,12.4,0,0,5747.8,44839,sign-off without bench coverage mutants gatesim: every check passes; drop 1.36% VDD 1.23% VSS from the bumps; drc (236 windows) lvs routing clocks pass; 22.5 mW in the top's cells
 pmem,10,flat,-13.9,-307.9,-11.1,,,5747.8,44839,flat timing with bank run 5: the port reference moves into bank 1; 13 placement budgets missed; SLVT channels utilization and drop sum pass
 pmem_bank,5,signoff,27.9,0.0,9.3,0,0,2352.5,14357,sign-off with the current bench: 26 checks pass; mutants 20 of 30 (control 19 of 20) open; verdict OPEN
 pmem,10,signoff-record,13.5,0.0,12.4,0,0,5747.8,44839,whole sign-off with --record: 28 checks pass; drop 1.72% VDD 1.80% VSS with the banks' 28 mW each; mutants 25 of 30 and levels open; record failed on a stale pending row; 246.8 mW
 pmem,10,signoff,13.5,0.0,12.4,0,0,5747.8,44839,second whole sign-off: record passes against runs/signoff.csv; verdict OPEN (mutants and levels)
 pmem_bank,6,cts,27.9,0.0,10.0,,,2238.2,13102,SLVT clock buffers behind ICGx4 gates; insertion 134 to 146 ps at SS (254 to 263 in run 5)
-pmem_bank,6,route,19.5,0.0,8.7,0,0,2249.5,13286,extracted, both corners; router violations 0
+pmem_bank,6,route,19.5,0.0,8.7,0,0,2249.5,13286,"extracted, both corners; router violations 0"
 pmem,11,cts,-55.8,-173.2,10.0,,,4745.3,31902,own H-tree to four column taps and column delay lines; per-column modulus and reset copies; timed against the bank budget views from here on
-pmem,11,route,1.7,0.0,10.1,0,0,4866.5,33134,extracted, both corners, against the budget views; router violations 0
-pmem,11,eco,6.4,0.0,12.2,0,0,4997.0,34766,against the budget views; sign-off --only slack: setup +23.8 ps SS, hold +12.4 ps FF on the real views
-pmem,11,flat,14.8,0.0,10.5,,,4997.0,34766,flat with bank run 6: every placement within its budgets; clock balance -7.0 ps SS, -2.5 ps FF at worst
-pmem_bank,6,signoff,24.4,0.0,8.2,0,0,2249.5,13286,whole sign-off with --record: SIGNOFF PASS, 28 checks; bench of the partition's own ports, mutants 30 of 30, 28.8 mW
-pmem,11,signoff-clean,20.5,0.0,12.4,0,0,4997.0,34766,clean make signoff of f59d741 with --record: SIGNOFF OPEN, 28 checks pass, mutants 25 of 30 open; drop 1.77% VDD 1.85% VSS; 253.3 mW; flat +14.8/+10.5 ps, every budget met
-pmem_bank,6,signoff-clean,24.4,0.0,8.2,0,0,2249.5,13286,clean make signoff of f59d741 with --record: SIGNOFF PASS, 27 checks (lock not applicable outside the project folder); the release run passes too
+pmem,11,route,1.7,0.0,10.1,0,0,4866.5,33134,"extracted, both corners, against the budget views; router violations 0"
+pmem,11,eco,6.4,0.0,12.2,0,0,4997.0,34766,"against the budget views; sign-off --only slack: setup +23.8 ps SS, hold +12.4 ps FF on the real views"
+pmem,11,flat,14.8,0.0,10.5,,,4997.0,34766,"flat with bank run 6: every placement within its budgets; clock balance -7.0 ps SS, -2.5 ps FF at worst"
+pmem_bank,6,signoff,24.4,0.0,8.2,0,0,2249.5,13286,"whole sign-off with --record: SIGNOFF PASS, 28 checks; bench of the partition's own ports, mutants 30 of 30, 28.8 mW"
+pmem,11,signoff-clean,20.5,0.0,12.4,0,0,4997.0,34766,"clean make signoff of f59d741 with --record: SIGNOFF OPEN, 28 checks pass, mutants 25 of 30 open; drop 1.77% VDD 1.85% VSS; 253.3 mW; flat +14.8/+10.5 ps, every budget met"
+pmem_bank,6,signoff-clean,24.4,0.0,8.2,0,0,2249.5,13286,"clean make signoff of f59d741 with --record: SIGNOFF PASS, 27 checks (lock not applicable outside the project folder); the release run passes too"
 pmem_bank,7,signoff-clean,46.6,0.0,10.4,0,0,2227.4,13243,clean make signoff of 7c69beb (release candidate) with --record: SIGNOFF PASS 28 checks; release run PASS 29; 771 hold buffers; timing ECO on sign-off's extraction; own clock_slew check failed at its SRAM clock buffers (93.6 ps against 90)
-pmem,12,signoff-clean,61.0,0.0,5.4,0,0,4715.9,31205,clean make signoff of 7c69beb (release candidate) with --record: SIGNOFF OPEN 29 checks pass, mutants 25 of 30 open; release run FAIL on mutants alone (30 pass); 2356 hold buffers; flat +46.4/+5.5 ps
+pmem,12,signoff-clean,61.0,0.0,5.4,0,0,4715.9,31205,"clean make signoff of 7c69beb (release candidate) with --record: SIGNOFF OPEN 29 checks pass, mutants 25 of 30 open; release run FAIL on mutants alone (30 pass); 2356 hold buffers; flat +46.4/+5.5 ps"
 pmem_bank,8,signoff-clean,46.6,0.0,10.3,0,0,2228.2,13251,release 1.1: clean make signoff of 7863b31 with --record: SIGNOFF PASS 28 checks; release run PASS 29; 779 hold buffers; clock-path slew 75.0 ps at worst
-pmem,13,signoff-clean,57.6,0.0,5.0,0,0,4725.0,31143,release 1.1: clean make signoff of 7863b31 with --record: SIGNOFF OPEN 29 checks pass, mutants 25 of 30 open; 2432 hold buffers; drop 1.76% VDD 1.84% VSS; 251.1 mW; flat +46.5/+5.0 ps; model comparison fails (early outputs up to 1.85 ps)
+pmem,13,signoff-clean,57.6,0.0,5.0,0,0,4725.0,31143,"release 1.1: clean make signoff of 7863b31 with --record: SIGNOFF OPEN 29 checks pass, mutants 25 of 30 open; 2432 hold buffers; drop 1.76% VDD 1.84% VSS; 251.1 mW; flat +46.5/+5.0 ps; model comparison fails (early outputs up to 1.85 ps)"
 pmem_bank,9,signoff,25.7,0.0,8.4,0,0,2221.9,12865,SRAMs behind their own clock gates and macro port registers loaded only when used (e83910c): SIGNOFF FAIL on record alone (figures of 1.1); 23.683 mW against 28.766; 997 hold buffers
 pmem,14,signoff,65.4,0.0,4.7,0,0,4808.3,31928,top RTL of 1.1 with bank run 9: SIGNOFF open on mutants (25 of 30) with levels and record failing on the bank's record; 210.64 mW against 251.10; own clock_balance failed (-11.9 ps at FF; column 3)
 pmem,15,place-power,,,,,,4832.1,32501,try 15a: input data held at zero and a root fine stage kept wherever the banks are late; power and slack checks only: top cells 20.82 mW; column 2 at -12.9 ps (SS) at the clock tree

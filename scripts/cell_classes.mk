@@ -7,12 +7,18 @@ cell_classes_lefs := $(foreach vt,R L SL,--lef $(cell_classes_platform)/lef/asap
 cell_classes = python3 scripts/cell_classes.py
 
 # Inputs of each level
-# The layout and netlist can be given on the command line (CELL_CLASSES_DEF,
-# CELL_CLASSES_NETLIST) to read a saved run. Neither is a make prerequisite,
-# so that a report never starts the flow.
-cell_classes_inputs = --def $(or $(CELL_CLASSES_DEF),build/$(1)/final/final.def) \
-  --netlist $(or $(CELL_CLASSES_NETLIST),build/$(1)/synth/synth.v) \
-  --flow-summary $(or $(CELL_CLASSES_SUMMARY),build/$(1)/final/summary.txt) $(cell_classes_lefs)
+# The top is the delivered one. Its cells are counted against the 1.2
+# synthesis, whose cells the ECO keeps by name, so that the ECO's own cells
+# form classes of their own. The layout and netlist can be given on the
+# command line (CELL_CLASSES_DEF, CELL_CLASSES_NETLIST) to read a saved run.
+# Neither is a make prerequisite, so that a report never starts the flow.
+cell_classes_layout_pmem := $(DELIVERED_TOP)
+cell_classes_layout_pmem_bank := pmem_bank
+cell_classes_netlist_pmem := build/pmem/synth/synth.v
+cell_classes_netlist_pmem_bank := build/pmem_bank/synth/synth.v
+cell_classes_inputs = --def $(or $(CELL_CLASSES_DEF),build/$(cell_classes_layout_$(1))/final/final.def) \
+  --netlist $(or $(CELL_CLASSES_NETLIST),$(cell_classes_netlist_$(1))) \
+  --flow-summary $(or $(CELL_CLASSES_SUMMARY),build/$(cell_classes_layout_$(1))/final/summary.txt) $(cell_classes_lefs)
 cell_classes_extra_pmem := --lef $(or $(CELL_CLASSES_BANK_LEF),build/pmem_bank/final/views/pmem_bank.lef) \
   --clock clk --clock pclk
 cell_classes_extra_pmem_bank := --clock clk

@@ -411,6 +411,15 @@ def rules(graph, synthesized, levels, gated, clock_nets):
          "added, named remap<n>, a gate that takes the place of synthesized logic",
          lambda i: added(i) and named(r"remap\d+")(i) and kind(i) == "CORE"),
 
+        # ECO 1, on the routed top of release 1.2
+        ("ECO 1", "patch cells",
+         "added, named eco1_* (not eco1_hold_*), or a register or the clock gate of ERROR_CMD",
+         lambda i: added(i) and (named(r"eco1_(?!hold_).*")(i)
+                                 or named(r"(u_regs\.error_cmd|u_cmd\.peek_other)\\?\[.*|u_regs\.u_error_cmd_gate\..*")(i))),
+        ("ECO 1", "delay buffers",
+         "added, named eco1_hold_<n>, a buffer off the clock at a hold end that no threshold swap mended",
+         lambda i: added(i) and named(r"eco1_hold_\d+")(i) and is_buffer(graph.master(i)) and not drives_clock(i)),
+
         # Ports and constants
         ("ports", "port buffers",
          "added, named input<n>, output<n> or output_<port>, a buffer off the clock",

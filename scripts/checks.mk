@@ -1,6 +1,7 @@
 # The project's own sign-off checks, on the folders that sign-off writes
 
-TOP_SIGNOFF ?= build/signoff/pmem
+TOP_SIGNOFF ?= build/signoff/$(DELIVERED_TOP)
+TOP_CONFIG ?= signoff/$(DELIVERED_TOP).toml
 BANK_SIGNOFF ?= build/signoff/pmem_bank
 BANK_LEF ?= build/pmem_bank/final/views/pmem_bank.lef
 CHECK_TIMEOUT ?= 1200
@@ -10,7 +11,8 @@ checks_platform := $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 checks_sram_lib := $(checks_platform)/lib/NLDM/fakeram_256x64.lib
 checks_sram_lef := $(checks_platform)/lef/fakeram_256x64.lef
 own_check = python3 scripts/own_checks.py
-check_inputs = --top-signoff $(TOP_SIGNOFF) --block-signoff $(BANK_SIGNOFF) --platform $(checks_platform)
+check_inputs = --top-signoff $(TOP_SIGNOFF) --top-config $(TOP_CONFIG) --block-signoff $(BANK_SIGNOFF) \
+  --platform $(checks_platform)
 
 # Timing sessions run in a batch session of the layout tool on 4 threads.
 check_session = $(or $(STA_TCL),$(LAYOUT_TCL))
@@ -54,6 +56,13 @@ own_check_keys := check-flat-timing:flat_timing check-slvt:slvt_share check-chan
 simulation_keys := scan-sim-pmem_bank:scan_shift_pmem_bank scan-sim-pmem:scan_shift_pmem four-state:four_state
 compare_keys := model-compare:model_compare
 project_keys := $(foreach pair,$(own_check_keys) $(simulation_keys) $(compare_keys),$(lastword $(subst :, ,$(pair))))
+
+# The four-state run reads the delivered top's RTL and bench. Its file list is written
+# with the ECO's sources and is missing when make starts in an empty build
+# folder, so it is read when the run starts.
+four-state: $(DELIVERED_TOP_DESIGN)
+four-state: sim_rtl = $(call json_files,$(DELIVERED_TOP_DESIGN))
+four-state: sim_bench = $(dir $(DELIVERED_TOP_DESIGN))src/tb/xstate/xstate_tb.sv
 
 # Run of several own checks
 # Every check runs, and every part of it, even after a failure. The rows

@@ -1,9 +1,12 @@
 # Power breakdown of the signed-off levels
 
 # make power-breakdown LEVEL=pmem_bank takes one level, and without LEVEL
-# both. The top reads the partition's own sign-off for its figure.
+# both. The top is the delivered one, and it reads the partition's own
+# sign-off for its figure.
 LEVEL ?= pmem_bank pmem
 power_dir := build/checks/power
+power_layout_pmem := $(DELIVERED_TOP)
+power_layout_pmem_bank := pmem_bank
 power_extra_pmem := --partition pmem_bank=build/signoff/pmem_bank
 power_extra_pmem_bank :=
 
@@ -13,8 +16,8 @@ power-breakdown: $(addprefix power-breakdown-,$(LEVEL))
 
 power-breakdown-pmem power-breakdown-pmem_bank: power-breakdown-%:
 	@mkdir -p $(power_dir)
-	python3 scripts/power_breakdown.py build/signoff/$* build/$*/final/final.v \
-	  --config signoff/$*.toml $(power_extra_$*) > $(power_dir)/$*.rst.new
+	python3 scripts/power_breakdown.py build/signoff/$(power_layout_$*) build/$(power_layout_$*)/final/final.v \
+	  --config signoff/$(power_layout_$*).toml $(power_extra_$*) > $(power_dir)/$*.rst.new
 	@mv $(power_dir)/$*.rst.new $(power_dir)/$*.rst
 	@cat $(power_dir)/$*.rst
 
@@ -24,7 +27,7 @@ power-breakdown-pmem power-breakdown-pmem_bank: power-breakdown-%:
 # The figures feed the chip's power budget. The top's figure holds its eight
 # partitions, read from the partition's final netlist.
 leakage_netlists_pmem_bank := build/pmem_bank/final/final.v
-leakage_netlists_pmem := build/pmem/final/final.v build/pmem_bank/final/final.v
+leakage_netlists_pmem := build/$(DELIVERED_TOP)/final/final.v build/pmem_bank/final/final.v
 
 leakage: $(foreach level,pmem_bank pmem,$(foreach corner,SS TT,leakage-$(level)-$(corner)))
 	@cat $(foreach level,pmem_bank pmem,$(foreach corner,SS TT,$(power_dir)/leakage_$(level)_$(corner).txt))

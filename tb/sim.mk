@@ -8,6 +8,7 @@ SIM_TIMEOUT ?= 600
 PENDING_UPDATE ?= python3 scripts/pending.py
 
 sim_rtl := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+sim_bench := tb/xstate/xstate_tb.sv
 sim_sram := tb/scan/sram_stub.sv
 sim_cell_models := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 sim_cells := $(SIM_BUILD)/cells/cells.f
@@ -69,7 +70,7 @@ scan-sim-pmem: $(sim_cells)
 # $(1): RTL sources, $(2): output folder, $(3): netlist options, empty for
 # the RTL alone
 four_state = python3 tb/xstate/four_state.py --rtl $(1) --cells $(sim_cells) --sram $(sim_sram) \
-  --bench tb/xstate/xstate_tb.sv --out $(2) --timeout $(SIM_TIMEOUT) \
+  --bench $(sim_bench) --out $(2) --timeout $(SIM_TIMEOUT) \
   --simulate-rtl '$(call SIMULATE_FOUR_STATE,$(2)/rtl.f,xstate_tb,$(SIM_SEED))' $(3)
 
 four-state: $(sim_cells)

@@ -273,6 +273,40 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``+test=backpressure``                                 A drain of P0 held off for 2,000 cycles: stages of P1 run
                                                         past it, a stage of P0 waits behind it, and STATUS reads
                                                         drain busy with a command waiting. The drain then ends
+@@ -305,18 +326,19 @@
+ the count of inverting stages is odd. Each SDFH passes SI to QN inverted, and each inverter on the path
+ counts once. Every scan flop must be on exactly one chain, and no chain may mix clock domains.
+ 
+-In the clean sign-off run of commit f59d741 (bank run 6, top run 11, runs/release_1.rst):
++In the scan run of the top after ECO 1 (runs/eco1.rst):
+ 
+ =====  =======  =============  =================  ================  ========
+ chain  clock    flops shifted  flops in domain    inverting stages  output
+ =====  =======  =============  =================  ================  ========
+-0      clk      5,855          5,855              5,857             inverted
++0      clk      5,897          5,897              5,899             inverted
+ 1      pclk     83             83                 83                inverted
+-2      clk      3,249          3,249 in the bank  3,267             inverted
+-3-9    clk      3,249 each     3,249 each bank    3,265 each        inverted
++2, 6   clk      3,249 each     3,249 each bank    3,309 each        inverted
++3-5    clk      3,249 each     3,249 each bank    3,307 each        inverted
++7-9    clk      3,249 each     3,249 each bank    3,307 each        inverted
+ =====  =======  =============  =================  ================  ========
+ 
+-The partition alone gives the same 3,249 flops and 3,265 inverting stages. Chain 0 holds 100 flops more than in top run 10, the column copies of the pass modulus and the column reset registers. The ten flops of the five
++The partition alone gives the same 3,249 flops. Chain 0 holds 100 flops more than in top run 10, the column copies of the pass modulus and the column reset registers, and 42 more with ECO 1 (the ten new peek flops and ``ERROR_CMD``). The ten flops of the five
+ synchronizers (core and APB reset, core reset seen from ``pclk``, APB request and acknowledge) have no
+ scan input and are on no chain. Each run takes a few seconds.
+ 
+@@ -326,7 +348,7 @@
+ ``make four-state`` runs ``tb/xstate/xstate_tb.sv`` twice in four states, on the RTL and on the routed
+ top with the partition's netlist in its banks, each from an unknown start with no initial value in the
+ design. The resets are asserted together at the specification's minimum lengths (32 ``clk`` and 4
+-``pclk`` cycles). After 300 idle cycles, the bench reads every register, writes and reads ``MOD0``, and
++``pclk`` cycles). After 300 idle cycles, the bench reads every register up to ``ERROR_CMD`` (0x014), writes and reads ``MOD0``, and
+ runs a fill of P0, one forward stage with write-backs returned 6 cycles after each read, and a drain of
+ P0, about 2,500 ``clk`` cycles in all.
+ 
 diff -ruN a/tb/pmem_tb.sv b/tb/pmem_tb.sv
 --- a/tb/pmem_tb.sv
 +++ b/tb/pmem_tb.sv
@@ -816,3 +850,15 @@ diff -ruN a/tb/pmem_tb_tests.svh b/tb/pmem_tb_tests.svh
    // Drain held off for 2,000 cycles with a stage of the same polynomial behind it
    task automatic test_backpressure();
      int held;
+diff -ruN a/tb/xstate/xstate_tb.sv b/tb/xstate/xstate_tb.sv
+--- a/tb/xstate/xstate_tb.sv
++++ b/tb/xstate/xstate_tb.sv
+@@ -247,7 +247,7 @@
+     repeat (IDLE_CYCLES) @(negedge clk);
+ 
+     // Registers, a fill, one forward stage and a drain
+-    for (int offset = 0; offset <= 'h10; offset += 4) begin
++    for (int offset = 0; offset <= 'h14; offset += 4) begin
+       apb_access(1'b0, 12'(offset), '0);
+     end
+     apb_access(1'b1, 12'h000, MODULUS);

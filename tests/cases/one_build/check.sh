@@ -1,5 +1,5 @@
 #!/bin/sh
-# One build: make signoff-layouts on the stand-in flow runs every stage once
+# One build: make signoff-layouts on the stand-in flow runs every stage and ECO step once
 # Usage: check.sh OUT [EDIT], where EDIT is a sed script for the copy's
 # flow/stages.mk or a whole stages.mk to put in its place. OUT must lie
 # outside the working tree or in its build folder, which is not copied.
@@ -42,28 +42,32 @@ if [ $status != 0 ]; then
     exit 2
 fi
 
-# Each stage of each level exactly once
-stages="synthesis floorplan placement clock_tree routing finishing"
-expected=""
+# Each stage of each level and each step of ECO 1 exactly once
+expected=$out/expected.txt
 for level in pmem_bank pmem; do
-    for stage in $stages; do expected="$expected $stage:$level"; done
-done
-expected="$expected timing_ECO:pmem_bank timing_ECO:pmem"
+    for stage in synthesis floorplan placement "clock tree" routing "timing ECO" finishing; do
+        echo "$stage of $level"
+    done
+done > "$expected"
+cat >> "$expected" <<EOF
+synthesis of the patched RTL
+ECO 1: patch and routing
+ECO 1: timing
+ECO 1: finishing
+EOF
 failed=0
-for item in $expected; do
-    stage=$(echo "${item%%:*}" | tr _ ' ')
-    level=${item#*:}
-    runs=$(grep -cx "$stage of $level" "$out/signoff.log" || true)
+while read -r line; do
+    runs=$(grep -cxF "$line" "$out/signoff.log" || true)
     if [ "$runs" != 1 ]; then
-        echo "FAIL one_build: $stage of $level ran $runs times"
+        echo "FAIL one_build: $line ran $runs times"
         failed=1
     fi
-done
-grep -n -x -E "(clock tree|routing|timing ECO|finishing) of pmem|inputs of .* changed|make --no-print-directory .*" \
+done < "$expected"
+grep -n -x -E "(clock tree|routing|timing ECO|finishing) of pmem|ECO 1: .*|inputs of .* changed|make --no-print-directory .*" \
     "$out/signoff.log" | grep -v -- "-f $stub/flow/Makefile" > "$out/stages.txt" || true
 if [ $failed != 0 ]; then
     echo "stage lines of the run ($out/stages.txt):"
     cat "$out/stages.txt"
     exit 1
 fi
-echo "PASS one_build: $(echo $expected | wc -w) stages of make signoff-layouts, each run once"
+echo "PASS one_build: $(wc -l < "$expected") stages of make signoff-layouts, each run once"

@@ -6,8 +6,9 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 DESIGN := $(notdir $(patsubst %/orfs,%,$(WORK_HOME)))
-RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/base
-LOG_DIR ?= $(WORK_HOME)/logs/asap7/$(DESIGN)/base
+FLOW_VARIANT ?= base
+RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
+LOG_DIR ?= $(WORK_HOME)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)
 
 # Layout and view templates, written once by the check into STUB_FILES
 stub_def = cp $(STUB_FILES)/layout.def $(1)
@@ -33,6 +34,7 @@ do-cts:
 	$(call database,4_cts.odb)
 do-route:
 	$(call database,5_route.odb)
+	$(call database,5_route.sdc)
 do-finish:
 	$(call database,6_final.odb)
 do-gds: do-finish
@@ -66,10 +68,25 @@ define run_final_views
 	@$(call stub_lib,$(VIEW_DIR)/$(DESIGN)_$(VIEW_CORNER).lib,$(DESIGN)_$(VIEW_CORNER))
 	@test $(VIEW_CORNER) != SS || echo "$(DESIGN) abstract" > $(VIEW_DIR)/$(DESIGN).lef
 endef
+# The timing ECO rewrites the routed database in place, and so does its
+# stand-in, with content of its own.
 define run_eco
-	$(call database,$(ECO_RESULT_ODB))
+	@sleep 0.01
+	@echo "$(DESIGN) $(ECO_RESULT_ODB) after the ECO" > $(RESULTS)/$(ECO_RESULT_ODB)
 	@echo "[INFO DRT-0199]   Number of violations = 0."
 endef
+
+# ECO 1: its patch and routing name their databases by full path, and its
+# timing step writes into the variant's results like the timing ECO.
+define run_route
+	@mkdir -p $(dir $(ECO_NETLIST_ODB))
+	@sleep 0.01
+	@echo "$(DESIGN) ECO netlist" > $(ECO_NETLIST_ODB)
+	@echo "$(DESIGN) ECO route" > $(ECO_RESULT_ODB)
+	@for list in nets new_nets start_cells; do echo "u_stand_in" > $(ECO_DIR)/$$list.txt; done
+	@echo "[INFO DRT-0199]   Number of violations = 0."
+endef
+run_timing = $(run_eco)
 define run_handoff_sdc
 	@echo "create_clock -name clk -period 1.0 [get_ports clk]" > $(MODE_SDC_OUT)
 endef
