@@ -5,6 +5,34 @@ PMEM is the coefficient store of one NTT cluster, so the accelerator places it s
 
 The design is not signed off yet. The README's table of targets gives the status of every target with the run that measured it.
 
+ECO 1 and the new register
+--------------------------
+
+Release 1.3 hands off the top after ECO 1, which adds the read-only register ``ERROR_CMD`` at 0x014. It holds bits 31:0 of the first bad command since ``ERROR.bad_command`` was last cleared, so firmware that finds the bit set can read which command was refused (PMEM interface, Registers). An access to 0x018 or above still ends with ``apb_pslverr``. Nothing else changes at the ports: no port was added, no pin moved, and the partition and its views are release 1.2's.
+
+The ECO is made on the routed top of release 1.2 (``eco/eco1/``, runs/eco1.rst). Its figures, from sign-off's ``frozen`` check of the clean build:
+
+================================  ==============================================
+figure                            ECO 1
+================================  ==============================================
+cells added                       241: the patch's 169, 66 hold buffers, 6 delay
+                                  buffers
+cells removed, moved              0, 0
+cells resized                     267, all threshold swaps in place
+nets routed again                 417
+ports, pins, pin order, outline   unchanged
+================================  ==============================================
+
+==========================  ==================  ==================
+sign-off, top               release 1.2         release 1.3
+==========================  ==================  ==================
+setup, worst (SS)           +76.0 ps            +75.7 ps
+hold, worst (FF)            +2.3 ps             +4.6 ps
+power on the workload (TT)  210.66 mW           210.68 mW
+==========================  ==================  ==================
+
+The hold margin of the input ports rose because the ECO's timing stage mends the input ends that release 1.2 left under its 5 ps margin (runs/eco1.rst). ``build/handoff/manifest.txt`` names the ECO's final database and, on a line of its own, the release 1.2 database it started from.
+
 Hand-off files
 --------------
 
