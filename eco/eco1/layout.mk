@@ -54,7 +54,9 @@ endef
 # which must name the routed ECO's layout.
 eco1_parasitics := $(ECO1)/timing/extraction/parasitics
 ECO1_HOLD_CELL := BUFx2_ASAP7_75t_R
-$(eco1_parasitics)/SS.spef: $(ECO1)/route/route.def
+# Sign-off reads the patched copy as the configuration's design, so the
+# copy must exist before either extraction.
+$(eco1_parasitics)/SS.spef: $(ECO1)/route/route.def | $(BUILD)/eco1/design.json
 	rm -rf $(ECO1)/timing/extraction
 	@mkdir -p $(ECO1)/timing
 	$(SIGNOFF) run signoff/pmem_eco1.toml -j $(THREADS) -D routed_def=$(patsubst $(ROOT)/%,%,$(ECO1))/route/route.def --only parasitics \
@@ -83,7 +85,7 @@ $(ECO1)/final/inputs.sha: $(ECO1)/timing/timing.def FORCE
 	$(call write_stamp,$(eco1_results)/5_route.odb $(sdc_pmem) $(post_libs_pmem) $(post_scripts) \
 	  $(call post_part,pmem,Corners|Finishing),$(call post_settings,pmem))
 
-$(ECO1)/final/final.def: $(ECO1)/final/inputs.sha
+$(ECO1)/final/final.def: $(ECO1)/final/inputs.sha | $(BUILD)/eco1/design.json
 	@echo "ECO 1: finishing"
 	rm -f $(@D)/final.*
 	$(orfs_eco1) do-finish do-gds > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
