@@ -101,6 +101,22 @@ $(ECO1)/final/final.def: $(ECO1)/final/inputs.sha | $(BUILD)/eco1/design.json
 	$(call corner_report_eco1,final,6_final.odb,extracted)
 $(ECO1)/final/final.gds: $(ECO1)/final/final.def
 
+# Layout pictures of the ECO'd top: the whole top, and the west end of the
+# band where the new cells stand
+eco1_image = QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/pmem/config.mk WORK_HOME=$(BUILD)/pmem/orfs \
+  $(call orfs_settings,pmem) run RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl \
+  RUN_LOG_NAME_STEM=image_eco1_$(1) DEF_FILE=$(ECO1)/final/final.def IMAGE=$(ECO1)/final/$(1).png
+ECO1_WEST_END := 0 105 130 165
+$(ECO1)/final/layout.png: $(ECO1)/final/final.def flow/common/save_image.tcl
+	$(call eco1_image,layout) IMAGE_WIDTH=$(image_width_pmem) > $(@D)/image.log 2>&1
+$(ECO1)/final/west_end.png: $(ECO1)/final/final.def flow/common/save_image.tcl
+	$(call eco1_image,west_end) IMAGE_WIDTH=1800 IMAGE_AREA='$(ECO1_WEST_END)' IMAGE_CELLS=1 > $(@D)/image_west_end.log 2>&1
+doc/images/pmem_eco1_%.png: $(ECO1)/final/%.png
+	convert $< -colors 32 -strip PNG8:$@
+images-eco1: doc/images/pmem_eco1_layout.png doc/images/pmem_eco1_west_end.png
+.PHONY: images-eco1
+
 eco1-synth: $(ECO1)/synth/synth.v
 eco1-route: $(ECO1)/route/route.def
 eco1-timing: $(ECO1)/timing/timing.def

@@ -9,7 +9,16 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(DEF_FILE)
 
-save_image -width $::env(IMAGE_WIDTH) \
+# A window of the layout where IMAGE_AREA gives one (um: x0 y0 x1 y1),
+# with the cells alone where IMAGE_CELLS is set
+set area {}
+if {[info exists ::env(IMAGE_AREA)]} {
+  set area [list -area $::env(IMAGE_AREA)]
+}
+if {[info exists ::env(IMAGE_CELLS)]} {
+  lappend area -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+save_image -width $::env(IMAGE_WIDTH) {*}$area \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} -display_option {Misc/Instances/Pins false} \
   $::env(IMAGE)
