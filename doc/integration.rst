@@ -92,17 +92,17 @@ Clocks and port budgets
 
 ``clk`` (1.0 GHz) and ``pclk`` (100 MHz, asynchronous to ``clk``) both enter on the west edge. Every port budget in the PMEM interface counts from the mean clock arrival at PMEM's own registers, not from the clock pin. The chip's clock tree should therefore deliver the clock of each neighbour's port register at that arrival, counted from PMEM's clock pin. The hand-off constraint files name the register whose arrival is nearest the mean.
 
-The mean below is taken midway between early and late arrival over the top's registers (5,859 on ``clk``, 89 on ``pclk``), with the partitions timed by their models as at the top's sign-off. It comes from the model sessions of ``make model-compare`` in the clean ``make signoff`` of commit 60fe004 (release 1.2: top run 24, bank run 14), whose session files hold it as ``mean`` rows.
+The mean below is taken midway between early and late arrival over the top's registers (5,901 on ``clk``, 89 on ``pclk``), with the partitions timed by their models as at the top's sign-off. It comes from the model sessions of ``make model-compare`` in the clean ``make signoff`` of commit ea87ef7 (release 1.3: the top after ECO 1, bank run 14), whose session files hold it as ``mean`` rows. The 42 registers of ECO 1, behind a clock gate of their own, moved it 0.8 to 1.2 ps later than in release 1.2 (328.3, 254.8 and 215.9 ps for ``clk``).
 
 =====  ======  =================  ==================
 mode   corner  ``clk`` arrival    ``pclk`` arrival
 =====  ======  =================  ==================
-func   SS      328.3 ps           51.1 ps
-func   TT      254.8 ps           38.3 ps
-func   FF      215.9 ps           31.6 ps
-shift  SS      328.3 ps           51.1 ps
-shift  TT      254.8 ps           38.3 ps
-shift  FF      215.9 ps           31.6 ps
+func   SS      329.5 ps           51.2 ps
+func   TT      255.7 ps           38.3 ps
+func   FF      216.7 ps           31.6 ps
+shift  SS      329.5 ps           51.2 ps
+shift  TT      255.7 ps           38.3 ps
+shift  FF      216.7 ps           31.6 ps
 =====  ======  =================  ==================
 
 Inside PMEM every column's partition registers are clocked within 7.2 ps of the column's own registers (the clock report of the same run), so the same mean holds for the partitions' registers.
@@ -160,12 +160,12 @@ chain  ``scan_in``  ``scan_out``  clock     flops
 2+b    bit 2+b      bit 2+b       ``clk``   partition ``u_bank<b>``, passed through the top
 =====  ===========  ============  ========  ===============================================
 
-The scan flops are ASAP7 ``SDFH``, which have only an inverted output, so the chains invert at each flop. In top run 11, chain 0 holds 5,855 flops, chain 1 holds 83 and each bank chain 3,249 (the scan simulation of the clean sign-off run). The order of each chain comes with the routed netlists. The ten synchronizer flops are the only flops outside the chains. Each scan port has 4 ns of the 10 ns shift period outside the block.
+The scan flops are ASAP7 ``SDFH``, which have only an inverted output, so the chains invert at each flop. In the top of release 1.3, chain 0 holds 5,897 flops (5,855 before ECO 1), chain 1 holds 83 and each bank chain 3,249 (the scan simulation of the clean sign-off run of commit ea87ef7). The order of each chain comes with the routed netlists. The ten synchronizer flops are the only flops outside the chains. Each scan port has 4 ns of the 10 ns shift period outside the block.
 
 Power
 -----
 
-PMEM has one supply, ``VDD`` and ``VSS``, at 0.70 V nominal and timed at 0.63 V. The testbench's workload run (twelve forward and twelve inverse stages while the other polynomial is filled and drained, functional mode, TT) draws 210.7 mW in the top's sign-off run of the clean build of commit 60fe004 (release 1.2, top run 24), of which the eight banks take 190.0 mW (23.75 mW each in bank run 14's sign-off, from the partition bench's own workload) and the top's own cells 20.6 mW. Release 1.1 drew 251.1 mW, 28.8 mW in each bank, before each SRAM had a clock gate of its own. Each rail carries about 301 mA at 0.70 V. The sign-off counts no glitch power, and takes the SRAM's power from its model plus the 3.0 mW per macro of the specification, so these are estimates. A chip's budget takes the block sixteen times.
+PMEM has one supply, ``VDD`` and ``VSS``, at 0.70 V nominal and timed at 0.63 V. The testbench's workload run (twelve forward and twelve inverse stages while the other polynomial is filled and drained, functional mode, TT) draws 210.7 mW in the top's sign-off run of the clean build of commit ea87ef7 (release 1.3, the top after ECO 1), of which the eight banks take 190.0 mW (23.75 mW each in bank run 14's sign-off, from the partition bench's own workload) and the top's own cells 20.7 mW. ECO 1 added 0.02 mW to release 1.2's 210.66 mW. Release 1.1 drew 251.1 mW, 28.8 mW in each bank, before each SRAM had a clock gate of its own. Each rail carries about 301 mA at 0.70 V. The sign-off counts no glitch power, and takes the SRAM's power from its model plus the 3.0 mW per macro of the specification, so these are estimates. A chip's budget takes the block sixteen times.
 
 Leakage (``make leakage``, the static timer on the final netlists at the Liberty's default signal probabilities) is given below. The SRAM model has one corner, so the macros' part is the same at SS and TT.
 
@@ -174,11 +174,11 @@ level      corner  cells, mW   macros, mW   total, mW
 =========  ======  ==========  ===========  ==========
 pmem_bank  TT      0.014       0.516        0.530
 pmem_bank  SS      0.106       0.516        0.621
-pmem       TT      0.190       4.125        4.315
-pmem       SS      1.367       4.125        5.492
+pmem       TT      0.188       4.125        4.312
+pmem       SS      1.353       4.125        5.478
 =========  ======  ==========  ===========  ==========
 
-The figures are those of the clean build of commit 60fe004 (release 1.2). The top's figures hold its eight partitions. In release 1.1 they were 4.350 mW at TT and 5.712 mW at SS (runs/power_1_1.rst), and the partition's 0.535 and 0.655 mW; release 1.2 has fewer SLVT cells in the partition (4.1% against 7.5%) and fewer hold buffers at the top (1,841 against 2,432).
+The figures are those of the clean build of commit ea87ef7 (release 1.3, the top after ECO 1). The top's figures hold its eight partitions. In release 1.2 the top's were 4.315 mW at TT and 5.492 mW at SS; ECO 1's threshold swaps took more than its new cells add. In release 1.1 they were 4.350 mW at TT and 5.712 mW at SS (runs/power_1_1.rst), and the partition's 0.535 and 0.655 mW; release 1.2 has fewer SLVT cells in the partition (4.1% against 7.5%) and fewer hold buffers at the top (1,841 against 2,432).
 
 The top is fed from the bump plan in ``signoff/pmem.bumps.toml``, a 16 um bump on every fourth M9 strap of its rail, 43.2 um apart along a row and 38.7 um between rows, with the VSS array offset by half a step in both directions. Static drop is held to 2.0% at the top and 0.5% in the partition, 2.5% in all.
 
@@ -189,7 +189,7 @@ VDD   70     301 mA    4.3 mA           1.46%                0.31%              
 VSS   54     301 mA    5.6 mA           1.73%                0.28%                 2.01%
 ====  =====  ========  ===============  ===================  ====================  =====
 
-The drops are those of the clean sign-off run of commit 60fe004 (release 1.2: top run 24, bank run 14), and the sum is the project's own check. The package must give each rail at least this bump density over the block, because sign-off takes every bump as an ideal source on M9.
+The drops are those of the clean sign-off run of commit ea87ef7 (release 1.3: the top after ECO 1, bank run 14), the same as release 1.2's, and the sum is the project's own check. The package must give each rail at least this bump density over the block, because sign-off takes every bump as an ideal source on M9.
 
 Models against the flat layout
 ------------------------------
@@ -248,16 +248,16 @@ Before release 1.2 the partition's early clock-to-output arcs were up to about 2
 Results
 ~~~~~~~
 
-The table gives, for the clean ``make signoff`` of commit 60fe004 (release 1.2: bank run 14 in top run 24), the range of the flat slack less the model slack over the timed pins of each placement, and over the top's ports, in ps. A negative figure means the model promises more than the layout gives. The session files are ``build/checks/model_compare/flat_func_CORNER.rejected`` for the partition, whose sessions failed, and ``top/flat_func_CORNER.tsv`` for the top, whose sessions passed, and ``scripts/model_compare_table.py`` wrote the table from their ``compare`` rows.
+The table gives, for the clean ``make signoff`` of commit ea87ef7 (release 1.3: bank run 14 in the top after ECO 1), the range of the flat slack less the model slack over the timed pins of each placement, and over the top's ports, in ps. A negative figure means the model promises more than the layout gives. The session files are ``build/checks/model_compare/flat_func_CORNER.rejected`` for the partition, whose sessions failed, and ``top/flat_func_CORNER.tsv`` for the top, whose sessions passed, and ``scripts/model_compare_table.py`` wrote the table from their ``compare`` rows.
 
 =========  ======  ================  ===============  ===============  ===============
 placement  corner  setup             hold             output late      output early
 =========  ======  ================  ===============  ===============  ===============
-u_bank0    SS      -0.1 to +0.0      +0.0 to +0.0     +0.3 to +21.1    -0.8 to +9.5   
+u_bank0    SS      -0.1 to +0.0      +0.0 to +0.0     +0.3 to +21.0    -0.8 to +9.5   
 u_bank1    SS      -0.0 to +0.0      -0.0 to +0.0     +0.3 to +25.9    -0.8 to +9.7   
-u_bank2    SS      -0.0 to +0.1      -0.0 to +0.0     +0.4 to +27.2    -0.7 to +34.6  
+u_bank2    SS      -0.0 to +0.1      -0.0 to +0.0     +0.4 to +27.1    -0.7 to +34.6  
 u_bank3    SS      -0.0 to +0.0      -0.0 to +0.0     +0.3 to +26.5    -0.9 to +34.5  
-u_bank4    SS      -0.0 to -0.0      +0.0 to +0.1     +0.4 to +23.8    -1.9 to +8.4   
+u_bank4    SS      -0.0 to -0.0      +0.0 to +0.1     +0.4 to +23.7    -1.9 to +8.4   
 u_bank5    SS      -0.1 to +0.0      +0.0 to +0.1     +0.4 to +28.5    -0.7 to +7.1   
 u_bank6    SS      -0.0 to +0.1      -0.0 to +0.0     +0.3 to +26.2    -1.3 to +34.6  
 u_bank7    SS      -0.0 to +0.1      +0.0 to +0.0     +0.4 to +26.1    -0.8 to +34.5  
@@ -282,18 +282,18 @@ u_bank7    FF      -0.0 to +0.0      +0.0 to +0.0     -0.1 to +15.3    -0.6 to +
 top        FF      -0.1 to +0.7      -0.5 to +0.2     +0.1 to +0.7     -0.2 to +0.5   
 =========  ======  ================  ===============  ===============  ===============
 
-The comparison fails at every corner, on the partition alone. Its sessions reported 9 arcs beyond 1 ps at SS, 8 at TT and 5 at FF, all of them early clock-to-output arcs, at most 1.85 ps (``u_bank4/rd_data[14]`` at SS), 1.60 ps and 1.57 ps (``u_bank6/rd_lo_dest[2]`` at TT and FF); their cause is not confirmed (Early times at the partition's outputs). In release 1.1 they were 99, 59 and 4 arcs, at most 1.85, 1.64 and 1.12 ps, so the figure at FF is worse and the others are not. No setup or hold arc of the partition is beyond 0.1 ps. The top's own model is within 1 ps at every port at every corner, where release 1.1 had ``scan_out[8]`` 1.26 ps early at SS and the hold of ``scan_in[6]`` 1.02 and 1.11 ps optimistic at TT and FF.
+The comparison fails at every corner, on the partition alone. Its sessions reported 9 arcs beyond 1 ps at SS, 8 at TT and 5 at FF, the same arcs and figures as on the 1.2 top, all of them early clock-to-output arcs, at most 1.85 ps (``u_bank4/rd_data[14]`` at SS), 1.60 ps and 1.57 ps (``u_bank6/rd_lo_dest[2]`` at TT and FF); their cause is not confirmed (Early times at the partition's outputs). In release 1.1 they were 99, 59 and 4 arcs, at most 1.85, 1.64 and 1.12 ps, so the figure at FF is worse and the others are not. No setup or hold arc of the partition is beyond 0.1 ps. The top's own model is within 1 ps at every port at every corner, where release 1.1 had ``scan_out[8]`` 1.26 ps early at SS and the hold of ``scan_in[6]`` 1.02 and 1.11 ps optimistic at TT and FF.
 
 The flat timing check across both levels (Own sign-off checks, section Flat timing) times the whole design without the models, so the optimism above does not hide a miss there. It matters wherever a model stands in for its layout: in the top's own sign-off, and in any chip-level run through the top's model.
 
-The model sessions also check the reference pin that the hand-off constraint files name for the port budgets. Its clock arrival, midway between early and late, must lie within 5% of the period or 30 ps of the mean arrival, whichever is less, at every corner (the limit of the clock check for ASAP7 in the sign-off's timing help). In the build of 60fe004 the ``clk`` reference (``bf_rd_data[404]``) is 0.00 ps from the mean at SS, 0.54 ps at TT and 1.35 ps at FF, and the ``pclk`` reference (``u_apb.request_data[7]``) within 0.11 ps, in both modes. The self-test gives ``clk`` a ``pclk`` register as its reference, and the session fails.
+The model sessions also check the reference pin that the hand-off constraint files name for the port budgets. Its clock arrival, midway between early and late, must lie within 5% of the period or 30 ps of the mean arrival, whichever is less, at every corner (the limit of the clock check for ASAP7 in the sign-off's timing help). In the build of ea87ef7 the ``clk`` reference (``u_wr_xbar.wr_lo_data[35]``) is 0.00 ps from the mean at SS, 1.50 ps early at TT and 2.54 ps early at FF, and the ``pclk`` reference (``u_apb.request_data[8]``) within 0.12 ps, in both modes. In the build of 60fe004 (release 1.2) the ``clk`` reference was ``bf_rd_data[404]``, 1.35 ps from the mean at FF. The flat check's worst hold, at an input port, is 2.2 ps where the top's own sign-off, which takes each corner's own mean, reads 4.6 ps at the same end, and the reference's 2.54 ps at FF accounts for most of that. The self-test gives ``clk`` a ``pclk`` register as its reference, and the session fails.
 
 What was not checked
 --------------------
 
 * Both models were compared in functional mode only. The views are written from the functional constraint files, because a Liberty view holds one mode and the flow writes one view a corner, so they have no arcs of ``scan_en`` and ``test_mode``, which that mode holds at 0. The shift mode is given by its constraint files alone. The ``scan_in`` and ``scan_out`` arcs are in the models and are compared in functional mode.
 * ``bank_id``, ``scan_en`` and ``test_mode`` are constant in functional mode on both sides, and ``rd_data_valid`` drives nothing at the top, so these pins have no figure. At the top, ``scan_en`` and ``test_mode`` have none either.
-* The views of the build of 60fe004 were written by its own ``make signoff``, whose view rules list every script that the view session sources.
+* The views of the build of ea87ef7 were written by its own ``make signoff``, whose view rules list every script that the view session sources.
 * The partition model's early output optimism at single outputs is not fixed, so ``make model-compare`` fails (Results).
 * The SRAM has a typical timing view and no layout, so the GDS holds empty macros and every figure that rests on the SRAM is an estimate.
 * The reference pin of the top's hand-off constraint files is checked against the mean at every corner (above). The partition's hand-off files name a pin inside the partition, and that pin was not checked against the partition's own mean.

@@ -2,7 +2,7 @@ ECO 1: ERROR_CMD on the routed top of release 1.2
 ==================================================
 
 ECO 1 adds the read-only register ``ERROR_CMD`` at 0x014, which holds the
-first bad command since ``ERROR.bad_command`` was last clear
+first bad command since ``ERROR.bad_command`` was last cleared
 (doc/interface.rst, Registers). It is made on the routed top of release
 1.2 (commit 60fe004, top run 24) without a new port, a moved pin or a
 change to the partition. The RTL and bench change is the patch
@@ -52,7 +52,15 @@ structure and stops if the database differs. The new flops join chain 0
 ahead of the chain element nearest their middle, in nearest-neighbour
 order, which makes chain 0 5,897 flops long (5,855 before). The flops of
 ``peek_other`` take the nearest leaf of the west column's tree, and the
-gate takes the leaf nearest to it (``clkbuf_leaf_13_clock_column_0``).
+gate takes the leaf nearest to it (``clkbuf_leaf_13_clock_column_0``). The
+leaves were chosen by distance alone. Their arrival was checked afterwards:
+the clock-path slew stays at 79.3 ps at worst, the column balance at 7.2
+ps, sign-off's clock checks pass, and the timing stage repaired hold on
+every path between the new flops and the registers they talk to. The peek
+bits from ``seq_cmd``, which share that leaf, came out about 3 ps closer to
+their hold limit than in release 1.2 (``peek_opcode[3]`` at -0.8 ps before
+the timing stage), most likely from the gate's load on the leaf; the timing
+stage mended them.
 
 The goals in ``signoff/pmem_eco1.toml`` follow from the plan: at most 338
 cells added (the patch and as many again for the timing repair), at most

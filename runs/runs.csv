@@ -73,3 +73,15 @@ pmem,23,final,18.0,0.0,3.5,0,,4775.6,31780,"figures 147.8/82.8 ps: own clock_bal
 pmem,24,final,19.0,0.0,2.0,0,,4675.7,30746,"wire-length buffers of the scan inputs at their pins and the trim counting the check's late-early spreads: own clock_balance passes at +7.2 ps (func FF late, column 1); partition view 1.85/1.60/1.57 ps; top view within 1 ps; 1841 hold buffers"
 pmem_bank,14,signoff-clean,57.7,0.0,8.5,0,0,2247.1,13214,"release 1.2: clean make signoff of 60fe004 with --record: SIGNOFF PASS 28 checks; release run PASS 29; 23.752 mW; 1049 hold buffers; the same layout as bank run 14"
 pmem,24,signoff-clean,76.0,0.0,2.3,0,0,4675.7,30746,"release 1.2: clean make signoff of 60fe004 with --record: SIGNOFF OPEN on mutants alone (29 pass); 210.66 mW; 1841 hold buffers; flat +57.5/+3.1 ps; own checks pass but the model comparison (partition 1.85/1.60/1.57 ps)"
+pmem_eco1,1,route,,,,,,,,ECO 1 patch and routing script stopped at the start: the route reserve hook needs the flow's own procedures
+pmem_eco1,2,route,15.7,0.0,-49.3,0,0,4702.4,30917,"171 cells patched and routed (three decode cells built anew by a lookup fault); sign-off's extraction: 151 nets without complete parasitics, new flops named with bare bit brackets"
+pmem_eco1,3,route,15.7,0.0,-49.7,0,0,4702.2,30914,"168 cells; sign-off's extraction: 64 nets without complete parasitics, new nets named like the cells that drive them"
+pmem_eco1,4,timing,15.7,0.0,-6.1,0,0,4707.1,30978,"64 hold buffers on the new paths; threshold swaps ordered SLVT, RVT, LVT (528), but LVT is faster than RVT"
+pmem_eco1,5,timing,15.7,0.0,0.3,0,0,4707.1,30978,"swaps ordered SLVT, LVT, RVT along the buffers in front of each pin: 0 swaps, the ends looked up by a name form that the database does not hold"
+pmem_eco1,6,timing,15.7,0.0,0.3,0,0,4707.1,30978,"ends looked up by cell and pin: 0 swaps, the buffers in front of those pins RVT already"
+pmem_eco1,7,timing,15.7,0.0,3.3,0,0,4707.1,30978,"swaps along each end's worst path: 388 swaps, 6 of 261 ends short"
+pmem_eco1,8,timing,15.7,0.0,9.3,0,0,4866.0,33073,"hold repair with the start nets free for the 6 short ends: 2095 hold buffers, not kept"
+pmem_eco1,9,final,19.0,0.0,4.9,0,0,4707.5,30984,"a delay buffer at each short end; sign-off: equivalence fails on the 32 response_data bits (new read term not held in reset), electrical on 33 pins (374.7 ps at the reset gates)"
+pmem_eco1,10,final,18.8,0.0,4.8,0,0,4707.9,30987,"read select with the reset (NAND3) and two reset inverters: 169 patch cells, 72 from timing (66 hold, 6 delay buffers, 399 swaps); sign-off's layout checks all pass (setup +75.7 ps, hold +4.6 ps, 210.68 mW); the layout of release 1.3"
+pmem_bank,14,signoff-clean,57.7,0.0,8.5,0,0,2247.1,13214,"release 1.3: clean make signoff of ea87ef7 with --record: SIGNOFF PASS 28 checks; release run PASS 29; 23.752 mW; the database of release 1.2 (same checksum); mutants 30 of 30, control 19 of 20 with the new pairing case"
+pmem_eco1,10,signoff-clean,75.7,0.0,4.6,0,0,4707.9,30987,"release 1.3: clean make signoff of ea87ef7 with --record: SIGNOFF OPEN on mutants alone (31 pass, frozen and equivalence among them); 210.68 mW; 1907 hold buffers; flat +57.5/+2.2 ps; own checks pass but the model comparison (partition 1.85/1.60/1.57 ps)"

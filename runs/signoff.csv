@@ -28,3 +28,19 @@ pmem_bank,setup_slack_ns,0.057653
 pmem_bank,synth_cells,10416
 pmem_bank,timed_endpoints,14080
 pmem_bank,wire_length_um,117799
+pmem_eco1,bench_ntt_cycles,3072
+pmem_eco1,bench_read_latency,8
+pmem_eco1,bench_read_latency_spread,0
+pmem_eco1,cell_area_um2,4707.88
+pmem_eco1,core_area_um2,111485
+pmem_eco1,die_area_um2,112610
+pmem_eco1,excepted_endpoints,600
+pmem_eco1,exceptions,16
+pmem_eco1,hold_slack_ns,0.004566
+pmem_eco1,max_delays_ns,1
+pmem_eco1,period_ns,1
+pmem_eco1,power_mw,210.68
+pmem_eco1,setup_slack_ns,0.075742
+pmem_eco1,synth_cells,18809
+pmem_eco1,timed_endpoints,29534
+pmem_eco1,wire_length_um,675558
