@@ -38,7 +38,7 @@ Hand-off files
 
 ``make handoff`` builds both levels up to date and collects their files in ``build/handoff/``, one folder per level. ``make handoff-routed`` collects them from the routed databases as they stand and redoes no stage. The hand-off itself writes the top's timing models, both levels' constraint files, the pin order and the bank mapping, each from the level's final database or the reference model. Everything else is copied from what the flow wrote for the level. Layouts, views and netlists are never committed.
 
-``build/handoff/manifest.txt`` lists every file with its SHA-256, the commit and the source files changed since, and for each level the run that made its layout, the date of its final database and that database's checksum. The run is the row of ``runs/runs.csv`` that has the layout's cell count and cell area. A layout that is not recorded yet is marked so, or it is named on the command line (``make handoff RUN_pmem=11``). The manifest is written only when every copy still equals its source, every view and constraint file is newer than its database, the bank's database and GDS are older than the top's, and no constraint file calls the sign-off helper. ``sha256sum -c manifest.txt`` in that folder checks the files.
+``build/handoff/manifest.txt`` lists every file with its SHA-256, the commit and the source files changed since, and for each level the run that made its layout, the date of its final database and that database's checksum. The run is the row of ``runs/runs.csv`` that has the layout's cell count and cell area. The top's row is one of ECO 1's (level ``pmem_eco1``), and a line of its own names the release 1.2 database the ECO started from. A layout that is not recorded yet is marked so, or it is named on the command line (``make handoff RUN_pmem_eco1=10``). The manifest is written only when every copy still equals its source, every view and constraint file is newer than its database, the bank's database and GDS and the ECO's start are older than the top's, and no constraint file calls the sign-off helper. ``sha256sum -c manifest.txt`` in that folder checks the files.
 
 .. list-table::
    :header-rows: 1
