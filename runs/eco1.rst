@@ -197,15 +197,18 @@ Result
 
 Try 10 is the ECO of release 1.3. Its sign-off on the final stage (``signoff
 run signoff/pmem_eco1.toml --only`` with the checks of try 10, 34 minutes
-on 8 threads) printed, for the frozen table:
+on 8 threads) printed these lines among its 19 passes:
 
 .. code-block:: text
 
    PASS  frozen       5 of 5 items passed, 137 s
-   ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes, placement 0 changes
-   cells_added 241, cells_removed 0, cells_resized 267, cells_moved 0, nets_rerouted 417
    PASS  equiv        6 of 6 items passed, 160 s
    PASS  drc          3 of 3 items passed, 2050 s
+
+Its report gives the frozen check's items as 0 changes each (ports, pins,
+pin_order, outline, placement) and its figures as cells_added 241,
+cells_removed 0, cells_resized 267, cells_moved 0 and nets_rerouted 417.
+The clean build's sign-off gave the same.
 
 The resized cells are the threshold swaps (267 cells; 399 swaps, some cells
 going SLVT to LVT to RVT). The 241 added cells are the patch's 169, 66 hold
