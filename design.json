@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=automorphism",
       "+test=latency",
-      "+test=errors",
+      "+test=errors,error_cmd",
       "+test=backpressure",
       "+test=ordering",
       "+test=resets",

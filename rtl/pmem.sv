@@ -86,6 +86,7 @@ module pmem (
   logic [1:0]  layout;
   logic [3:0]  status;
   logic        bad_command;
+  logic [31:0] peek_word;
   logic        stray_writeback;
   logic        layout_refused;
   logic [7:0]  bank_pair_overflow;
@@ -129,6 +130,7 @@ module pmem (
     .layout          (layout),
     .status          (status),
     .bad_command     (bad_command),
+    .peek_word       (peek_word),
     .stray_writeback (stray_writeback),
     .layout_refused  (layout_refused),
     .pair_overflow   (bank_pair_overflow)
@@ -173,6 +175,7 @@ module pmem (
     .layout_data       (layout_data),
     .layout            (layout),
     .bad_command       (bad_command),
+    .peek_word         (peek_word),
     .layout_refused    (layout_refused),
     .status            (status),
     .pass_start        (pass_start),

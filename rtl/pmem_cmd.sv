@@ -15,6 +15,7 @@ module pmem_cmd (
   input  logic [1:0]  layout_data,
   output logic [1:0]  layout,
   output logic        bad_command,
+  output logic [31:0] peek_word,
   output logic        layout_refused,
   output logic [3:0]  status,
   output logic        pass_start,
@@ -56,6 +57,7 @@ module pmem_cmd (
   logic        peek_poly;
   logic [3:0]  peek_stage;
   logic [12:0] peek_galois;
+  logic [9:0]  peek_other;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -64,6 +66,7 @@ module pmem_cmd (
       peek_poly <= 1'b0;
       peek_stage <= '0;
       peek_galois <= '0;
+      peek_other <= '0;
     end
     else begin
       peek_valid <= seq_valid && !ready_q;
@@ -71,8 +74,12 @@ module pmem_cmd (
       peek_poly <= seq_cmd[4];
       peek_stage <= seq_cmd[11:8];
       peek_galois <= seq_cmd[28:16];
+      peek_other <= {seq_cmd[31:29], seq_cmd[15:12], seq_cmd[7:5]};
     end
   end
+
+  // Low command word for ERROR_CMD
+  assign peek_word = {peek_other[9:7], peek_galois, peek_other[6:3], peek_stage, peek_other[2:0], peek_poly, peek_opcode};
 
   // Decode
   logic stage_ok;

@@ -21,6 +21,7 @@ package pmem_pkg;
   localparam logic [11:0] ADDR_LAYOUT = 12'h008;
   localparam logic [11:0] ADDR_STATUS = 12'h00C;
   localparam logic [11:0] ADDR_ERROR  = 12'h010;
+  localparam logic [11:0] ADDR_ERROR_CMD = 12'h014;
 
   // Error bits
   localparam int ERR_BAD_COMMAND     = 0;

@@ -20,6 +20,7 @@ module pmem_regs (
   input  logic [1:0]  layout,
   input  logic [3:0]  status,
   input  logic        bad_command,
+  input  logic [31:0] peek_word,
   input  logic        stray_writeback,
   input  logic        layout_refused,
   input  logic [7:0]  pair_overflow
@@ -57,6 +58,7 @@ module pmem_regs (
   logic select_layout;
   logic select_status;
   logic select_error;
+  logic select_error_cmd;
   logic mapped;
 
   assign select_modulus0 = request_address == ADDR_MOD0;
@@ -64,7 +66,8 @@ module pmem_regs (
   assign select_layout = request_address == ADDR_LAYOUT;
   assign select_status = request_address == ADDR_STATUS;
   assign select_error = request_address == ADDR_ERROR;
-  assign mapped = select_modulus0 || select_modulus1 || select_layout || select_status || select_error;
+  assign select_error_cmd = request_address == ADDR_ERROR_CMD;
+  assign mapped = select_modulus0 || select_modulus1 || select_layout || select_status || select_error || select_error_cmd;
 
   // Moduli
   logic modulus0_clk;
@@ -133,6 +136,32 @@ module pmem_regs (
     end
   end
 
+  // First bad command since the last clear
+  // A command accepted at edge T is still the peek sample in the next cycle, in which bad_command
+  // is high, so the register loads it at the same edge that sets the sticky bit.
+  logic        error_cmd_load;
+  logic        error_cmd_clk;
+  logic [31:0] error_cmd;
+
+  assign error_cmd_load = bad_command && (!error_q[ERR_BAD_COMMAND] || error_clear[ERR_BAD_COMMAND]);
+
+  pmem_clock_gate u_error_cmd_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (error_cmd_load),
+    .test_mode (test_mode),
+    .gclk      (error_cmd_clk)
+  );
+
+  always_ff @(posedge error_cmd_clk) begin
+    if (!rst_n) begin
+      error_cmd <= '0;
+    end
+    else begin
+      error_cmd <= peek_word;
+    end
+  end
+
   // Response
   logic [31:0] read_value;
   logic        response_clk;
@@ -154,6 +183,9 @@ module pmem_regs (
       end
       if (select_error) begin
         read_value[3:0] = error_q;
+      end
+      if (select_error_cmd) begin
+        read_value = error_cmd;
       end
     end
   end

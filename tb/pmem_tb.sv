@@ -9,6 +9,7 @@ module pmem_tb;
   import pmem_tb_pkg::*;
 
   // Run options
+  string test_names = "workload";
   string test_name = "workload";
   int seed = 1;
   int bf_latency = 6;
@@ -158,6 +159,7 @@ module pmem_tb;
   int current [2];
   coeff_t modulus [2];
   bit [3:0] error_expect = '0;
+  logic [31:0] error_cmd_expect = '0;
 
   // Command port
   typedef struct packed {
@@ -402,8 +404,12 @@ module pmem_tb;
       start_fill(command, poly);
     else if (op == OP_DRAIN)
       start_drain(command, poly);
-    else
+    else begin
+      // ERROR_CMD keeps the first bad command after bad_command was clear
+      if (!error_expect[ERR_BAD_COMMAND])
+        error_cmd_expect = command.word[31:0];
       error_expect[ERR_BAD_COMMAND] = 1'b1;
+    end
   endfunction
 
   // Core reset: the design forgets every transfer, the butterfly model keeps running
@@ -429,6 +435,7 @@ module pmem_tb;
       modulus[poly] = 0;
     end
     error_expect = '0;
+    error_cmd_expect = '0;
   endfunction
 
   // Read port and butterfly model
@@ -1031,6 +1038,10 @@ module pmem_tb;
     apb_expect(REG_ERROR, {28'd0, error_expect}, {"ERROR after ", when});
   endtask
 
+  task automatic check_error_cmd(input string when);
+    apb_expect(REG_ERROR_CMD, error_cmd_expect, {"ERROR_CMD after ", when});
+  endtask
+
   task automatic check_layout(input string when);
     apb_expect(REG_LAYOUT, {30'd0, current[1][0], current[0][0]}, {"LAYOUT after ", when});
   endtask
@@ -1150,84 +1161,115 @@ module pmem_tb;
   `include "pmem_tb_tests.svh"
 
   // Each test runs in a process of its own, which keeps the generated functions small
-  bit test_started = 1'b0;
+  event test_go;
   bit test_finished = 1'b0;
 
-  initial begin
-    wait (test_started);
-    if (test_name == "workload") begin
-      test_workload();
-      test_finished = 1'b1;
+  initial
+    forever begin
+      @(test_go);
+      if (test_name == "workload") begin
+        test_workload();
+        test_finished = 1'b1;
+      end
     end
-  end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "automorphism") begin
-      test_automorphism();
-      test_finished = 1'b1;
+  initial
+    forever begin
+      @(test_go);
+      if (test_name == "automorphism") begin
+        test_automorphism();
+        test_finished = 1'b1;
+      end
     end
-  end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "latency") begin
-      test_latency();
-      test_finished = 1'b1;
+  initial
+    forever begin
+      @(test_go);
+      if (test_name == "latency") begin
+        test_latency();
+        test_finished = 1'b1;
+      end
     end
-  end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "errors") begin
-      test_errors();
-      test_finished = 1'b1;
+  initial
+    forever begin
+      @(test_go);
+      if (test_name == "errors") begin
+        test_errors();
+        test_finished = 1'b1;
+      end
     end
-  end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "backpressure") begin
-      test_backpressure();
-      test_finished = 1'b1;
+  initial
+    forever begin
+      @(test_go);
+      if (test_name == "backpressure") begin
+        test_backpressure();
+        test_finished = 1'b1;
+      end
     end
-  end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "ordering") begin
-      test_ordering();
-      test_finished = 1'b1;
+  initial
+    forever begin
+      @(test_go);
+      if (test_name == "ordering") begin
+        test_ordering();
+        test_finished = 1'b1;
+      end
     end
-  end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "resets") begin
-      test_resets();
-      test_finished = 1'b1;
+  initial
+    forever begin
+      @(test_go);
+      if (test_name == "resets") begin
+        test_resets();
+        test_finished = 1'b1;
+      end
     end
-  end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "reset_ntt") begin
-      test_reset_ntt();
-      test_finished = 1'b1;
+  initial
+    forever begin
+      @(test_go);
+      if (test_name == "reset_ntt") begin
+        test_reset_ntt();
+        test_finished = 1'b1;
+      end
     end
-  end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "reset_sweep") begin
-      test_reset_sweep();
-      test_finished = 1'b1;
+  initial
+    forever begin
+      @(test_go);
+      if (test_name == "reset_sweep") begin
+        test_reset_sweep();
+        test_finished = 1'b1;
+      end
     end
-  end
+
+  initial
+    forever begin
+      @(test_go);
+      if (test_name == "error_cmd") begin
+        test_error_cmd();
+        test_finished = 1'b1;
+      end
+    end
+
+  // +test= names one test, or several separated by commas, which then run in turn
+  string test_queue [$];
+
+  function automatic void split_test_names();
+    int start;
+    start = 0;
+    for (int i = 0; i <= test_names.len(); i++)
+      if (i == test_names.len() || test_names[i] == ",") begin
+        test_queue.push_back(test_names.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
 
   // Run selection
   initial begin
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_names));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("bf_latency=%d", bf_latency));
     void'($value$plusargs("pair_depth=%d", pair_depth));
@@ -1243,25 +1285,30 @@ module pmem_tb;
       end
     for (int ring = 0; ring < RING; ring++)
       probe_active[ring] = 1'b0;
-    note($sformatf("test %s, seed %0d, butterfly latency %0d", test_name, seed, bf_latency));
+    note($sformatf("test %s, seed %0d, butterfly latency %0d", test_names, seed, bf_latency));
 
     start_run();
-    if (!(test_name inside {"workload", "automorphism", "latency", "errors", "backpressure", "ordering", "resets",
-                            "reset_ntt", "reset_sweep"}))
-      fail($sformatf("no test named %s", test_name));
-    else begin
-      test_started = 1'b1;
-      wait (test_finished);
-    end
+    split_test_names();
+    foreach (test_queue[i])
+      if (!(test_queue[i] inside {"workload", "automorphism", "latency", "errors", "backpressure", "ordering", "resets",
+                                  "reset_ntt", "reset_sweep", "error_cmd"}))
+        fail($sformatf("no test named %s", test_queue[i]));
+    if (errors == 0)
+      foreach (test_queue[i]) begin
+        test_name = test_queue[i];
+        test_finished = 1'b0;
+        -> test_go;
+        wait (test_finished);
+      end
 
     clock_cycles(20);
     if (writeback_queue.size() != 0 || stray_count != 0)
       fail("butterfly model still holds write-backs at the end");
     if (errors == 0) begin
-      $display("cycle %0d: test %s done", cycle, test_name);
+      $display("cycle %0d: test %s done", cycle, test_names);
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+      $display("BENCH FAIL %0d errors in test %s", errors, test_names);
     end
     $finish;
   end

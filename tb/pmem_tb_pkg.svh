@@ -27,6 +27,7 @@ package pmem_tb_pkg;
   localparam logic [11:0] REG_LAYOUT = 12'h008;
   localparam logic [11:0] REG_STATUS = 12'h00C;
   localparam logic [11:0] REG_ERROR = 12'h010;
+  localparam logic [11:0] REG_ERROR_CMD = 12'h014;
 
   // ERROR and STATUS bits
   localparam int ERR_BAD_COMMAND = 0;

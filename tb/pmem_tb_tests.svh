@@ -517,6 +517,7 @@
                        accepted_at[tag] - presented_at[tag]));
       clock_cycles(20);
       check_error($sformatf("bad command %016h", word));
+      apb_expect(REG_ERROR_CMD, word[31:0], $sformatf("ERROR_CMD after bad command %016h", word));
       clear_error(4'b0001);
       check_error("clearing bad_command");
       check_layout($sformatf("bad command %016h", word));
@@ -691,13 +692,13 @@
     apb_write(REG_MOD0, 32'h0);
     apb_expect(REG_MOD0, 32'h0, "MOD0 zero");
     program_moduli();
-    for (int address = 12'h014; address < 12'h040; address += 4) begin
+    for (int address = 12'h018; address < 12'h040; address += 4) begin
       apb_read(address[11:0], rdata, 1'b1);
     end
     apb_read(12'h100, rdata, 1'b1);
     apb_read(12'h800, rdata, 1'b1);
     apb_read(12'hFFC, rdata, 1'b1);
-    apb_write(12'h014, 32'hFFFF_FFFF, 1'b1);
+    apb_write(12'h018, 32'hFFFF_FFFF, 1'b1);
     apb_write(12'h400, 32'hFFFF_FFFF, 1'b1);
     apb_write(12'hFF0, 32'hFFFF_FFFF, 1'b1);
 
@@ -706,15 +707,15 @@
     void'(send(command_word(4'd11, 0)));
     wait_quiet();
     error_expect[ERR_BAD_COMMAND] = 1'b1;
-    for (int offset = 1; offset < 20; offset++)
+    for (int offset = 1; offset < 24; offset++)
       if (offset % 4 != 0) begin
         apb_read(offset[11:0], rdata, 1'b1);
         apb_write(offset[11:0], 32'hFFFF_FFFF, 1'b1);
       end
     for (int address_bit = 2; address_bit < 12; address_bit++)
-      for (int offset = 0; offset <= 16; offset += 4) begin
+      for (int offset = 0; offset <= 20; offset += 4) begin
         address = offset[11:0] | 12'(1 << address_bit);
-        if (address <= 12'h010)
+        if (address <= 12'h014)
           continue;
         apb_read(address, rdata, 1'b1);
         apb_write(address, 32'hFFFF_FFFF, 1'b1);
@@ -788,6 +789,220 @@
     void'(drain(1));
     wait_quiet();
     check_error("a stage after the extra write-backs");
+  endtask
+
+  // A bad command of kind 0 to 15 (opcode 0, opcodes 6 to 15, stages 0 and 13 of both NTT opcodes, even g),
+  // with every other bit random
+  function automatic logic [63:0] bad_command_word(input int kind);
+    logic [63:0] word;
+    word = {random32(), random32()};
+    case (kind)
+      0: word[3:0] = 4'd0;
+      11: begin
+        word[3:0] = OP_FORWARD;
+        word[11:8] = 4'd0;
+      end
+      12: begin
+        word[3:0] = OP_INVERSE;
+        word[11:8] = 4'd13;
+      end
+      13: begin
+        word[3:0] = OP_FORWARD;
+        word[11:8] = 4'd13;
+      end
+      14: begin
+        word[3:0] = OP_INVERSE;
+        word[11:8] = 4'd0;
+      end
+      15: begin
+        word[3:0] = OP_AUTO;
+        word[16] = 1'b0;
+      end
+      default: word[3:0] = 4'(kind + 5);
+    endcase
+    return word;
+  endfunction
+
+  // A good command with random bits wherever the opcode allows them
+  function automatic logic [63:0] good_command_word(input logic [3:0] op, input int poly);
+    logic [63:0] word;
+    word = {random32(), random32()};
+    word[3:0] = op;
+    word[4] = poly[0];
+    if (op == OP_FORWARD || op == OP_INVERSE)
+      word[11:8] = 4'(1 + random_below(12));
+    if (op == OP_AUTO)
+      word[16] = 1'b1;
+    return word;
+  endfunction
+
+  // A bad command sent offset cycles after the pclk edge from which ERROR.bad_command is cleared, with the
+  // bit set before. The new command must be in ERROR_CMD exactly when the bit is still set afterwards.
+  task automatic clear_race(input int offset, output bit kept);
+    logic [63:0] word;
+    logic [31:0] old;
+    logic [31:0] data;
+    logic [31:0] value;
+    int tag;
+    if (!error_expect[ERR_BAD_COMMAND]) begin
+      tag = send(bad_command_word(random_below(16)));
+      wait_accepted(tag, 100);
+      clock_cycles(4);
+    end
+    old = error_cmd_expect;
+    word = bad_command_word(random_below(16));
+    @(negedge pclk);
+    fork
+      apb_write(REG_ERROR, 32'h1);
+      begin
+        clock_cycles(offset);
+        tag = send(word);
+      end
+    join
+    wait_accepted(tag, 100);
+    clock_cycles(4);
+    apb_read(REG_ERROR, data);
+    apb_read(REG_ERROR_CMD, value);
+    kept = data[ERR_BAD_COMMAND];
+    if (data[31:1] !== '0 || kept && value !== word[31:0] || !kept && value !== old)
+      fail($sformatf("a bad command %0d cycles into a clear: ERROR %08h, ERROR_CMD %08h, old %08h, new %08h",
+                     offset, data, value, old, word[31:0]));
+    error_expect[ERR_BAD_COMMAND] = kept;
+    error_cmd_expect = kept ? word[31:0] : old;
+  endtask
+
+  // ERROR_CMD: the first bad command after a clear, in every kind, against clears, good commands, both
+  // resets and its neighbours in the register map
+  task automatic test_error_cmd();
+    logic [63:0] word;
+    logic [31:0] rdata;
+    logic [11:0] beyond [$];
+    int tag;
+    int low;
+    int high;
+    bit kept;
+
+    program_moduli();
+    void'(fill_random(0));
+    void'(fill_random(1));
+    wait_quiet();
+    clear_error(4'b1111);
+    check_error("setup");
+    check_error_cmd("setup");
+
+    // Every kind of bad command is captured whole, a second one leaves it, a clear keeps it, and the next
+    // kind is captured after the clear
+    for (int kind = 0; kind < 16; kind++) begin
+      word = bad_command_word(kind);
+      tag = send(word);
+      wait_accepted(tag, 100);
+      tag = send(bad_command_word(random_below(16)));
+      wait_accepted(tag, 100);
+      clock_cycles(4);
+      check_error($sformatf("two bad commands, the first %016h", word));
+      apb_expect(REG_ERROR_CMD, word[31:0], $sformatf("ERROR_CMD after bad commands %016h and one more", word));
+      clear_error(4'b0001);
+      if (kind == 0) begin
+        check_error("a clear of bad_command");
+        apb_expect(REG_ERROR_CMD, word[31:0], "ERROR_CMD after a clear of bad_command");
+      end
+    end
+
+    // Good commands of every opcode, with random unused bits, leave it while bad_command is clear
+    void'(send(good_command_word(OP_FORWARD, 0)));
+    void'(send(good_command_word(OP_INVERSE, 0)));
+    void'(send(good_command_word(OP_AUTO, 0)));
+    void'(fill_random(1));
+    command_queue[$].word = good_command_word(OP_FILL, 1);
+    void'(send(good_command_word(OP_DRAIN, 0)));
+    void'(send(good_command_word(OP_DRAIN, 1)));
+    wait_quiet();
+    check_error("good commands");
+    apb_expect(REG_ERROR_CMD, word[31:0], "ERROR_CMD after good commands");
+
+    // An APB reset alone leaves it, and writes to it do nothing and complete without error
+    word = bad_command_word(random_below(16));
+    tag = send(word);
+    wait_accepted(tag, 100);
+    clock_cycles(4);
+    apb_reset_assert();
+    apb_reset_release_after(4);
+    apb_expect(REG_ERROR_CMD, word[31:0], "ERROR_CMD after an APB reset alone");
+    check_error("an APB reset alone");
+    apb_write(REG_ERROR_CMD, ~word[31:0]);
+    apb_write(REG_ERROR_CMD, 32'h0);
+    apb_expect(REG_ERROR_CMD, word[31:0], "ERROR_CMD after writes to it");
+    check_error("writes to ERROR_CMD");
+
+    // The addresses above it, its unaligned offsets and its aliases with one more address bit set fail
+    beyond = '{12'h018, 12'h01C, 12'h020, 12'h015, 12'h016, 12'h017};
+    for (int address_bit = 5; address_bit < 12; address_bit++)
+      beyond.push_back(REG_ERROR_CMD | 12'(1 << address_bit));
+    foreach (beyond[i]) begin
+      apb_read(beyond[i], rdata, 1'b1);
+      apb_write(beyond[i], 32'hFFFF_FFFF, 1'b1);
+    end
+    apb_expect(REG_ERROR_CMD, word[31:0], "ERROR_CMD after unmapped accesses");
+    check_error("unmapped accesses");
+
+    // A bad command moved cycle by cycle across a clear. A binary search finds the first offset at which the
+    // command is kept, which is the one whose bit is set in the cycle of the clear, and the offsets around it
+    // follow.
+    low = 0;
+    high = 96;
+    clear_race(low, kept);
+    if (kept)
+      fail("a bad command whose bit was set before the clear was kept");
+    clear_race(high, kept);
+    if (!kept)
+      fail("a bad command long after the clear was not kept");
+    while (high - low > 1) begin
+      clear_race((low + high) / 2, kept);
+      if (kept)
+        high = (low + high) / 2;
+      else
+        low = (low + high) / 2;
+    end
+    note($sformatf("a bad command sent %0d cycles after a clear starts sets bad_command in the cycle of the clear",
+                   high));
+    for (int offset = high - 2; offset <= high + 2; offset++) begin
+      clear_race(offset, kept);
+      if (kept != (offset >= high))
+        fail($sformatf("a bad command %0d cycles into a clear was %s", offset, kept ? "kept" : "not kept"));
+    end
+
+    // A core reset in mid-traffic, with a read of ERROR_CMD inside it, clears it
+    clear_error(4'b0001);
+    tag = forward(0, 1 + random_below(12));
+    void'(drain(1));
+    word = bad_command_word(random_below(16));
+    tag = send(word);
+    wait_accepted(tag, 300);
+    check_error_cmd("a bad command beside a stage and a drain");
+    if (!(pass_head != pass_tail && drain_head != drain_tail))
+      fail("the stage and the drain ended before the core reset");
+    fork
+      core_reset(80);
+      begin
+        clock_cycles(30);
+        apb_read(REG_ERROR_CMD, rdata, 1'b1);
+      end
+    join
+    wait_quiet();
+    check_error("a core reset in mid-traffic");
+    apb_expect(REG_ERROR_CMD, 32'h0, "ERROR_CMD after a core reset in mid-traffic");
+
+    // A bad command held at the port through a core reset is taken once after it
+    program_moduli();
+    word = bad_command_word(random_below(16));
+    tag = send(word);
+    core_reset();
+    wait_accepted(tag, 100);
+    clock_cycles(4);
+    check_error("a bad command held through a core reset");
+    apb_expect(REG_ERROR_CMD, word[31:0], "ERROR_CMD after a bad command held through a core reset");
+    clear_error(4'b0001);
+    check_error("the last clear");
   endtask
 
   // Drain held off for 2,000 cycles with a stage of the same polynomial behind it

@@ -247,7 +247,7 @@ module xstate_tb;
     repeat (IDLE_CYCLES) @(negedge clk);
 
     // Registers, a fill, one forward stage and a drain
-    for (int offset = 0; offset <= 'h10; offset += 4) begin
+    for (int offset = 0; offset <= 'h14; offset += 4) begin
       apb_access(1'b0, 12'(offset), '0);
     end
     apb_access(1'b1, 12'h000, MODULUS);
