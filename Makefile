@@ -87,7 +87,7 @@ config_part = <(awk 'BEGIN {keep = 1} /^\# [A-Za-z]+$$/ {keep = ($$0 ~ /^\# ($(2
 FORCE:
 
 floorplan_scripts := $(addprefix flow/common/,pin_row.tcl scan_swap.tcl stage_report.tcl)
-place_scripts := $(addprefix flow/common/,scan_stitch.tcl place_repair.tcl port_buffers.tcl stage_report.tcl)
+place_scripts := $(addprefix flow/common/,spares.tcl scan_stitch.tcl place_repair.tcl port_buffers.tcl stage_report.tcl)
 
 # Synthesis
 $(BUILD)/pmem/synth/inputs.sha: $(bank_views)/pmem_bank_SS.lib

@@ -322,6 +322,30 @@ Strips
 
 The south strip holds the 1,026 butterfly port registers and the north strip the 516 fill and drain port registers. Each lane of 64 bits of ``bf_rd_data``, ``bf_wb_data``, ``fd_fill_data`` and ``fd_drain_data``, and the handshakes of each edge, has a region in its strip that spans only its pins and holds the lane's port buffers, its registers and the one gate between register and pin (26 regions). The regions steer global placement only and are removed before the setup repair, so that repair buffers and the clock tree may use the strips too. Without them, global placement pulls the port registers into the band next to the logic that feeds them, and their paths then cross a bank row within the 350 ps that the south edge leaves inside the block.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells, so that a logic fix after the base layers are made can be done in the metal and via layers alone. A fix on this block is most likely an inverted or gated condition, a changed select, or one more register bit (a sticky flag, a pipeline stage or a held enable). A cluster therefore holds:
+
+=====================  =====  ==========================================================
+cell                   count  serves as
+=====================  =====  ==========================================================
+``INVx2_ASAP7_75t_L``  2      inversion, a select's complement, a driver for a longer wire
+``NAND2x1_ASAP7_75t_L``  1    two-input AND or OR, with the inverters in either polarity
+``NOR2x1_ASAP7_75t_L``   1    two-input OR or AND, or a register's synchronous reset
+``AO22x1_ASAP7_75t_L``   1    2:1 select with one inverter, or a register's hold path
+``DFFHQNx1_ASAP7_75t_L`` 1    register bit (QN, so an inverter follows)
+``TIELOx1_ASAP7_75t_L``  1    ties every input of the cluster low
+=====================  =====  ==========================================================
+
+The cells are LVT, the flavour that synthesis gives the registers and most of the logic, so that a spare put into a path behaves like the cell it stands in for. Their leakage is small either way: about 5.1 nW a cluster at TT with the inputs low, against 0.54 nW in RVT and 52 nW in SLVT (the kit's Liberty at TT). The gates and the register are the smallest sizes that the flow allows (``*xp*`` cells are kept out), and the inverters are x2 so that one can drive a cluster-to-cell wire of up to 30 um and back. A cluster is 2.808 um wide (52 sites) and 0.758 um2, and its cells abut in one row.
+
+The count follows from an area share of 2% of each level's standard-cell area (fill and taps aside, spares included). Release 1.3 routed 2,221.9 um2 of standard cells in the partition and 4,832.1 um2 at the top, so a level needs N = 0.02 A / (0.98 x 0.758 um2), 60 clusters in the partition and 130 at the top (``SPARE_CLUSTERS``). The placement script spreads them over the level's logic regions, which it finds as stacks of rows with the same west and east ends: the middle column and the south strip of the partition, and the band, both edge strips and the two rows of the west end at the top. It picks one grid pitch for all regions that gives the nearest count and puts each cluster in the free row span nearest its grid point. With a pitch of p in both directions no point of a region lies further than p from a centre (Manhattan), so the 30 um reach that a fix needs holds for any pitch up to 30 um, and the area share, not the reach, sets the count. The pitch comes out at 10.15 um in the partition (63 clusters) and 17.5 um at the top (132), and the script fails when a row site is further than 30 um from a cluster centre (``SPARE_REACH_UM``). One partition layout serves all eight placements, so each bank has the same 63 clusters.
+
+The clusters are placed and fixed ahead of global placement (``flow/common/spares.tcl``), named ``spare_<n>_<cell>_<k>`` with the tie net ``spare_<n>_low``. Placement, the clock tree, repair and fill then work around them. The gates and ties are ``dont_touch``, so that no repair sizes or removes them. The registers are not, since the tree builder stops on a ``dont_touch`` register, but with a tied clock and no timed path no repair has reason to touch them.
+
+A spare register has its clock and data tied low and no reset. It is not on the clock tree, so it adds no sink to the tree, no load to the clock-path slew check and no clock power, and it is not on a scan chain, since ``DFFHQN`` has no scan input. A fix that uses it connects its clock pin to the nearest leaf net of the register tree, which adds one sink of about 0.6 fF to that leaf's buffer, and builds a synchronous reset or a hold from the cluster's ``NOR2`` or ``AO22``. Such a register then stays off the scan chains, and the fix must say so in its record. Until it is used, a spare drives nothing: the structure check sees tie nets and open outputs, equivalence finds no path from a spare to an output, and its power is leakage alone.
+
 Pins and layers
 ~~~~~~~~~~~~~~~
 

@@ -55,6 +55,14 @@ export PORT_BUFFER_CELL      = BUFx2_ASAP7_75t_R
 # The port buffers are made at the floorplan, inside the port regions.
 export DONT_BUFFER_PORTS     = 1
 export PLACE_DENSITY         = 0.60
+# Spare clusters for metal-only fixes, fixed ahead of global placement
+# (count and mix derived in the specification, Floorplan)
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/spares.tcl
+export SPARE_CELLS           = INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
+                               AO22x1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L
+export SPARE_TIE             = TIELOx1_ASAP7_75t_L L
+export SPARE_CLUSTERS        = 130
+export SPARE_REACH_UM        = 30
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export SCAN_CHAINS           = {clk scan_in[0] scan_out[0]} {pclk scan_in[1] scan_out[1]}
 export SCAN_BAND_UM          = 2.16

@@ -48,6 +48,14 @@ export MAX_ROUTING_LAYER     = M6
 # Buffer that a port without one gets, beside its pin
 export PORT_BUFFER_CELL      = BUFx2_ASAP7_75t_R
 export PLACE_DENSITY         = 0.60
+# Spare clusters for metal-only fixes, fixed ahead of global placement
+# (count and mix derived in the specification, Floorplan)
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/spares.tcl
+export SPARE_CELLS           = INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
+                               AO22x1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L
+export SPARE_TIE             = TIELOx1_ASAP7_75t_L L
+export SPARE_CLUSTERS        = 60
+export SPARE_REACH_UM        = 30
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export SCAN_CHAINS           = {clk scan_in scan_out}
 export SCAN_BAND_UM          = 2.16
