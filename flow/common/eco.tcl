@@ -154,6 +154,14 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 956 "$buffered_gates clock gates buffered for the clock-path transition limit"
 
+# The constraints once more, on the final clock
+# The port budgets count from a reference register that the constraints
+# pick when they are read. The clock trim and the resized clock drivers
+# above move the registers' arrivals, and the top's reference had moved
+# 2.8 ps from where sign-off finds it (runs/eco1.rst), so the hold repair
+# below timed the inputs from the wrong register.
+read_sdc $::env(CONSTRAINTS_SDC)
+
 # Routing settings, as the routing stage had them
 source $::env(FASTROUTE_TCL)
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
