@@ -15,13 +15,12 @@ THREADS := 8
 export THREADS
 
 # Top that is handed off and checked
-# Release 1.3 delivers the top after ECO 1. Its layout files stand in
-# build/pmem_eco1/final, its databases under the flow variant eco1 of the
-# top's ORFS results, and its sign-off in build/signoff/pmem_eco1. The scan
-# and four-state runs read TOP_SIGNOFF as well, so it is set ahead of them.
-DELIVERED_TOP := pmem_eco1
-DELIVERED_TOP_VARIANT := eco1
-DELIVERED_TOP_DESIGN := build/eco1/design.json
+# The top is built from the RTL, ERROR_CMD included, by the flow's base
+# variant. The scan and four-state runs read TOP_SIGNOFF as well, so it is
+# set ahead of them.
+DELIVERED_TOP := pmem
+DELIVERED_TOP_VARIANT := base
+DELIVERED_TOP_DESIGN := design.json
 TOP_SIGNOFF ?= build/signoff/$(DELIVERED_TOP)
 
 include tools/tools.mk
@@ -30,7 +29,6 @@ include tools/tools.mk
 -include tb/bench.mk
 -include tb/bank/bench.mk
 -include tb/sim.mk
--include eco/eco1/source.mk
 -include scripts/checks.mk
 -include scripts/cell_classes.mk
 -include scripts/power.mk
@@ -180,20 +178,17 @@ check-%: $(BUILD)/%/place/place.def
 check_lefs_pmem := --lef $(bank_views)/pmem_bank.lef
 
 # Continuous integration
-# The bench with its coverage and mutants, the design and bench checks of
-# ECO 1 on its patched copy, the bank flow through placement with its checks
-# and the equivalence proof, and the early sign-off of both levels: the bank
-# on its placed DEF, the top on its synthesized netlist with the placed
-# bank's views. The project's own checks and simulations are each seen to
-# fail on their bad inputs in tests/cases.
+# The bench with its coverage and mutants, the bank flow through placement
+# with its checks and the equivalence proof, and the early sign-off of both
+# levels: the bank on its placed DEF, the top on its synthesized netlist
+# with the placed bank's views. The project's own checks and simulations
+# are each seen to fail on their bad inputs in tests/cases.
 SIGNOFF := signoff
 ci_function = build/signoff/ci
 ci: ci-function ci-flow ci-early ci-selftest
 ci-function:
 	$(SIGNOFF) run signoff/pmem.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(ci_function)/pmem
 	$(SIGNOFF) run signoff/pmem_bank.toml -j $(THREADS) --only lock,design --out $(ci_function)/pmem_bank
-	$(MAKE) --no-print-directory eco1-source
-	$(SIGNOFF) run signoff/pmem_eco1.toml -j $(THREADS) --only lock,design,bench --out $(ci_function)/pmem_eco1
 ci-flow: check-pmem_bank equivalence
 ci-early: $(BUILD)/pmem_bank/place/place.def $(BUILD)/pmem/synth/synth.v
 	$(SIGNOFF) run signoff/pmem_bank.toml -j $(THREADS) --early build/pmem_bank/place/place.def --out $(ci_function)/pmem_bank.early
@@ -202,7 +197,7 @@ ci-selftest: own-checks-selftest sims-selftest cell-classes-selftest one-build-s
 .PHONY: ci ci-function ci-flow ci-early ci-selftest
 
 # One build of the layouts
-# The sign-off's own build of the layouts, ECO 1 and the hand-off, run on a
+# The sign-off's own build of the layouts and the hand-off, run on a
 # stand-in flow in a copy of the tree, must run every stage exactly once. In
 # the self-test the timing ECO's stamp hashes the database that the ECO
 # rewrites in place, which must make the check fail.
@@ -268,4 +263,3 @@ clean-%:
 -include flow/stages.mk
 -include flow/handoff.mk
 -include flow/model_compare.mk
--include eco/eco1/layout.mk

@@ -10,8 +10,8 @@ flow_corner_of = $(word 2,$(subst :, ,$(1)))
 
 # Layouts that the hand-off takes
 # The top is the delivered one (DELIVERED_TOP), whose final databases stand
-# in a flow variant of the top's ORFS results. Its sessions below name that
-# variant, so that they read its final database.
+# in a flow variant (DELIVERED_TOP_VARIANT) of the top's ORFS results. Its
+# sessions below name that variant, so that they read its final database.
 results_of_pmem_bank := $(call results,pmem_bank)
 results_of_pmem := $(BUILD)/pmem/orfs/results/asap7/pmem/$(DELIVERED_TOP_VARIANT)
 variant_of_pmem := FLOW_VARIANT=$(DELIVERED_TOP_VARIANT)
@@ -141,13 +141,12 @@ $(foreach level,$(LEVELS),$(eval handoff-$(level): $(addprefix $(HANDOFF)/$(leve
 # Runs that made the layouts
 # A layout's run is the row of runs/runs.csv, under the name of its final
 # folder, with the cell count and cell area of its final report. A layout
-# that is rebuilt before its run is recorded has no such row and is named on
-# the command line, as in make handoff RUN_pmem_eco1=2.
+# that is rebuilt before its run is recorded has no such row, and its run is
+# then given on the command line (RUN_pmem_bank, RUN_pmem).
 run_name_pmem_bank := pmem_bank
 run_name_pmem := $(DELIVERED_TOP)
 run_label_pmem_bank := bank
 run_label_pmem := top
-run_label_pmem_eco1 := ECO 1
 
 # $(1): name in runs/runs.csv, $(2): final folder
 run_lookup = summary=$(2)/summary.txt; \
@@ -200,15 +199,13 @@ handoff-routed $(addprefix handoff-routed-,$(LEVELS)):
 .PHONY: handoff-routed $(addprefix handoff-routed-,$(LEVELS))
 
 # Sign-off of the whole design
-# The bank, the release 1.2 top and ECO 1 on it are built in order, since the
-# top's clock tree reads the routed bank's views and the ECO starts from the
-# top's final database. The sign-off runs of the bank and of the delivered
-# top and the own checks then go one at a time, the bank before the top and
-# both before the checks that read their outputs, and all of them run even
-# when an earlier one fails. The own checks are the scripts of
-# scripts/checks.mk, the scan and four-state simulations and the model
-# comparison, and their summary holds them to signoff/pending. The 1.2 top
-# keeps its configuration (signoff/pmem.toml) for the record of that release.
+# The bank and the top are built in order, since the top's clock tree reads
+# the routed bank's views. The sign-off runs of the bank and of the top and
+# the own checks then go one at a time, the bank before the top and both
+# before the checks that read their outputs, and all of them run even when
+# an earlier one fails. The own checks are the scripts of scripts/checks.mk,
+# the scan and four-state simulations and the model comparison, and their
+# summary holds them to signoff/pending.
 signoff_checks = $(own_check_keys) $(simulation_keys) $(compare_keys)
 signoff_checks_run := $(BUILD)/checks/signoff
 signoff_names := pmem_bank $(DELIVERED_TOP)
@@ -225,7 +222,7 @@ signoff-own-checks:
 signoff-layouts:
 	$(MAKE) --no-print-directory final-pmem_bank views-final-pmem_bank
 	$(MAKE) --no-print-directory final-pmem $(BUILD)/pmem/floorplan/bumps.toml
-	$(MAKE) --no-print-directory eco1-final eco1-synth views-final-pmem
+	$(MAKE) --no-print-directory views-final-pmem
 	$(MAKE) --no-print-directory handoff
 
 # The runs record their figures in runs/signoff.csv, which is committed
@@ -245,13 +242,13 @@ signoff-verdicts:
 	@tail -n 1 $(signoff_checks_run)/summary.txt
 .PHONY: signoff signoff-layouts $(addprefix signoff-,$(sort $(LEVELS) $(signoff_names))) signoff-own-checks signoff-verdicts
 
-# Release runs of the partition and of each top
-# The runs go one at a time, bank first, because the tops' runs read the
-# bank's sign-off folder, which a run empties before it writes it again. The
-# delivered top comes before the 1.2 top. Every run goes ahead after a
-# failure. Each log is kept beside the run's folder rather than in it, so
-# that the next run of that level does not delete it.
-RELEASE_NAMES ?= pmem_bank $(DELIVERED_TOP) pmem
+# Release runs of the partition and the top
+# The runs go one at a time, bank first, because the top's run reads the
+# bank's sign-off folder, which a run empties before it writes it again.
+# Every run goes ahead after a failure. Each log is kept beside the run's
+# folder rather than in it, so that the next run of that level does not
+# delete it.
+RELEASE_NAMES ?= pmem_bank $(DELIVERED_TOP)
 release_names := $(RELEASE_NAMES)
 release_log = build/signoff/$(1).release.log
 

@@ -7,11 +7,10 @@ cell_classes_lefs := $(foreach vt,R L SL,--lef $(cell_classes_platform)/lef/asap
 cell_classes = python3 scripts/cell_classes.py
 
 # Inputs of each level
-# The top is the delivered one. Its cells are counted against the 1.2
-# synthesis, whose cells the ECO keeps by name, so that the ECO's own cells
-# form classes of their own. The layout and netlist can be given on the
-# command line (CELL_CLASSES_DEF, CELL_CLASSES_NETLIST) to read a saved run.
-# Neither is a make prerequisite, so that a report never starts the flow.
+# The top is the delivered one, counted against its own synthesis. The
+# layout and netlist can be given on the command line (CELL_CLASSES_DEF,
+# CELL_CLASSES_NETLIST) to read a saved run. Neither is a make prerequisite,
+# so that a report never starts the flow.
 cell_classes_layout_pmem := $(DELIVERED_TOP)
 cell_classes_layout_pmem_bank := pmem_bank
 cell_classes_netlist_pmem := build/pmem/synth/synth.v

@@ -358,6 +358,10 @@ def rules(graph, synthesized, levels, gated, clock_nets):
         return lambda instance: compiled.match(graph.master(instance)) is not None
 
     tie = master_is(r"TIE(HI|LO)")
+
+    def spare(instance):
+        return added(instance) and instance.startswith("spare")
+
     table = [
         # Synthesized cells, by the name that synthesis gave them
         ("synthesis", "registers",
@@ -411,14 +415,11 @@ def rules(graph, synthesized, levels, gated, clock_nets):
          "added, named remap<n>, a gate that takes the place of synthesized logic",
          lambda i: added(i) and named(r"remap\d+")(i) and kind(i) == "CORE"),
 
-        # ECO 1, on the routed top of release 1.2
-        ("ECO 1", "patch cells",
-         "added, named eco1_* (not eco1_hold_*), or a register or the clock gate of ERROR_CMD",
-         lambda i: added(i) and (named(r"eco1_(?!hold_).*")(i)
-                                 or named(r"(u_regs\.error_cmd|u_cmd\.peek_other)\\?\[.*|u_regs\.u_error_cmd_gate\..*")(i))),
-        ("ECO 1", "delay buffers",
-         "added, named eco1_hold_<n>, a buffer off the clock at a hold end that no threshold swap mended",
-         lambda i: added(i) and named(r"eco1_hold_\d+")(i) and is_buffer(graph.master(i)) and not drives_clock(i)),
+        # Spare clusters, placed and fixed ahead of global placement with their
+        # inputs tied low, so that a metal-only fix finds gates nearby
+        ("spares", "spare clusters",
+         "added, named spare*: the TIELO, inverters, NAND2, NOR2, AO22 and flop of a spare cluster",
+         spare),
 
         # Ports and constants
         ("ports", "port buffers",
@@ -426,8 +427,8 @@ def rules(graph, synthesized, levels, gated, clock_nets):
          lambda i: added(i) and named(r"(input|output)\d+|output_.+")(i) and is_buffer(graph.master(i))
          and not drives_clock(i)),
         ("ports", "tie cells",
-         "a TIEHI or TIELO",
-         tie),
+         "a TIEHI or TIELO outside the spare clusters",
+         lambda i: tie(i) and not spare(i)),
 
         # Physical cells
         ("physical", "row taps",

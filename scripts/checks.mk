@@ -57,12 +57,9 @@ simulation_keys := scan-sim-pmem_bank:scan_shift_pmem_bank scan-sim-pmem:scan_sh
 compare_keys := model-compare:model_compare
 project_keys := $(foreach pair,$(own_check_keys) $(simulation_keys) $(compare_keys),$(lastword $(subst :, ,$(pair))))
 
-# The four-state run reads the delivered top's RTL and bench. Its file list is written
-# with the ECO's sources and is missing when make starts in an empty build
-# folder, so it is read when the run starts.
-four-state: $(DELIVERED_TOP_DESIGN)
+# The four-state run reads the delivered top's RTL and bench
 four-state: sim_rtl = $(call json_files,$(DELIVERED_TOP_DESIGN))
-four-state: sim_bench = $(dir $(DELIVERED_TOP_DESIGN))src/tb/xstate/xstate_tb.sv
+four-state: sim_bench = $(dir $(DELIVERED_TOP_DESIGN))tb/xstate/xstate_tb.sv
 
 # Run of several own checks
 # Every check runs, and every part of it, even after a failure. The rows

@@ -60,8 +60,7 @@ reason = "the reset synchronizers stay off the scan chains and have no bypass, s
 [[allow]]
 what = "unread_input"
 names = [
-    "seq_cmd[5]", "seq_cmd[6]", "seq_cmd[7]", "seq_cmd[12]", "seq_cmd[13]", "seq_cmd[14]", "seq_cmd[15]", "seq_cmd[29]",
-    "seq_cmd[30]", "seq_cmd[31]", "seq_cmd[32]", "seq_cmd[33]", "seq_cmd[34]", "seq_cmd[35]", "seq_cmd[36]", "seq_cmd[37]",
+    "seq_cmd[32]", "seq_cmd[33]", "seq_cmd[34]", "seq_cmd[35]", "seq_cmd[36]", "seq_cmd[37]",
     "seq_cmd[38]", "seq_cmd[39]", "seq_cmd[40]", "seq_cmd[41]", "seq_cmd[42]", "seq_cmd[43]", "seq_cmd[44]", "seq_cmd[45]",
     "seq_cmd[46]", "seq_cmd[47]", "seq_cmd[48]", "seq_cmd[49]", "seq_cmd[50]", "seq_cmd[51]", "seq_cmd[52]", "seq_cmd[53]",
     "seq_cmd[54]", "seq_cmd[55]", "seq_cmd[56]", "seq_cmd[57]", "seq_cmd[58]", "seq_cmd[59]", "seq_cmd[60]", "seq_cmd[61]",
@@ -99,3 +98,36 @@ built = "build/pmem/floorplan/bumps.toml"
 [[goal]]
 figure = "power_mw"
 max = 235.6
+
+# Faults in ERROR_CMD and its capture of the bad command
+[[fault]]
+patch = "tests/faults/error_cmd_load_while_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_cmd_no_load_on_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_cmd_load_on_good.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_cmd_peek_word_order.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_cmd_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_cmd_select_018.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_cmd_read_on_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_cmd_unmapped.patch"
+fails = "bench"

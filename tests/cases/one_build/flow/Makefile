@@ -34,7 +34,6 @@ do-cts:
 	$(call database,4_cts.odb)
 do-route:
 	$(call database,5_route.odb)
-	$(call database,5_route.sdc)
 do-finish:
 	$(call database,6_final.odb)
 do-gds: do-finish
@@ -75,18 +74,6 @@ define run_eco
 	@echo "$(DESIGN) $(ECO_RESULT_ODB) after the ECO" > $(RESULTS)/$(ECO_RESULT_ODB)
 	@echo "[INFO DRT-0199]   Number of violations = 0."
 endef
-
-# ECO 1: its patch and routing name their databases by full path, and its
-# timing step writes into the variant's results like the timing ECO.
-define run_route
-	@mkdir -p $(dir $(ECO_NETLIST_ODB))
-	@sleep 0.01
-	@echo "$(DESIGN) ECO netlist" > $(ECO_NETLIST_ODB)
-	@echo "$(DESIGN) ECO route" > $(ECO_RESULT_ODB)
-	@for list in nets new_nets start_cells; do echo "u_stand_in" > $(ECO_DIR)/$$list.txt; done
-	@echo "[INFO DRT-0199]   Number of violations = 0."
-endef
-run_timing = $(run_eco)
 define run_handoff_sdc
 	@echo "create_clock -name clk -period 1.0 [get_ports clk]" > $(MODE_SDC_OUT)
 endef
