@@ -32,6 +32,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/cell_classes.mk
 -include scripts/power.mk
+-include scripts/spares.mk
 
 LEVELS := pmem_bank pmem
 
@@ -193,7 +194,8 @@ ci-flow: check-pmem_bank equivalence
 ci-early: $(BUILD)/pmem_bank/place/place.def $(BUILD)/pmem/synth/synth.v
 	$(SIGNOFF) run signoff/pmem_bank.toml -j $(THREADS) --early build/pmem_bank/place/place.def --out $(ci_function)/pmem_bank.early
 	$(SIGNOFF) run signoff/pmem.toml -j $(THREADS) -D bank_views=build/pmem_bank/views --early build/pmem/synth/synth.v --out $(ci_function)/pmem.early
-ci-selftest: own-checks-selftest sims-selftest cell-classes-selftest one-build-selftest power-selftest runs-csv-selftest
+ci-selftest: own-checks-selftest sims-selftest cell-classes-selftest one-build-selftest power-selftest runs-csv-selftest \
+  spare-check-selftest
 .PHONY: ci ci-function ci-flow ci-early ci-selftest
 
 # One build of the layouts

@@ -110,7 +110,13 @@ $(HANDOFF)/$(1)/$(1)_%.lib: $(views_of_$(1))/$(1)_%.lib
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
-handoff_files = $(1).gds $(1).lef $(1).v \
+# Spare cells of each level, from its final layout
+$(HANDOFF)/%_spares.csv: FORCE
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory spare-check-$(notdir $*) SPARE_DEF_$(notdir $*)=$(final_of_$(notdir $*))/final.def
+	cmp -s $(spares_dir)/$(notdir $*)_spares.csv $@ || cp $(spares_dir)/$(notdir $*)_spares.csv $@
+
+handoff_files = $(1).gds $(1).lef $(1).v $(1)_spares.csv \
   $(foreach corner,SS TT FF,$(1)_$(corner).lib $(1)_$(corner).spef) \
   $(foreach mode,$(handoff_modes),$(1).$(mode).sdc)
 handoff_files_pmem_bank := $(call handoff_files,pmem_bank)

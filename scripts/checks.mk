@@ -52,7 +52,7 @@ check-clock-balance:
 # are own checks of make signoff too.
 own_check_keys := check-flat-timing:flat_timing check-slvt:slvt_share check-channels:channel_width \
   check-utilization:start_utilization check-clock-slew:clock_slew check-ir-sum:ir_drop_sum \
-  check-clock-balance:clock_balance
+  check-clock-balance:clock_balance spare-check:spare_cells
 simulation_keys := scan-sim-pmem_bank:scan_shift_pmem_bank scan-sim-pmem:scan_shift_pmem four-state:four_state
 compare_keys := model-compare:model_compare
 project_keys := $(foreach pair,$(own_check_keys) $(simulation_keys) $(compare_keys),$(lastword $(subst :, ,$(pair))))
