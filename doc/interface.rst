@@ -478,7 +478,7 @@ The core acts on a write in one ``clk`` cycle while the access is in its wait st
 Registers
 ---------
 
-Registers are 32 bits wide at byte offsets from 0. Unused bits read as 0 and ignore writes. An address other than the six below, including an unaligned one and every offset from 0x018 up, completes with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. A write to ``STATUS`` or ``ERROR_CMD`` has no effect and no error. ``ERROR_CMD`` arrives with ECO 1 in release 1.3. In release 1.2 its offset 0x014 is unmapped like 0x018.
+Registers are 32 bits wide at byte offsets from 0. Unused bits read as 0 and ignore writes. An address other than the six below, including an unaligned one and every offset from 0x018 up, completes with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. A write to ``STATUS`` or ``ERROR_CMD`` has no effect and no error. ``ERROR_CMD`` arrived with ECO 1 in release 1.3 and is part of the RTL from release 2.0. In release 1.2 its offset 0x014 is unmapped like 0x018.
 
 .. list-table::
    :header-rows: 1

@@ -132,7 +132,7 @@ PMEM's addressing is the same in every stage, so the stage number serves only as
 Error command register
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 adds ``ERROR_CMD`` at offset 0x014 with ECO 1. It keeps bits 31:0 of the first bad command since ``ERROR.bad_command`` was last cleared, and its rules at the APB port are in the PMEM interface document (Registers). The 1.2 RTL stays as it is, and the change comes as a patch that the build applies to a copy, so that the layout ECO can make the same change by hand.
+``ERROR_CMD`` at offset 0x014 keeps bits 31:0 of the first bad command since ``ERROR.bad_command`` was last cleared, and its rules at the APB port are in the PMEM interface document (Registers). Release 1.3 added it to the routed top as ECO 1 (runs/eco1.rst), and from release 2.0 on it is part of the RTL.
 
 We take the word from the peek register of the command port and add no pipeline for it. The peek register samples ``seq_cmd`` in every cycle and already held the opcode, poly, stage and g fields for the decoder. Ten more flops (``peek_other``) hold bits 31:29, 15:12 and 7:5, and together they give the whole low word (``peek_word``). The timing works out as follows:
 
@@ -140,7 +140,7 @@ We take the word from the peek register of the command port and add no pipeline 
 * ``bad_command`` is a register set at T from the accept and the decode, so it is high in exactly that next cycle and sets the sticky bit at edge T+1.
 * ``ERROR_CMD`` loads the peek word at the same edge T+1, behind a clock gate enabled by ``bad_command`` while the sticky bit is clear or is being cleared in that cycle.
 
-For a bad command accepted at edge 100, the sticky bit and ``ERROR_CMD`` both change at edge 101. The testbench checks this claim, including the cycle of a clear, by moving a bad command across a clear one cycle at a time. The ECO adds 42 flops (10 in the peek register and 32 in ``ERROR_CMD``) and one clock gate.
+For a bad command accepted at edge 100, the sticky bit and ``ERROR_CMD`` both change at edge 101. The testbench checks this claim, including the cycle of a clear, by moving a bad command across a clear one cycle at a time. The register costs 42 flops (10 in the peek register and 32 in ``ERROR_CMD``) and one clock gate.
 
 Copy pointers and ownership
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -462,7 +462,7 @@ Testbench
    * - ``latency``
      - Accept to data across every kind of boundary (back to back, after an automorphism, a fill, a drain and a pass on the other polynomial) and at butterfly latencies 6 and 24, every kind of command accepted in the fourth cycle it is offered to an idle PMEM, twelve stages at latency 17 with a butterfly hold-up moved across each stage boundary (one of them fills all 26 buffer entries), and passes with hold-ups in a fifth of the cycles.
    * - ``errors``
-     - Every bad command, stray write-backs, refused and accepted ``LAYOUT`` changes, a ``LAYOUT`` write moved across the accept of a stage, a fill and a drain, a ``LAYOUT`` change while a command of that polynomial waits, ``ERROR`` clears bit by bit, unused register bits, and unmapped, unaligned and aliased addresses. In the bench of ECO 1 the run is ``errors,error_cmd`` and goes on with the ``ERROR_CMD`` test: every kind of bad command read back whole with random unused bits, a second bad command and a clear that leave it, good commands of every opcode that never load it, a core reset in mid-traffic that clears it and an APB reset that leaves it, writes to 0x014 without error, errors from 0x018 up and at unaligned offsets, and a bad command moved cycle by cycle across a clear.
+     - Every bad command, stray write-backs, refused and accepted ``LAYOUT`` changes, a ``LAYOUT`` write moved across the accept of a stage, a fill and a drain, a ``LAYOUT`` change while a command of that polynomial waits, ``ERROR`` clears bit by bit, unused register bits, and unmapped, unaligned and aliased addresses. The run is ``errors,error_cmd`` and goes on with the ``ERROR_CMD`` test: every kind of bad command read back whole with random unused bits, a second bad command and a clear that leave it, good commands of every opcode that never load it, a core reset in mid-traffic that clears it and an APB reset that leaves it, writes to 0x014 without error, errors from 0x018 up and at unaligned offsets, and a bad command moved cycle by cycle across a clear.
    * - ``backpressure``
      - A drain held off for 2,000 cycles while passes on the other polynomial run and a stage on its own waits, then drains under random ready.
    * - ``ordering``
