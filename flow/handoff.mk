@@ -72,7 +72,7 @@ define handoff_sdc
 $(HANDOFF)/$(1)/$(1).$(2).sdc: $(final_of_$(1))/final.def constraints/$(1).$(2).sdc flow/handoff_sdc.tcl
 	@mkdir -p $$(@D) $(HANDOFF)/logs/$(1)
 	$$(call handoff_session,$(1)) run RUN_SCRIPT=$(ROOT)/flow/handoff_sdc.tcl \
-	  RUN_LOG_NAME_STEM=sdc_$(2) CORNERS= CORNER=WC \
+	  RUN_LOG_NAME_STEM=sdc_$(2) \
 	  MODE_SDC=$(ROOT)/constraints/$(1).$(2).sdc MODE_SPEF=$(abspath $(final_of_$(1)))/final.spef MODE_SDC_OUT=$$@ \
 	  > $(HANDOFF)/logs/$(1)/$(2).sdc.log 2>&1 || { tail -30 $(HANDOFF)/logs/$(1)/$(2).sdc.log; exit 1; }
 	test -s $$@
