@@ -183,8 +183,15 @@ set last_edge [lindex $columns end 1]
 set arrivals {}
 set unclocked {}
 set ends {}
+set spare_registers 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set instance [get_property $pin instance]
+    # An unused spare register has its clock on its cluster's tie net.
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [regexp {(^|/)spare_[0-9]+_low$} [get_full_name $net]]} {
+        incr spare_registers
+        continue
+    }
     set name [get_full_name $instance]
     set kind register
     if {[get_property $instance is_memory]} {
@@ -224,6 +231,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     }
 }
 row unclocked [llength $unclocked] [lindex $unclocked 0]
+row spare_registers $spare_registers
 foreach clock [lsort [lmap clock [all_clocks] {get_property $clock name}]] {
     foreach side {west east} column [list 0 [expr {[llength $columns] - 1}]] where {first last} {
         set count 0

@@ -60,8 +60,15 @@ set block_names [lmap block $blocks {get_full_name $block}]
 set registers 0
 set unclocked {}
 set latencies {}
+set spare_registers 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[get_property [get_property $pin instance] is_memory]} {
+        continue
+    }
+    # An unused spare register has its clock on its cluster's tie net.
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [regexp {(^|/)spare_[0-9]+_low$} [get_full_name $net]]} {
+        incr spare_registers
         continue
     }
     incr registers
@@ -79,6 +86,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     dict lappend latencies [list $owner $clock] [expr {($late + $early) / 2.0}]
 }
 row registers $registers [llength $unclocked] [lindex $unclocked 0]
+row spare_registers $spare_registers
 dict for {key times} $latencies {
     row mean {*}$key [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]
 }

@@ -353,6 +353,7 @@ def check_flat_timing(options):
     placements = {}
     untimed = {}
     unbudgeted = set()
+    spare_registers = {}
     for mode, corner, rows in results:
         ports, periods, uncertainty = budgets[mode]
         slack = {}
@@ -366,6 +367,8 @@ def check_flat_timing(options):
                 if int(row[1]) or int(row[2]):
                     misses.append('%s %s: %s drivers with loads have no parasitics and %s only in part'
                                   % (mode, corner, row[1], row[2]))
+            elif kind == 'spare_registers':
+                spare_registers[(mode, corner)] = int(row[1])
             elif kind == 'registers':
                 if int(row[2]):
                     misses.append('%s %s: %s of %s registers get no clock, first %s'
@@ -439,6 +442,10 @@ def check_flat_timing(options):
                   % (mode, corner, check, start_place, end_place, count, slack, start, end))
 
     # Clock arrival, which the budgets count from
+    if spare_registers:
+        print()
+        print('Spare registers left out, with their clock on their cluster\'s tie net: %s'
+              % ', '.join('%d at %s %s' % (count, mode, corner) for (mode, corner), count in spare_registers.items()))
     print()
     print('Mean clock arrival at the registers in ps, midway between early and late, in mode %s' % first_mode)
     for clock, corners in sorted(arrivals.items()):
@@ -818,7 +825,7 @@ BALANCE_LIMIT_PS = 10.0
 BALANCE_MODE = 'func'
 BALANCE_CORNERS = ('SS', 'FF')
 CORE_CLOCK = 'clk'
-REPORT_FIELDS = {'derate': 3, 'annotation': 3, 'column': 7, 'unclocked': 3, 'end': 6, 'group': 14,
+REPORT_FIELDS = {'derate': 3, 'annotation': 3, 'column': 7, 'unclocked': 3, 'spare_registers': 2, 'end': 6, 'group': 14,
                  'partition_pin': 6, 'summary': 8, 'done': 1}
 
 
@@ -834,6 +841,8 @@ def read_clock_report(stem):
             report['derates'].add((row[1], values[2]))
         elif kind in ('annotation', 'unclocked'):
             report[kind] = (int(row[1]), row[2])
+        elif kind == 'spare_registers':
+            report[kind] = int(row[1])
         elif kind == 'column':
             report['columns'][int(row[1])] = {'outline': (values[2], values[3]), 'range': (values[4], values[5]),
                                               'partitions': row[6].split(',')}
@@ -924,6 +933,9 @@ def check_clock_balance(options):
     for side, clock, count, column, note in first['ends']:
         if clock == CORE_CLOCK:
             lines.append('%s (%d of them)' % (note[0].upper() + note[1:], count))
+    lines.append('Spare registers left out, with their clock on their cluster\'s tie net: %s'
+                 % ', '.join('%d at %s %s' % (report.get('spare_registers', 0), mode, corner)
+                             for mode, corner, report in reports))
     lines.append('')
     lines.append('%-20s  %-32s  %-32s  %-19s  %8s  %13s' % ('', 'partition registers', 'top registers',
                                                            'partition less top', 'SRAM', 'partition'))
