@@ -27,6 +27,29 @@ $(budget_bank_views)/pmem_bank_%.lib: $(routed_bank_views)/pmem_bank_%.lib flow/
 	python3 flow/common/budget_view.py --view $< --out $@ --config signoff/pmem_bank.toml \
 	  --limits signoff/pmem_bank.limits.toml --clock-slew $(BUDGET_CLOCK_SLEW) --hold-margin $(BUDGET_HOLD_MARGIN)
 
+# Hold views of the routed bank
+# A view has one arc for each output, so the top's hold checks read the
+# budget views' outputs at the latest time the budget allows, and no repair
+# held the outputs to their earliest time: margins of 11.9, 8.5 and -5.9 ps
+# came from placement alone (runs/release_2_0.rst). These views give every
+# output arc the bank's mean clock insertion behind its pin (BANK_CLOCK_LATE
+# at SS, BANK_CLOCK_EARLY at FF, flow/pmem/post_place.mk) plus the hold
+# uncertainty less the budget's earliest output time, whatever the load, as
+# flat timing judges the budgets. The top's timing ECO reads them as the
+# minimum libraries of its corners.
+hold_libs := $(budget_bank_views)/pmem_bank_SS_hold.lib $(budget_bank_views)/pmem_bank_FF_hold.lib
+bank_insertion = $(shell awk '$$1 == "export" && $$2 == "$(1)" {print $$4}' flow/pmem/post_place.mk)
+bank_insertion_SS = $(call bank_insertion,BANK_CLOCK_LATE)
+bank_insertion_FF = $(call bank_insertion,BANK_CLOCK_EARLY)
+$(budget_bank_views)/pmem_bank_%_hold.lib: $(routed_bank_views)/pmem_bank_%.lib flow/common/budget_view.py \
+  signoff/pmem_bank.toml signoff/pmem_bank.limits.toml flow/pmem/post_place.mk flow/stages.mk
+	@mkdir -p $(@D)
+	test -n "$(bank_insertion_$*)"
+	python3 flow/common/budget_view.py --view $< --out $@ --config signoff/pmem_bank.toml \
+	  --limits signoff/pmem_bank.limits.toml --clock-slew $(BUDGET_CLOCK_SLEW) --hold-margin $(BUDGET_HOLD_MARGIN) \
+	  --outputs hold --insertion $(bank_insertion_$*)
+eco_libs_pmem := $(hold_libs)
+
 post_libs_pmem_bank := $(macro_libs_pmem_bank)
 post_libs_pmem := $(sram_lib) $(addprefix $(routed_bank_views)/,pmem_bank.lef pmem_bank_SS.lib pmem_bank_TT.lib pmem_bank_FF.lib) \
   $(budget_libs)
@@ -86,7 +109,7 @@ eco_scripts := flow/common/eco.tcl flow/common/route_reserve.tcl
 eco_level_scripts_pmem := flow/pmem/column_trim.tcl
 $(BUILD)/%/eco/inputs.sha: $(BUILD)/%/route/route.def FORCE
 	$(call write_stamp,$(call results,$*)/5_route_routed.odb $(BUILD)/$*/route/route.spef $(sdc_$*) $(post_libs_$*) \
-	  $(eco_scripts) signoff/$*.toml $(level_scripts_$*) $(eco_level_scripts_$*) $(call post_part,$*,Corners|Routing),$(call post_settings,$*))
+	  $(eco_scripts) $(eco_libs_$*) signoff/$*.toml $(level_scripts_$*) $(eco_level_scripts_$*) $(call post_part,$*,Corners|Routing),$(call post_settings,$*))
 
 # The repair times the routed layout on sign-off's own extraction of it, a
 # run of the sign-off command with that check alone, in a folder of its own.
@@ -183,7 +206,7 @@ $(foreach level,$(POST_LEVELS),$(eval image-final-$(level): $(BUILD)/$(level)/fi
 # changed.
 level_scripts_pmem := flow/pmem/clock_trunk.tcl flow/pmem/clock_balance.tcl flow/common/cts_blocks.tcl flow/common/upper_rc.tcl flow/common/route_reserve.tcl tools/global_route.tcl
 $(BUILD)/pmem/cts/inputs.sha: | routed-bank-views
-routed-bank-views: $(budget_libs)
+routed-bank-views: $(budget_libs) $(hold_libs)
 	@for file in $(post_libs_pmem); do \
 	  test -f $$file || { echo "missing $$file: make views-final-pmem_bank"; exit 1; }; done
 .PHONY: routed-bank-views

@@ -75,6 +75,10 @@ def main():
     parser.add_argument('--mode', default='func')
     parser.add_argument('--clock-slew', type=float, required=True, help='clock slew at the partition pin, ps')
     parser.add_argument('--hold-margin', type=float, required=True, help='hold margin of the top flow, ps')
+    parser.add_argument('--outputs', choices=('setup', 'hold'), default='setup',
+                        help='output arcs at the latest (setup) or the earliest (hold) time that the budget allows')
+    parser.add_argument('--insertion', type=float,
+                        help='mean clock insertion of the registers, ps, in place of the middle of the tree paths')
     options = parser.parse_args()
 
     ports, load, period, (hold_uncertainty, setup_uncertainty) = read_budgets(options.config, options.limits, options.mode)
@@ -115,6 +119,8 @@ def main():
     if len(tree) != 2:
         fail('%s has no clock tree paths on clk' % options.view)
     insertion = (tree['min_clock_tree_path'] + tree['max_clock_tree_path']) / 2.0
+    if options.insertion is not None:
+        insertion = options.insertion
 
     # Port arcs
     out = []
@@ -159,10 +165,13 @@ def main():
         if kind == 'rising_edge' and table_kind.startswith('cell') and direction == 'output':
             if 'output_ns' not in budget:
                 fail('%s: an output without an output budget' % pin)
-            inside = period - budget['output_ns'][1] * 1000.0 - setup_uncertainty
-            loads = numbers(template['index_2'])
-            target = insertion + inside
-            rows = [[value - interpolate(loads, row, load) + target for value in row] for row in rows]
+            if options.outputs == 'setup':
+                target = insertion + period - budget['output_ns'][1] * 1000.0 - setup_uncertainty
+                loads = numbers(template['index_2'])
+                rows = [[value - interpolate(loads, row, load) + target for value in row] for row in rows]
+            else:
+                target = insertion + hold_uncertainty - budget['output_ns'][0] * 1000.0
+                rows = [[target for value in row] for row in rows]
             changed['output'] += 1
         elif kind == 'setup_rising' and direction == 'input':
             target = period - setup_uncertainty - insertion - budget['input_ns'][1] * 1000.0
@@ -181,6 +190,8 @@ def main():
         out.append(' values(' + ',\\\n '.join(text) + ');')
     if unbudgeted:
         fail('pins without a budget: %s' % ' '.join(sorted(unbudgeted)))
+    if options.outputs == 'hold':
+        out = [re.sub(r'^library \((\w+)\)', r'library (\1_hold)', line) for line in out]
     open(options.out, 'w').write('\n'.join(out))
     print('budget view %s: insertion %.1f ps at a clock slew of %.0f ps; %d output, %d setup and %d hold tables'
           % (options.out, insertion, options.clock_slew, changed['output'], changed['setup'], changed['hold']))

@@ -6,6 +6,11 @@
 # routed again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+if {[info exists ::env(ECO_HOLD_VIEWS)]} {
+  foreach {corner view} $::env(ECO_HOLD_VIEWS) {
+    read_liberty -corner $corner -min $view
+  }
+}
 read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {

@@ -79,6 +79,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # extraction.
 export ECO_SETUP_MARGIN = 10
 
+# Output hold budgets of the banks, read as the minimum libraries of the
+# timing ECO (flow/stages.mk, Hold views of the routed bank)
+export ECO_HOLD_VIEWS = slow $(BANK_BUDGET_VIEWS)/pmem_bank_SS_hold.lib fast $(BANK_BUDGET_VIEWS)/pmem_bank_FF_hold.lib
+
 # A clock gate whose loads the timing ECO finds above 95% of the clock-path
 # transition limit gets this buffer on its output.
 export ECO_CLOCK_GATE_BUFFER = BUFx16f_ASAP7_75t_SL
