@@ -12,7 +12,8 @@ spare_lefs_pmem := --lef $(or $(SPARE_BANK_LEF),build/pmem_bank/final/views/pmem
 # (Manhattan, cell centre to cluster centre) of a complete cluster.
 SPARE_SHARE := 1.75 2.25
 SPARE_REACH := 30
-spare_check = python3 scripts/spare_check.py --share $(SPARE_SHARE) --reach $(SPARE_REACH)
+SPARE_CHECK ?= python3 scripts/spare_check.py
+spare_check = $(SPARE_CHECK) --share $(SPARE_SHARE) --reach $(SPARE_REACH)
 
 # Layout of each level
 # The final DEF, or another one given on the command line (SPARE_DEF_pmem,

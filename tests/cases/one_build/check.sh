@@ -35,6 +35,7 @@ python3 "$stub/stub_files.py" lib "$out/stub/view.lib" @NAME@
 status=0
 make -C "$out/tree" --no-print-directory signoff-layouts THREADS=2 \
     FLOW_HOME="$stub/flow" STUB_FILES="$out/stub" SYNTHESIZE="$stub/synthesize" SIGNOFF="$stub/signoff" FLOW_TOOLS= \
+    SPARE_CHECK="$stub/spare_check" \
     > "$out/signoff.log" 2>&1 || status=$?
 if [ $status != 0 ]; then
     tail -20 "$out/signoff.log"
