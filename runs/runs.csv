@@ -85,3 +85,8 @@ pmem_eco1,9,final,19.0,0.0,4.9,0,0,4707.5,30984,"a delay buffer at each short en
 pmem_eco1,10,final,18.8,0.0,4.8,0,0,4707.9,30987,"read select with the reset (NAND3) and two reset inverters: 169 patch cells, 72 from timing (66 hold, 6 delay buffers, 399 swaps); sign-off's layout checks all pass (setup +75.7 ps, hold +4.6 ps, 210.68 mW); the layout of release 1.3"
 pmem_bank,14,signoff-clean,57.7,0.0,8.5,0,0,2247.1,13214,"release 1.3: clean make signoff of ea87ef7 with --record: SIGNOFF PASS 28 checks; release run PASS 29; 23.752 mW; the database of release 1.2 (same checksum); mutants 30 of 30, control 19 of 20 with the new pairing case"
 pmem_eco1,10,signoff-clean,75.7,0.0,4.6,0,0,4707.9,30987,"release 1.3: clean make signoff of ea87ef7 with --record: SIGNOFF OPEN on mutants alone (31 pass, frozen and equivalence among them); 210.68 mW; 1907 hold buffers; flat +57.5/+2.2 ps; own checks pass but the model comparison (partition 1.85/1.60/1.57 ps)"
+pmem_bank,15,place,63.4,0.0,-11.7,,,2150.2,12249,"63 spare clusters (441 cells, 47.8 um2) fixed before global placement on a 10.15 um grid in 2 regions; worst row-site reach 11.4 um"
+pmem_bank,15,final,18.3,0.0,6.9,0,0,2271.4,13384,"sign-off of the layout: setup +18.4 ps at SS (+57.7 in bank run 14), hold +6.9 ps at FF; 1046 hold buffers; spare share 2.103%, worst reach 10.88 um, no spare changed since placement"
+pmem,25,place,114.2,0.0,-5.0,,,4896.9,31191,"132 spare clusters (924 cells, 100.1 um2) fixed before global placement on a 17.5 um grid in 5 regions; worst row-site reach 17.4 um"
+pmem,25,final,-3.6,-4.4,4.4,0,0,4997.8,33928,"on bank run 15; sign-off: setup +31.8 ps, hold +4.48 ps, port skew 47.6 ps; flat hold -1.2 ps with the hand-off reference picked at SS alone (+4.4 ps with both corners); budgets 31 of 32 (u_bank1 output hold -5.9 ps at SS)"
+pmem,26,final,-7.1,-7.1,2.6,0,0,4931.4,33072,"bank hold views in the timing ECO (161 hold ends, 130 buffers); sign-off: setup +51.4 ps, hold +4.86 ps, port skew 45.3 ps; flat +18.3/+4.8 ps; budgets 32 of 32, least +5.3 ps; clock balance -5.8/+4.7 ps; 2813 hold buffers"
