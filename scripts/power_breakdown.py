@@ -78,6 +78,7 @@ HOLD = re.compile(r"hold\d+$")
 REPAIR = re.compile(r"(rebuffer|input|output|remap|split|load_slew|max_length)\d*")
 SYNTHESIZED = re.compile(r"_\d+_$")
 TIE = re.compile(r"TIE(HI|LO)")
+SPARE = re.compile(r"spare_\d+_[a-z0-9]+_\d+$")
 
 
 # Sign-off outputs
@@ -368,6 +369,8 @@ def classify(name, cell, macros, partitions, clock):
         return "partition"
     if cell in macros:
         return "macro"
+    if SPARE.match(name):
+        return "spare cell"
     if CLOCK_GATE.match(cell):
         return "clock gate"
     if name in clock:
@@ -596,7 +599,9 @@ def breakdown(options):
         raise ParseError(f"{len(unknown)} instances of no known group (a partition without --partition?): "
                          f"{', '.join(sorted(unknown)[:8])}")
 
-    registers = {name for name, kind in group_of.items() if kind == "register"}
+    # Spare registers are in the power run's sequential group too.
+    registers = {name for name, kind in group_of.items()
+                 if kind == "register" or (kind == "spare cell" and name in sequential)}
     if registers != sequential - {name for name, kind in group_of.items() if kind in ("macro", "partition")}:
         raise CheckError("registers by cell name differ from the power run's sequential group")
     if clock - {name for name, kind in group_of.items() if kind in ("clock tree buffer", "clock gate")}:
@@ -615,6 +620,7 @@ def breakdown(options):
         ("combinational logic", "combinational logic"),
         ("repair and port buffers", "repair and port buffer"),
         ("hold buffers", "hold buffer"),
+        ("spare cells (unused)", "spare cell"),
     ]
     group_rows = []
     summed = 0.0
@@ -649,6 +655,8 @@ def breakdown(options):
     for name, kind in group_of.items():
         if kind in ("register", "clock gate", "macro", "partition"):
             owners[name] = unit_of(name, rules["instances"])
+        elif kind == "spare cell":
+            owners[name] = "spare cells"
     unmatched = sorted(name for name, unit in owners.items() if unit is None)
     if unmatched:
         raise ParseError(f"{len(unmatched)} registers or macros of no unit: {', '.join(unmatched[:8])}")
