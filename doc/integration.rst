@@ -5,40 +5,29 @@ PMEM is the coefficient store of one NTT cluster, so the accelerator places it s
 
 The design is not signed off yet. The README's table of targets gives the status of every target with the run that measured it.
 
-ECO 1 and the new register
---------------------------
+Release 2.0
+-----------
 
-Release 1.3 hands off the top after ECO 1, which adds the read-only register ``ERROR_CMD`` at 0x014. It holds bits 31:0 of the first bad command since ``ERROR.bad_command`` was last cleared, so firmware that finds the bit set can read which command was refused (PMEM interface, Registers). An access to 0x018 or above still ends with ``apb_pslverr``. Nothing else changes at the ports: no port was added, no pin moved, and the partition and its views are release 1.2's.
+Release 2.0 is a new base layout of both levels, bank run 15 and top run 26. The read-only register ``ERROR_CMD`` at 0x014 holds bits 31:0 of the first bad command since ``ERROR.bad_command`` was last cleared, so firmware that finds the bit set can read which command was refused (PMEM interface, Registers). An access to 0x018 or above still ends with ``apb_pslverr``. Release 1.3 added the register as ECO 1 on the routed top of release 1.2 (runs/eco1.rst). Since release 2.0 it is part of the RTL, and both levels are built with it from synthesis, along with their spare cells (Spare cells, below). The ports and the south pin order are those of release 1.3.
 
-The ECO is made on the routed top of release 1.2 (``eco/eco1/``, runs/eco1.rst). Its figures, from sign-off's ``frozen`` check of the clean build:
-
-================================  ==============================================
-figure                            ECO 1
-================================  ==============================================
-cells added                       241: the patch's 169, 66 hold buffers, 6 delay
-                                  buffers
-cells removed, moved              0, 0
-cells resized                     267, all threshold swaps in place
-nets routed again                 417
-ports, pins, pin order, outline   unchanged
-================================  ==============================================
+The top's sign-off figures of the two releases:
 
 ==========================  ==================  ==================
-sign-off, top               release 1.2         release 1.3
+sign-off, top               release 1.3         release 2.0
 ==========================  ==================  ==================
-setup, worst (SS)           +76.0 ps            +75.7 ps
-hold, worst (FF)            +2.3 ps             +4.6 ps
-power on the workload (TT)  210.66 mW           210.68 mW
+setup, worst (SS)           +75.7 ps            +51.4 ps
+hold, worst (FF)            +4.6 ps             +4.9 ps
+power on the workload (TT)  210.68 mW           211.14 mW
 ==========================  ==================  ==================
 
-The hold margin of the input ports rose because the ECO's timing stage mends the input ends that release 1.2 left under its 5 ps margin (runs/eco1.rst). ``build/handoff/manifest.txt`` names the ECO's final database and, on a line of its own, the release 1.2 database it started from.
+The release 1.3 figures are those of the top after ECO 1 (runs/release_1_3.rst). The release 2.0 figures come from the clean ``make signoff`` of commit af41303 (release 2.0: bank run 15, top run 26). The worst hold end is ``fd_fill_data[239]`` into ``fill_beat_data[239]``, just under the 5 ps to which the timing ECO repairs hold, and runs/pmem_2_0.rst traces the rest.
 
 Hand-off files
 --------------
 
-``make handoff`` builds both levels up to date and collects their files in ``build/handoff/``, one folder per level. ``make handoff-routed`` collects them from the routed databases as they stand and redoes no stage. The hand-off itself writes the top's timing models, both levels' constraint files, the pin order and the bank mapping, each from the level's final database or the reference model. Everything else is copied from what the flow wrote for the level. Layouts, views and netlists are never committed.
+``make handoff`` builds both levels up to date and collects their files in ``build/handoff/``, one folder per level. ``make handoff-routed`` collects them from the routed databases as they stand and redoes no stage. The hand-off itself writes the top's timing models, both levels' constraint files, the pin order and the bank mapping, each from the level's final database or the reference model, and runs the spare check on each level's final layout for its spare list (``LEVEL_spares.csv``). Everything else is copied from what the flow wrote for the level. Layouts, views and netlists are never committed.
 
-``build/handoff/manifest.txt`` lists every file with its SHA-256, the commit and the source files changed since, and for each level the run that made its layout, the date of its final database and that database's checksum. The run is the row of ``runs/runs.csv`` that has the layout's cell count and cell area. The top's row is one of ECO 1's (level ``pmem_eco1``), and a line of its own names the release 1.2 database the ECO started from. A layout that is not recorded yet is marked so, or it is named on the command line (``make handoff RUN_pmem_eco1=10``). The manifest is written only when every copy still equals its source, every view and constraint file is newer than its database, the bank's database and GDS and the ECO's start are older than the top's, and no constraint file calls the sign-off helper. ``sha256sum -c manifest.txt`` in that folder checks the files.
+``build/handoff/manifest.txt`` lists every file with its SHA-256, the commit and the source files changed since, and for each level the run that made its layout, the date of its final database and that database's checksum. The run is the row of ``runs/runs.csv`` that has the layout's cell count and cell area. The top's row is one of level ``pmem``. A layout that is not recorded yet is marked so, or it is named on the command line (``make handoff RUN_pmem=26``). The manifest is written only when every copy still equals its source, every view and constraint file is newer than its database, the bank's database and GDS are older than the top's, and no constraint file calls the sign-off helper. ``sha256sum -c manifest.txt`` in that folder checks the files.
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +60,25 @@ Hand-off files
    * - ``bank_mapping.rst`` (top)
      -
      - The bank-mapping specification, generated by the reference model.
+   * - ``LEVEL_spares.csv``
+     -
+     - Every spare cell of the level (name, master, placement origin in um, orientation) from its final layout, written by the spare check.
 
 The pin order and the bank mapping are also committed in ``doc/``, and sign-off fails when a build writes them differently. ``make pin-order-doc`` refreshes the committed pin order after a top run that moves pins.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for fixes in the metal and via layers alone. Each cluster holds a ``TIELOx1``, two ``INVx2``, a ``NAND2x1``, a ``NOR2x1``, an ``AO22x1`` and a ``DFFHQNx1``, all LVT, abutted in one row. Every input of a cluster, the register's clock and data included, is tied to the cluster's ``TIELO`` through the net ``spare_<n>_low``, and every output is open. The partition has 63 clusters, the same in each of its eight placements, and the top has 132 of its own. The mix, count and spacing are derived in the PMEM specification (Floorplan, Spare cells), and ``LEVEL_spares.csv`` gives every cell with its place.
+
+A fix that uses a spare:
+
+* picks the nearest complete cluster from the list. Every logic cell of either level lies within 30 um (Manhattan) of a cluster centre, and ``make spare-check`` gives the worst distance of each level.
+* cuts each input it needs from ``spare_<n>_low`` and routes the new connections on M2 and above. The cells' pins are on M1, as for every cell of the kit.
+* for a register, connects the clock pin to the nearest leaf net of the register tree (one sink more on that leaf's buffer, about 0.6 fF) and builds a hold or a synchronous reset from the cluster's ``AO22`` or ``NOR2``. A spare register has no scan input, so it stays off the chains.
+* times the changed paths again at SS and FF. Unused spares are left out of the project's flat timing and clock reports, so a register that is connected to the clock is counted again.
+
+The partition is one layout in eight placements, so a fix inside it changes all eight banks, and its views must be written again.
 
 Timing views
 ------------
@@ -90,22 +96,22 @@ The models describe the functional mode, and the shift mode is given by its cons
 Clocks and port budgets
 -----------------------
 
-``clk`` (1.0 GHz) and ``pclk`` (100 MHz, asynchronous to ``clk``) both enter on the west edge. Every port budget in the PMEM interface counts from the mean clock arrival at PMEM's own registers, not from the clock pin. The chip's clock tree should therefore deliver the clock of each neighbour's port register at that arrival, counted from PMEM's clock pin. The hand-off constraint files name the register whose arrival is nearest the mean.
+``clk`` (1.0 GHz) and ``pclk`` (100 MHz, asynchronous to ``clk``) both enter on the west edge. Every port budget in the PMEM interface counts from the mean clock arrival at PMEM's own registers, not from the clock pin. The chip's clock tree should therefore deliver the clock of each neighbour's port register at that arrival, counted from PMEM's clock pin. The hand-off constraint files name the register whose arrival is nearest the mean, picked in a session with the slow and the fast corner loaded so that it lies near the mean at both.
 
-The mean below is taken midway between early and late arrival over the top's registers (5,901 on ``clk``, 89 on ``pclk``), with the partitions timed by their models as at the top's sign-off. It comes from the model sessions of ``make model-compare`` in the clean ``make signoff`` of commit ea87ef7 (release 1.3: the top after ECO 1, bank run 14), whose session files hold it as ``mean`` rows. The 42 registers of ECO 1, behind a clock gate of their own, moved it 0.8 to 1.2 ps later than in release 1.2 (328.3, 254.8 and 215.9 ps for ``clk``).
+The mean below is taken midway between early and late arrival over the top's registers (5,901 on ``clk``, 89 on ``pclk``), with the partitions timed by their models as at the top's sign-off. It comes from the model sessions of ``make model-compare`` in the clean ``make signoff`` of commit af41303 (release 2.0: bank run 15, top run 26), whose session files hold it as ``mean`` rows. The unused spare registers have no clock and are not counted. The ``clk`` mean lies 5.4 to 6.2 ps later than in release 1.3 (329.5, 255.7 and 216.7 ps at SS, TT and FF), and the ``pclk`` mean within 0.1 ps of release 1.3's.
 
 =====  ======  =================  ==================
 mode   corner  ``clk`` arrival    ``pclk`` arrival
 =====  ======  =================  ==================
-func   SS      329.5 ps           51.2 ps
-func   TT      255.7 ps           38.3 ps
-func   FF      216.7 ps           31.6 ps
-shift  SS      329.5 ps           51.2 ps
-shift  TT      255.7 ps           38.3 ps
-shift  FF      216.7 ps           31.6 ps
+func   SS      335.7 ps           51.3 ps
+func   TT      261.3 ps           38.4 ps
+func   FF      222.1 ps           31.6 ps
+shift  SS      335.7 ps           51.3 ps
+shift  TT      261.3 ps           38.4 ps
+shift  FF      222.1 ps           31.6 ps
 =====  ======  =================  ==================
 
-Inside PMEM every column's partition registers are clocked within 7.2 ps of the column's own registers (the clock report of the same run), so the same mean holds for the partitions' registers.
+Inside PMEM every column's partition registers are clocked within 5.8 ps of the column's own registers (the clock report of the same run), so the same mean holds for the partitions' registers.
 
 Resets
 ------
@@ -160,36 +166,36 @@ chain  ``scan_in``  ``scan_out``  clock     flops
 2+b    bit 2+b      bit 2+b       ``clk``   partition ``u_bank<b>``, passed through the top
 =====  ===========  ============  ========  ===============================================
 
-The scan flops are ASAP7 ``SDFH``, which have only an inverted output, so the chains invert at each flop. In the top of release 1.3, chain 0 holds 5,897 flops (5,855 before ECO 1), chain 1 holds 83 and each bank chain 3,249 (the scan simulation of the clean sign-off run of commit ea87ef7). The order of each chain comes with the routed netlists. The ten synchronizer flops are the only flops outside the chains. Each scan port has 4 ns of the 10 ns shift period outside the block.
+The scan flops are ASAP7 ``SDFH``, which have only an inverted output, so the chains invert at each flop. In the top of release 2.0, chain 0 holds 5,897 flops, chain 1 holds 83 and each bank chain 3,249, the same counts as in release 1.3 (the scan simulation of the clean ``make signoff`` of commit af41303, release 2.0: bank run 15, top run 26). The order of each chain comes with the routed netlists. The only flops outside the chains are the ten synchronizer flops and the spare registers (132 at the top and 63 in each bank), which have no scan input. Each scan port has 4 ns of the 10 ns shift period outside the block.
 
 Power
 -----
 
-PMEM has one supply, ``VDD`` and ``VSS``, at 0.70 V nominal and timed at 0.63 V. The testbench's workload run (twelve forward and twelve inverse stages while the other polynomial is filled and drained, functional mode, TT) draws 210.7 mW in the top's sign-off run of the clean build of commit ea87ef7 (release 1.3, the top after ECO 1), of which the eight banks take 190.0 mW (23.75 mW each in bank run 14's sign-off, from the partition bench's own workload) and the top's own cells 20.7 mW. ECO 1 added 0.02 mW to release 1.2's 210.66 mW. Release 1.1 drew 251.1 mW, 28.8 mW in each bank, before each SRAM had a clock gate of its own. Each rail carries about 301 mA at 0.70 V. The sign-off counts no glitch power, and takes the SRAM's power from its model plus the 3.0 mW per macro of the specification, so these are estimates. A chip's budget takes the block sixteen times.
+PMEM has one supply, ``VDD`` and ``VSS``, at 0.70 V nominal and timed at 0.63 V. The testbench's workload run (twelve forward and twelve inverse stages while the other polynomial is filled and drained, functional mode, TT) draws 211.1 mW in the top's sign-off run of the clean ``make signoff`` of commit af41303 (release 2.0: bank run 15, top run 26), of which the eight banks take 189.7 mW (23.71 mW each in the partition's sign-off of the same build, from the partition bench's own workload) and the top's own cells 21.4 mW. Release 1.3 drew 210.68 mW (23.75 mW a bank) and release 1.2 210.66 mW. Release 1.1 drew 251.1 mW, 28.8 mW in each bank, before each SRAM had a clock gate of its own. Each rail carries about 302 mA at 0.70 V. The sign-off counts no glitch power, and takes the SRAM's power from its model plus the 3.0 mW per macro of the specification, so these are estimates. A chip's budget takes the block sixteen times.
 
 Leakage (``make leakage``, the static timer on the final netlists at the Liberty's default signal probabilities) is given below. The SRAM model has one corner, so the macros' part is the same at SS and TT.
 
 =========  ======  ==========  ===========  ==========
 level      corner  cells, mW   macros, mW   total, mW
 =========  ======  ==========  ===========  ==========
-pmem_bank  TT      0.014       0.516        0.530
-pmem_bank  SS      0.106       0.516        0.621
-pmem       TT      0.188       4.125        4.312
-pmem       SS      1.353       4.125        5.478
+pmem_bank  TT      0.0147      0.5156       0.5303
+pmem_bank  SS      0.1091      0.5156       0.6247
+pmem       TT      0.1987      4.1248       4.3235
+pmem       SS      1.4283      4.1248       5.5531
 =========  ======  ==========  ===========  ==========
 
-The figures are those of the clean build of commit ea87ef7 (release 1.3, the top after ECO 1). The top's figures hold its eight partitions. In release 1.2 the top's were 4.315 mW at TT and 5.492 mW at SS; ECO 1's threshold swaps took more than its new cells add. In release 1.1 they were 4.350 mW at TT and 5.712 mW at SS (runs/power_1_1.rst), and the partition's 0.535 and 0.655 mW; release 1.2 has fewer SLVT cells in the partition (4.1% against 7.5%) and fewer hold buffers at the top (1,841 against 2,432).
+The figures are those of the clean ``make signoff`` of commit af41303 (release 2.0: bank run 15, top run 26), as ``make leakage`` prints them. The top's figures hold its eight partitions. Of that, the 636 spare clusters of the whole block leak about 0.003 mW at TT, 5.1 nW each (PMEM specification, Floorplan, Spare cells). In release 1.3 the partition's figures were 0.530 mW at TT and 0.621 mW at SS, and the top's 4.312 and 5.478 mW. In release 1.2 the top's were 4.315 mW at TT and 5.492 mW at SS; ECO 1's threshold swaps took more than its new cells add. In release 1.1 they were 4.350 mW at TT and 5.712 mW at SS (runs/power_1_1.rst), and the partition's 0.535 and 0.655 mW; release 1.2 has fewer SLVT cells in the partition (4.1% against 7.5%) and fewer hold buffers at the top (1,841 against 2,432).
 
 The top is fed from the bump plan in ``signoff/pmem.bumps.toml``, a 16 um bump on every fourth M9 strap of its rail, 43.2 um apart along a row and 38.7 um between rows, with the VSS array offset by half a step in both directions. Static drop is held to 2.0% at the top and 0.5% in the partition, 2.5% in all.
 
 ====  =====  ========  ===============  ===================  ====================  =====
 rail  bumps  current   mean per bump    drop at the top      drop in a partition   sum
 ====  =====  ========  ===============  ===================  ====================  =====
-VDD   70     301 mA    4.3 mA           1.46%                0.31%                 1.77%
-VSS   54     301 mA    5.6 mA           1.73%                0.28%                 2.01%
+VDD   70     302 mA    4.3 mA           1.61%                0.31%                 1.92%
+VSS   54     302 mA    5.6 mA           1.80%                0.28%                 2.08%
 ====  =====  ========  ===============  ===================  ====================  =====
 
-The drops are those of the clean sign-off run of commit ea87ef7 (release 1.3: the top after ECO 1, bank run 14), the same as release 1.2's, and the sum is the project's own check. The package must give each rail at least this bump density over the block, because sign-off takes every bump as an ideal source on M9.
+The drops are those of the clean ``make signoff`` of commit af41303 (release 2.0: bank run 15, top run 26), and the sum is the project's own check. In releases 1.2 and 1.3 the top dropped 1.46% on VDD and 1.73% on VSS, with the same partition figures. The package must give each rail at least this bump density over the block, because sign-off takes every bump as an ideal source on M9.
 
 Models against the flat layout
 ------------------------------
@@ -243,58 +249,58 @@ Tried and not kept
 Early times at the partition's outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Before release 1.2 the partition's early clock-to-output arcs were up to about 2 ps optimistic at SS, 1.6 ps at TT and 1.3 ps at FF, and nearly every output was a little late through the view. The common part came from the clock pin's 44 um of wire into the tree (Input buffers at the pins), and the clock pin buffer of release 1.2 took the mean early pessimism over the 1,240 output arcs at SS from -0.19 to +0.26 ps and the setup and hold arcs to within 0.1 ps. What remains lies at single outputs that drive long top nets: 1.85 ps at ``u_bank4/rd_data[14]`` (SS) and 1.60 and 1.57 ps at ``u_bank6/rd_lo_dest[2]`` (TT, FF), whose buffer drives 14 um inside the partition and 70 um of top wire to one gate. On the same partition layout these figures moved by up to 0.43 ps between two top layouts (runs/pmem_19.rst). The view's table is right for a lumped load: it reproduces the partition's own timing at every load point to 0.02 ps. At the parent, the timer reduces the top net to a pi model and works out an effective capacitance from the driver's tables; in release 1.1 it got 13.77 fF through the view for ``u_bank6/rd_data[25]``, where flat timing got 13.06 fF for the output buffer on the same net. That difference in the effective load is the lead we have, but not a confirmed cause: output port buffers of BUFx6f, whose delay rises about a third as fast with the load, left the figures as they were. The item stays open: ``make model-compare`` fails on these arcs.
+Before release 1.2 the partition's early clock-to-output arcs were up to about 2 ps optimistic at SS, 1.6 ps at TT and 1.3 ps at FF, and nearly every output was a little late through the view. The common part came from the clock pin's 44 um of wire into the tree (Input buffers at the pins), and the clock pin buffer of release 1.2 took the mean early pessimism over the 1,240 output arcs at SS from -0.19 to +0.26 ps and the setup and hold arcs to within 0.1 ps. What remains lies at single outputs that drive long top nets. In release 1.3 the worst arcs were 1.85 ps at ``u_bank4/rd_data[14]`` (SS) and 1.60 and 1.57 ps at ``u_bank6/rd_lo_dest[2]`` (TT, FF), whose buffer drives 14 um inside the partition and 70 um of top wire to one gate. In release 2.0 they are 1.47, 1.31 and 1.03 ps, all at ``u_bank4/rd_data[36]`` (SS, TT and FF, Results). On the same partition layout these figures moved by up to 0.43 ps between two top layouts (runs/pmem_19.rst). The view's table is right for a lumped load: it reproduces the partition's own timing at every load point to 0.02 ps. At the parent, the timer reduces the top net to a pi model and works out an effective capacitance from the driver's tables; in release 1.1 it got 13.77 fF through the view for ``u_bank6/rd_data[25]``, where flat timing got 13.06 fF for the output buffer on the same net. That difference in the effective load is the lead we have, but not a confirmed cause: output port buffers of BUFx6f, whose delay rises about a third as fast with the load, left the figures as they were. The item stays open: ``make model-compare`` fails on these arcs.
 
 Results
 ~~~~~~~
 
-The table gives, for the clean ``make signoff`` of commit ea87ef7 (release 1.3: bank run 14 in the top after ECO 1), the range of the flat slack less the model slack over the timed pins of each placement, and over the top's ports, in ps. A negative figure means the model promises more than the layout gives. The session files are ``build/checks/model_compare/flat_func_CORNER.rejected`` for the partition, whose sessions failed, and ``top/flat_func_CORNER.tsv`` for the top, whose sessions passed, and ``scripts/model_compare_table.py`` wrote the table from their ``compare`` rows.
+The table gives, for the clean ``make signoff`` of commit af41303 (release 2.0: bank run 15, top run 26), the range of the flat slack less the model slack over the timed pins of each placement, and over the top's ports, in ps. A negative figure means the model promises more than the layout gives. The session files are ``build/checks/model_compare/flat_func_CORNER.rejected`` for the partition, whose sessions failed, and ``top/flat_func_CORNER.tsv`` for the top, whose sessions passed, and ``scripts/model_compare_table.py`` wrote the table from their ``compare`` rows.
 
 =========  ======  ================  ===============  ===============  ===============
 placement  corner  setup             hold             output late      output early
 =========  ======  ================  ===============  ===============  ===============
-u_bank0    SS      -0.1 to +0.0      +0.0 to +0.0     +0.3 to +21.0    -0.8 to +9.5   
-u_bank1    SS      -0.0 to +0.0      -0.0 to +0.0     +0.3 to +25.9    -0.8 to +9.7   
-u_bank2    SS      -0.0 to +0.1      -0.0 to +0.0     +0.4 to +27.1    -0.7 to +34.6  
-u_bank3    SS      -0.0 to +0.0      -0.0 to +0.0     +0.3 to +26.5    -0.9 to +34.5  
-u_bank4    SS      -0.0 to -0.0      +0.0 to +0.1     +0.4 to +23.7    -1.9 to +8.4   
-u_bank5    SS      -0.1 to +0.0      +0.0 to +0.1     +0.4 to +28.5    -0.7 to +7.1   
-u_bank6    SS      -0.0 to +0.1      -0.0 to +0.0     +0.3 to +26.2    -1.3 to +34.6  
-u_bank7    SS      -0.0 to +0.1      +0.0 to +0.0     +0.4 to +26.1    -0.8 to +34.5  
-top        SS      -0.2 to +0.8      -0.7 to +0.3     +0.3 to +1.5     -0.6 to +0.3   
-u_bank0    TT      -0.0 to +0.0      -0.0 to +0.0     +0.1 to +19.5    -0.6 to +7.9   
-u_bank1    TT      +0.0 to +0.1      -0.0 to -0.0     +0.0 to +19.2    -0.7 to +9.2   
-u_bank2    TT      -0.0 to +0.1      -0.1 to +0.0     +0.1 to +20.8    -0.5 to +21.2  
-u_bank3    TT      -0.0 to +0.1      -0.0 to +0.0     +0.1 to +20.1    -0.8 to +21.1  
-u_bank4    TT      -0.0 to +0.0      +0.0 to +0.0     +0.1 to +22.1    -1.6 to +6.6   
-u_bank5    TT      -0.0 to +0.0      +0.0 to +0.0     +0.1 to +21.1    -0.8 to +7.6   
-u_bank6    TT      -0.0 to +0.1      -0.1 to +0.0     +0.1 to +19.2    -1.6 to +21.1  
-u_bank7    TT      -0.0 to +0.0      -0.0 to +0.0     +0.1 to +18.3    -0.9 to +21.3  
-top        TT      -0.2 to +0.7      -0.6 to +0.2     +0.2 to +1.1     -0.3 to +0.5   
-u_bank0    FF      +0.0 to +0.0      -0.0 to -0.0     -0.4 to +16.6    -0.3 to +7.9   
-u_bank1    FF      +0.0 to +0.1      -0.1 to -0.0     -0.1 to +16.2    -0.6 to +8.4   
-u_bank2    FF      -0.0 to +0.1      -0.0 to +0.0     +0.0 to +17.7    -0.5 to +17.5  
-u_bank3    FF      +0.0 to +0.1      -0.1 to -0.0     +0.0 to +17.0    -0.5 to +17.5  
-u_bank4    FF      -0.0 to +0.0      +0.0 to +0.0     -0.3 to +18.8    -1.3 to +7.3   
-u_bank5    FF      -0.0 to +0.0      +0.0 to +0.0     +0.1 to +17.9    -1.1 to +7.6   
-u_bank6    FF      -0.0 to +0.1      -0.0 to +0.0     -0.5 to +15.8    -1.6 to +17.4  
-u_bank7    FF      -0.0 to +0.0      +0.0 to +0.0     -0.1 to +15.3    -0.6 to +17.6  
-top        FF      -0.1 to +0.7      -0.5 to +0.2     +0.1 to +0.7     -0.2 to +0.5   
+u_bank0    SS      -0.0 to +0.0      +0.0 to +0.0     +0.2 to +30.1    -0.8 to +7.6   
+u_bank1    SS      +0.0 to +0.1      -0.0 to +0.0     +0.3 to +30.4    -0.5 to +6.4   
+u_bank2    SS      -0.0 to +0.0      -0.0 to +0.0     +0.2 to +29.8    -1.1 to +39.0  
+u_bank3    SS      -0.1 to +0.0      -0.0 to +0.0     +0.3 to +29.9    -0.5 to +36.8  
+u_bank4    SS      -0.0 to +0.0      +0.0 to +0.1     +0.4 to +32.4    -1.5 to +10.9  
+u_bank5    SS      +0.0 to +0.1      -0.0 to +0.0     +0.4 to +32.4    -0.8 to +10.1  
+u_bank6    SS      -0.0 to +0.0      +0.0 to +0.1     +0.5 to +31.8    -1.1 to +39.0  
+u_bank7    SS      -0.1 to +0.0      +0.0 to +0.1     +0.3 to +30.5    -0.9 to +36.5  
+top        SS      -0.2 to +0.3      -0.2 to +0.2     +0.3 to +1.1     -0.2 to +1.0   
+u_bank0    TT      -0.0 to +0.1      -0.0 to +0.0     +0.1 to +22.7    -0.7 to +6.7   
+u_bank1    TT      -0.0 to +0.1      -0.1 to +0.0     +0.0 to +23.1    -0.4 to +7.7   
+u_bank2    TT      -0.0 to +0.1      -0.0 to +0.0     +0.1 to +21.8    -1.0 to +22.7  
+u_bank3    TT      -0.0 to +0.1      -0.0 to +0.0     +0.1 to +21.4    -0.4 to +22.6  
+u_bank4    TT      -0.0 to +0.0      -0.0 to +0.0     +0.1 to +24.4    -1.3 to +8.1   
+u_bank5    TT      -0.0 to +0.1      -0.1 to +0.0     +0.1 to +24.4    -1.0 to +7.3   
+u_bank6    TT      -0.0 to +0.1      -0.0 to +0.0     +0.1 to +23.8    -1.0 to +22.7  
+u_bank7    TT      -0.0 to +0.1      -0.0 to +0.1     +0.1 to +23.1    -0.8 to +22.5  
+top        TT      -0.1 to +0.2      -0.2 to +0.2     +0.2 to +0.6     -0.2 to +0.8   
+u_bank0    FF      +0.0 to +0.1      -0.1 to +0.0     +0.0 to +19.5    -0.7 to +7.0   
+u_bank1    FF      -0.0 to +0.1      -0.0 to +0.0     +0.0 to +19.7    -0.3 to +7.1   
+u_bank2    FF      +0.0 to +0.1      -0.1 to -0.0     +0.0 to +18.4    -0.7 to +19.7  
+u_bank3    FF      +0.0 to +0.1      -0.1 to -0.0     -0.2 to +18.0    -0.4 to +19.5  
+u_bank4    FF      -0.0 to +0.0      -0.0 to +0.0     +0.1 to +20.9    -1.0 to +6.1   
+u_bank5    FF      -0.0 to +0.1      -0.0 to +0.0     +0.1 to +21.0    -0.7 to +6.6   
+u_bank6    FF      -0.0 to +0.0      -0.0 to +0.0     -0.1 to +20.3    -0.7 to +19.6  
+u_bank7    FF      -0.0 to +0.0      -0.0 to +0.0     +0.0 to +21.0    -0.7 to +19.3  
+top        FF      -0.1 to +0.2      -0.1 to +0.2     +0.1 to +0.4     -0.1 to +0.8   
 =========  ======  ================  ===============  ===============  ===============
 
-The comparison fails at every corner, on the partition alone. Its sessions reported 9 arcs beyond 1 ps at SS, 8 at TT and 5 at FF, the same arcs and figures as on the 1.2 top, all of them early clock-to-output arcs, at most 1.85 ps (``u_bank4/rd_data[14]`` at SS), 1.60 ps and 1.57 ps (``u_bank6/rd_lo_dest[2]`` at TT and FF); their cause is not confirmed (Early times at the partition's outputs). In release 1.1 they were 99, 59 and 4 arcs, at most 1.85, 1.64 and 1.12 ps, so the figure at FF is worse and the others are not. No setup or hold arc of the partition is beyond 0.1 ps. The top's own model is within 1 ps at every port at every corner, where release 1.1 had ``scan_out[8]`` 1.26 ps early at SS and the hold of ``scan_in[6]`` 1.02 and 1.11 ps optimistic at TT and FF.
+The comparison fails at every corner, on the partition alone. Its sessions reported 9 arcs beyond 1 ps at SS, 6 at TT and 2 at FF, all of them early clock-to-output arcs, at most 1.47, 1.31 and 1.03 ps, each time at ``u_bank4/rd_data[36]``. Their cause is not confirmed (Early times at the partition's outputs). Release 1.3 had 9, 8 and 5 such arcs, at most 1.85, 1.60 and 1.57 ps, and release 1.1 had 99, 59 and 4, at most 1.85, 1.64 and 1.12 ps, so release 2.0 is lower than both at every corner. No setup or hold arc of the partition is beyond 0.1 ps. The top's own model is nowhere more than 0.2 ps optimistic, at any port or corner, where release 1.1 had ``scan_out[8]`` 1.26 ps early at SS and the hold of ``scan_in[6]`` 1.02 and 1.11 ps optimistic at TT and FF.
 
 The flat timing check across both levels (Own sign-off checks, section Flat timing) times the whole design without the models, so the optimism above does not hide a miss there. It matters wherever a model stands in for its layout: in the top's own sign-off, and in any chip-level run through the top's model.
 
-The model sessions also check the reference pin that the hand-off constraint files name for the port budgets. Its clock arrival, midway between early and late, must lie within 5% of the period or 30 ps of the mean arrival, whichever is less, at every corner (the limit of the clock check for ASAP7 in the sign-off's timing help). In the build of ea87ef7 the ``clk`` reference (``u_wr_xbar.wr_lo_data[35]``) is 0.00 ps from the mean at SS, 1.50 ps early at TT and 2.54 ps early at FF, and the ``pclk`` reference (``u_apb.request_data[8]``) within 0.12 ps, in both modes. In the build of 60fe004 (release 1.2) the ``clk`` reference was ``bf_rd_data[404]``, 1.35 ps from the mean at FF. The flat check's worst hold, at an input port, is 2.2 ps where the top's own sign-off, which takes each corner's own mean, reads 4.6 ps at the same end, and the reference's 2.54 ps at FF accounts for most of that. The self-test gives ``clk`` a ``pclk`` register as its reference, and the session fails.
+The model sessions also check the reference pin that the hand-off constraint files name for the port budgets. Its clock arrival, midway between early and late, must lie within 5% of the period or 30 ps of the mean arrival, whichever is less, at every corner (the limit of the clock check for ASAP7 in the sign-off's timing help). In the build of af41303 the ``clk`` reference (``fill_beat_data[145]``) is 0.71 ps late against the mean at SS, 0.62 ps late at TT and 0.33 ps early at FF, and the ``pclk`` reference (``u_apb.request_data[9]``) within 0.05 ps, in both modes. Release 1.3 (ea87ef7) picked its reference at the slow corner alone, and its ``clk`` reference (``u_wr_xbar.wr_lo_data[35]``) was 2.54 ps early at FF. In release 1.2 (60fe004) the ``clk`` reference was ``bf_rd_data[404]``, 1.35 ps from the mean at FF. The flat check's worst hold, at the input port ``fd_fill_data[239]``, is 4.8 ps, where the top's own sign-off, which takes each corner's own mean, reads 4.9 ps at the same end. In release 1.3 they were 2.2 and 4.6 ps, and the reference's 2.54 ps at FF accounted for most of that difference. The self-test gives ``clk`` a ``pclk`` register as its reference, and the session fails.
 
 What was not checked
 --------------------
 
 * Both models were compared in functional mode only. The views are written from the functional constraint files, because a Liberty view holds one mode and the flow writes one view a corner, so they have no arcs of ``scan_en`` and ``test_mode``, which that mode holds at 0. The shift mode is given by its constraint files alone. The ``scan_in`` and ``scan_out`` arcs are in the models and are compared in functional mode.
 * ``bank_id``, ``scan_en`` and ``test_mode`` are constant in functional mode on both sides, and ``rd_data_valid`` drives nothing at the top, so these pins have no figure. At the top, ``scan_en`` and ``test_mode`` have none either.
-* The views of the build of ea87ef7 were written by its own ``make signoff``, whose view rules list every script that the view session sources.
+* The views of the build of af41303 were written by its own ``make signoff``, whose view rules list every script that the view session sources.
 * The partition model's early output optimism at single outputs is not fixed, so ``make model-compare`` fails (Results).
 * The SRAM has a typical timing view and no layout, so the GDS holds empty macros and every figure that rests on the SRAM is an estimate.
 * The reference pin of the top's hand-off constraint files is checked against the mean at every corner (above). The partition's hand-off files name a pin inside the partition, and that pin was not checked against the partition's own mean.
-* The pin order, edges and scan chain counts above are those of top run 11; sign-off's ``rebuilt`` check found the pin order of top run 13 equal to the committed one. A later top run may move pins, and the committed pin order then differs from the build until ``make pin-order-doc`` runs.
+* The pin order and edges above are those of top run 11. Sign-off's ``rebuilt`` check found the pin order of top run 26 equal to the committed one in the clean ``make signoff`` of commit af41303. A later top run may move pins, and the committed pin order then differs from the build until ``make pin-order-doc`` runs.

@@ -1,7 +1,7 @@
 Own sign-off checks
 ===================
 
-The sign-off command signs off each level of PMEM on its own: the bank partition ``pmem_bank`` and the top ``pmem``, which places it eight times as ``u_bank0`` to ``u_bank7``. A few of the specification's targets span both levels or are not measured by the command, so we check them with scripts of our own. They read only the folders that ``signoff run`` writes for each level (``layout/final.v``, ``layout/final.def``, ``parasitics/CORNER.spef`` and ``report.json``) and the constraint files, and change nothing but their own row in a pending list.
+The sign-off command signs off each level of PMEM on its own: the bank partition ``pmem_bank`` and the top ``pmem``, which places it eight times as ``u_bank0`` to ``u_bank7``. A few of the specification's targets span both levels or are not measured by the command, so we check them with scripts of our own. They read only the folders that ``signoff run`` writes for each level (``layout/final.v``, ``layout/final.def``, ``parasitics/CORNER.spef`` and ``report.json``) and the constraint files, and change nothing but their own row in a pending list. The spare check is the exception, since it compares each level's final layout with its placement stage in the build folder (Spare cells, below).
 
 Running them
 ------------
@@ -47,7 +47,7 @@ fail               none                ``FAIL``, with the row that the check wro
 
 A row under a key without a colon that belongs to no own check fails too, because nothing could ever clear it. The last line is ``OWN CHECKS PASS``, ``OPEN`` or ``FAIL``, and only ``FAIL`` fails the target. The run's own list and the summary are in ``build/checks/own_checks``. To put a new failure on the list, we copy its row from the run's list into ``signoff/pending`` and give the cause.
 
-``make signoff`` runs the same summary over all of its own checks in ``build/checks/signoff``: the seven below, the scan shift simulations (keys ``scan_shift_pmem_bank`` and ``scan_shift_pmem``), the four-state run (``four_state``) and the model comparison (``model_compare``, Integration notes, section Models against the flat layout). The model comparison writes no row of its own, so its row in ``signoff/pending`` is written by hand. A failure that the list names leaves ``make signoff`` at status 0 with ``OWN CHECKS OPEN``, as a level that ends ``SIGNOFF OPEN`` does, and the design is signed off only where both levels and the own checks say ``PASS``.
+``make signoff`` runs the same summary over all of its own checks in ``build/checks/signoff``: the eight below, the scan shift simulations (keys ``scan_shift_pmem_bank`` and ``scan_shift_pmem``), the four-state run (``four_state``) and the model comparison (``model_compare``, Integration notes, section Models against the flat layout). The model comparison and the spare check write no row of their own, so their rows in ``signoff/pending`` are written by hand. A failure that the list names leaves ``make signoff`` at status 0 with ``OWN CHECKS OPEN``, as a level that ends ``SIGNOFF OPEN`` does, and the design is signed off only where both levels and the own checks say ``PASS``.
 
 The checks
 ----------
@@ -87,6 +87,10 @@ The checks
      - ``clock_balance``
      - mean clock arrival of each column's partition registers against that of its top registers
      - within 10 ps in ``func`` at SS and FF, the balance that the top's clock tree is built for
+   * - ``spare-check``
+     - ``spare_cells``
+     - spare cell clusters of each level: area share, reach from every logic cell, spares unchanged since placement
+     - share 1.75% to 2.25% of the standard-cell area, every logic cell within 30 um of a complete cluster, no spare changed since placement
 
 Flat timing
 ~~~~~~~~~~~
@@ -96,6 +100,8 @@ We read the top's and the partition's final netlists, link ``pmem``, and read th
 The top's constraints are the hand-off files of each mode (``build/handoff/pmem/pmem.MODE.sdc``), which the timer wrote back out from the top's final layout with its own reference register for the port budgets, the register that the top's own sign-off counts from. The committed files would pick, in a flat session, a register near the mean over every register of the design, the partitions' included, and in top run 11 that one lay 8.6 ps from the top's (Integration notes, section Models against the flat layout). ``make check-flat-timing FLAT_TOP_SDC=`` reads the committed files instead. ``free_test_controls`` and ``writing_timing_views`` stay unset, and the clocks are propagated. The 5% derate for on-chip variation and the 10% on the SRAM come from the files themselves, as at sign-off, and the check fails if a file sets no 5% derate early and late.
 
 For each mode and corner the check prints worst slack, TNS and the number of failing endpoints for setup and hold, and sorts the failing endpoints by where their worst path starts and ends (top port, top register or partition). It also fails if a register gets no clock or if a driver with loads has no parasitics, because either would leave paths untimed.
+
+Unused spare registers are the exception. Their clock pin is on their cluster's tie net (``spare_<n>_low``), so the check leaves out every register whose clock pin is on a net of that name, and prints how many it left out at each mode and corner. In the clean ``make signoff`` of commit af41303 (release 2.0: bank run 15, top run 26) that is 636 everywhere, 63 in each of the eight placements and 132 at the top. A spare register that a fix connects to the clock is timed again. The exclusion goes by the net's name alone, so a working register whose clock pin lands on a tie net by mistake would be left out and counted like a spare, not timed. This exclusion has no bad case of its own in tests/cases.
 
 The check prints the mean arrival of the top's registers and of each placement at each corner, so the balance between the levels can be read off directly.
 
@@ -187,6 +193,8 @@ The columns come from the top's DEF. Partitions that overlap across share a colu
      - the top's APB registers, reported apart from the columns
      - no
 
+Unused spare registers are left out and counted as in the flat timing check, and the count is printed with the table (636 at every mode and corner in the build of af41303). The exclusion has no bad case of its own here either.
+
 Each group gets its count and the minimum, mean and maximum of the late and of the early arrival, with its skew (maximum less minimum). Each mode and corner also gets a summary line with the largest difference of column means (partition registers less top registers) and the spread of the column means at each level.
 
 The check fails when, in ``func`` at SS or FF, the mean late arrival of a column's partition registers and that of its top registers differ by more than 10 ps, or their mean early arrivals do. Holding both also holds the mean midway between them, from which the port budgets count. TT and the shift mode are reported and not judged. The check can't run, and fails, when a session fails or runs out of time, a driver on a clock path has no parasitics, a register clock pin has no arrival, a column has no registers of one level, a partition clock pin has no arrival, or a row of a session's table can't be read.
@@ -216,6 +224,32 @@ At SS the late column means spread by 13.1 ps among the partitions and by 5.3 ps
 
 On top run 11 with bank run 6, after the clock of our own (runs/pmem_11.rst), it passes in the clean sign-off run of commit f59d741: the largest difference is -7.0 ps at func SS and -2.5 ps at func FF, both in column 0.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells for fixes in the metal layers alone (PMEM specification, Floorplan, Spare cells). ``make spare-check`` runs ``scripts/spare_check.py`` on each level (``spare-check-pmem_bank``, ``spare-check-pmem``). It reads the level's final DEF and the DEF of its placement stage from the build folder (``build/LEVEL/final/final.def`` and ``build/LEVEL/place/place.def``, or ``SPARE_DEF_LEVEL`` and ``SPARE_START_LEVEL`` on the command line), the kit's LEF files and, at the top, the partition's abstract. A cluster ``spare_<n>`` is complete when it holds every cell that ``SPARE_CELLS`` and ``SPARE_TIE`` name in the level's flow configuration, each with that master and fixed. The limits are set in scripts/spares.mk:
+
+================  ======================================================================================
+item              fails when
+================  ======================================================================================
+share             the spare area is outside 1.75% to 2.25% of the level's standard-cell area, spares included and fill, decap, taps and macros left out
+reach             a logic cell lies more than 30 um (Manhattan, cell centre to cluster centre) from a complete cluster, or no cluster is complete
+unchanged         a spare of the placement stage is missing, has another master or has moved or turned since, or a spare was added
+================  ======================================================================================
+
+The check writes the level's spare list, ``build/checks/spares/LEVEL_spares.csv`` (name, master, placement origin in um, orientation), which the hand-off copies. The list is removed before the check starts, so a check that can't run leaves none. Unlike the checks above, it writes no row in a pending list.
+
+In the clean ``make signoff`` of commit af41303 (release 2.0: bank run 15, top run 26) both levels pass:
+
+=========  ==========  ===========  =======  ===========  ==============
+level      clusters    spare cells  share    worst reach  spares changed
+=========  ==========  ===========  =======  ===========  ==============
+pmem_bank  63 of 63    441          2.103%   10.88 um     0 of 441
+pmem       132 of 132  924          2.029%   17.47 um     0 of 924
+=========  ==========  ===========  =======  ===========  ==============
+
+The farthest cell is a hold buffer at the north end of the partition's middle column (``hold3785``) and a buffer in the band at the top (``rebuffer11810``).
+
 Self-test
 ---------
 
@@ -238,6 +272,16 @@ case                          bad input                                         
 ``own_summary/unknown_key``   a row under ``model_comparison``, the key of no check                 summary fails
 ``own_summary/open``          ``model_compare`` fails and the list has its row                      ``OPEN``, status 0
 ============================  ====================================================================  ==========================
+
+``make spare-check-selftest`` runs the spare check on small layouts that ``tests/cases/spares/layout.py`` writes: two clusters in one row and 231 registers between them, checked against the good layout as their placement stage. The good layout must pass. It runs in CI with the other self-tests.
+
+===============  =================================================================  ===========================================
+case             bad input                                                          expected
+===============  =================================================================  ===========================================
+``no_register``  the register of cluster 1 left out, so that cluster is incomplete  reach miss, 65 cells over 30 um (status 1)
+``moved``        the register of cluster 0 one site east of where the start has it  unchanged miss (status 1)
+``cut_short``    the DEF without its last line                                      could not run, no ``END DESIGN`` (status 2)
+===============  =================================================================  ===========================================
 
 ``make power-selftest`` does the same for the power reports, the breakdown of sign-off's power (``scripts/power_breakdown.py``) and the leakage by corner (``scripts/leakage.tcl``), on small inputs in tests/cases/power_breakdown and tests/cases/leakage. A good case of each must pass. It takes about 20 seconds.
 
