@@ -30,8 +30,9 @@ $(budget_bank_views)/pmem_bank_%.lib: $(routed_bank_views)/pmem_bank_%.lib flow/
 # Hold views of the routed bank
 # A view has one arc for each output, so the top's hold checks read the
 # budget views' outputs at the latest time the budget allows, and no repair
-# held the outputs to their earliest time: margins of 11.9, 8.5 and -5.9 ps
-# came from placement alone (runs/release_2_0.rst). These views give every
+# held the outputs to their earliest time: their margins (+20 ps and more in
+# release 1.3, -5.9 ps on the first 2.0 layout) came from placement alone
+# (runs/pmem_2_0.rst). These views give every
 # output arc the bank's mean clock insertion behind its pin (BANK_CLOCK_LATE
 # at SS, BANK_CLOCK_EARLY at FF, flow/pmem/post_place.mk) plus the hold
 # uncertainty less the budget's earliest output time, whatever the load, as

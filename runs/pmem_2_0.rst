@@ -87,12 +87,12 @@ the mean at both (``u_rd_xbar.lane_data[366]`` on top run 25). Flat hold
 on top run 25 went from -1.2 to +4.4 ps with no change to the layout.
 
 Output hold budgets. The flat check found ``u_bank1`` outputs
-``drain_data`` 5.9 ps short of their hold budget at SS, and the least
-margin had been +11.9 ps in release 1.2 and +8.5 ps in 1.3 with no cause
-given. A partition view has one arc for each output, and the budget views
-that the top is repaired against put it at the latest time the budget
-allows, so no hold repair of the top ever saw the earliest time the
-budget allows. The margin was left to placement. In top run 25 the path
+``drain_data`` 5.9 ps short of their hold budget at SS. In releases 1.2
+and 1.3 every output hold margin was +20 ps or more (the build logs of
+both clean builds). A partition view has one arc for each output, and the
+budget views that the top is repaired against put it at the latest time
+the budget allows, so no hold repair of the top ever saw the earliest time
+the budget allows. The margin was left to placement. In top run 25 the path
 runs from bank 1 (column 1, registers 306.5 ps after the clock pin at SS)
 through one ``AO32`` into ``u_drain.g_entry[7]``, whose gated tree in
 column 2 is 65 ps later. The timing ECO now reads hold views of the bank as
@@ -122,7 +122,7 @@ top hold, sign-off (FF)                 +4.6 ps          +4.48 ps         +4.86 
 port skew, sign-off                     39.9 ps          47.6 ps          45.3 ps
 flat setup / hold                       +57.5 / +2.2 ps  +18.3 / +4.4 ps  +18.3 / +4.8 ps
 placement budgets, least margin         32, +8.5 ps      31, -5.9 ps      32, +5.3 ps
-output hold, least margin               +8.5 ps          -5.9 ps          +21.0 ps
+output hold, least margin               +20.2 ps         -5.9 ps          +21.0 ps
 clock balance, largest                  7.2 ps           not run          5.8 ps
 ======================================  ===============  ===============  ===============
 
@@ -134,6 +134,25 @@ partition's own path (``u_bank6/auto_word_q[41]`` to ``rd_data[62]``),
 which bank run 15 leaves at +18.4 ps against +57.7 ps in bank run 14. The
 partition's timing ECO repairs setup to 10 ps, and the bank run 14 figure
 came from a placement that happened to leave more.
+
+The least budget margin
+-----------------------
+
+The least margin of release 1.2 (+11.9 ps) and release 1.3 (+8.5 ps) was
+not an output: in both clean builds it is the early input budget of
+``u_bank5/scan_in`` at FF, and in top run 26 it is that of
+``u_bank6/scan_in`` at FF (+5.3 ps). Output hold margins were +20.1 ps and
++20.2 ps at the least in those builds. A bank's ``scan_in`` is fed from the
+top's ``scan_in`` port through the top, so its earliest arrival counts from
+the port's reference register. The top's timing ECO repairs that path
+against the budget views' input hold arcs, which ask for the budget less
+the hold uncertainty and the 5 ps margin, so the least margin stands a
+little above 5 ps wherever the repair's last buffer left it. In flat timing
+it also moves with the reference register of the hand-off constraints:
+1.35 ps ahead of the FF mean in release 1.2, 2.54 ps in release 1.3 and
+0.33 ps behind it in release 2.0. Of the 3.4 ps that release 1.3 lost
+against 1.2, 1.2 ps is the reference. The rest is where that build's repair
+stopped, which these runs do not break down further.
 
 Top hold against the repair's 5 ps
 ----------------------------------
