@@ -90,3 +90,5 @@ pmem_bank,15,final,18.3,0.0,6.9,0,0,2271.4,13384,"sign-off of the layout: setup 
 pmem,25,place,114.2,0.0,-5.0,,,4896.9,31191,"132 spare clusters (924 cells, 100.1 um2) fixed before global placement on a 17.5 um grid in 5 regions; worst row-site reach 17.4 um"
 pmem,25,final,-3.6,-4.4,4.4,0,0,4997.8,33928,"on bank run 15; sign-off: setup +31.8 ps, hold +4.48 ps, port skew 47.6 ps; flat hold -1.2 ps with the hand-off reference picked at SS alone (+4.4 ps with both corners); budgets 31 of 32 (u_bank1 output hold -5.9 ps at SS)"
 pmem,26,final,-7.1,-7.1,2.6,0,0,4931.4,33072,"bank hold views in the timing ECO (161 hold ends, 130 buffers); sign-off: setup +51.4 ps, hold +4.86 ps, port skew 45.3 ps; flat +18.3/+4.8 ps; budgets 32 of 32, least +5.3 ps; clock balance -5.8/+4.7 ps; 2813 hold buffers"
+pmem_bank,15,signoff-clean,18.4,0.0,6.9,0,0,2271.4,13384,"release 2.0: clean make signoff of af41303 with --record: SIGNOFF PASS 28 checks; 23.714 mW; 63 spare clusters, share 2.103%, worst reach 10.88 um; mutants 30 of 30, control 19 of 20"
+pmem,26,signoff-clean,51.4,0.0,4.9,0,0,4931.4,33072,"release 2.0: clean make signoff of af41303 with --record: SIGNOFF OPEN on mutants alone (30 pass, the eight ERROR_CMD faults among them); 211.14 mW; 132 spare clusters, share 2.029%, worst reach 17.47 um; flat +18.3/+4.8 ps, budgets 32 of 32 (least +5.3 ps); own checks pass but the model comparison (1.47/1.31/1.03 ps)"
