@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=automorphism",
       "+test=latency",
-      "+test=errors,error_cmd",
+      "+test=errors,error_cmd,access_error",
       "+test=backpressure",
       "+test=ordering",
       "+test=resets",

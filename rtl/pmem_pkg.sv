@@ -28,6 +28,7 @@ package pmem_pkg;
   localparam int ERR_STRAY_WRITEBACK = 1;
   localparam int ERR_LAYOUT_REFUSED  = 2;
   localparam int ERR_PAIR_OVERFLOW   = 3;
+  localparam int ERR_ACCESS_ERROR    = 4;
 
   // Bank of a word: the upper half of the polynomial is rotated by four banks
   function automatic logic [2:0] word_bank(input logic [10:0] word);

@@ -114,16 +114,17 @@ module pmem_regs (
   // Sticky errors, write one to clear. A flag raised in the cycle of its clear stays set.
   logic [7:0] overflow_seen;
   logic       overflow_rise;
-  logic [3:0] error_q;
-  logic [3:0] error_set;
-  logic [3:0] error_clear;
+  logic [4:0] error_q;
+  logic [4:0] error_set;
+  logic [4:0] error_clear;
 
   assign overflow_rise = |(pair_overflow & ~overflow_seen);
   assign error_set[ERR_BAD_COMMAND] = bad_command;
   assign error_set[ERR_STRAY_WRITEBACK] = stray_writeback;
   assign error_set[ERR_LAYOUT_REFUSED] = layout_refused;
   assign error_set[ERR_PAIR_OVERFLOW] = overflow_rise;
-  assign error_clear = (write_access && select_error) ? request_data[3:0] : 4'd0;
+  assign error_set[ERR_ACCESS_ERROR] = access && !mapped;
+  assign error_clear = (write_access && select_error) ? request_data[4:0] : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,7 +183,7 @@ module pmem_regs (
         read_value[3:0] = status;
       end
       if (select_error) begin
-        read_value[3:0] = error_q;
+        read_value[4:0] = error_q;
       end
       if (select_error_cmd) begin
         read_value = error_cmd;

@@ -158,7 +158,7 @@ module pmem_tb;
   int copy_last_write [2][2];
   int current [2];
   coeff_t modulus [2];
-  bit [3:0] error_expect = '0;
+  bit [4:0] error_expect = '0;
   logic [31:0] error_cmd_expect = '0;
 
   // Command port
@@ -412,6 +412,23 @@ module pmem_tb;
     end
   endfunction
 
+  // The pclk side sees the core out of reset from the second rising pclk edge after rst_n rises
+  int core_resets = 0;
+  int core_release_edges = 0;
+
+  always @(posedge pclk)
+    if (!rst_n)
+      core_release_edges = 0;
+    else if (core_release_edges < 2)
+      core_release_edges++;
+
+  always @(negedge rst_n)
+    core_release_edges = 0;
+
+  function automatic bit register_mapped(input logic [11:0] address);
+    return address inside {REG_MOD0, REG_MOD1, REG_LAYOUT, REG_STATUS, REG_ERROR, REG_ERROR_CMD};
+  endfunction
+
   // Core reset: the design forgets every transfer, the butterfly model keeps running
   function automatic void on_core_reset();
     pass_head = pass_tail;
@@ -436,6 +453,7 @@ module pmem_tb;
     end
     error_expect = '0;
     error_cmd_expect = '0;
+    core_resets++;
   endfunction
 
   // Read port and butterfly model
@@ -813,11 +831,13 @@ module pmem_tb;
 
   // APB master
   int apb_timeout = 300;
+  bit apb_reached_core = 1'b0;
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit slverr, output bit done,
                               input bit keep, input bit setup_now);
     int waited;
+    int resets_before;
     done = 1'b0;
     rdata = '0;
     slverr = 1'b0;
@@ -833,9 +853,14 @@ module pmem_tb;
     if (!presetn)
       return;
     apb_penable = 1'b1;
+    apb_reached_core = 1'b0;
+    resets_before = core_resets;
     while (!done) begin
       if (!presetn)
         return;
+      // The bridge decides in the second access-phase cycle whether the core is out of reset
+      if (waited == 1)
+        apb_reached_core = rst_n && core_release_edges == 2 && core_resets == resets_before;
       if (apb_pready === 1'b1) begin
         if ($isunknown(apb_pslverr) || !write && $isunknown(apb_prdata))
           fail($sformatf("APB access of 0x%03h ended with pslverr %b, prdata %08h", address, apb_pslverr,
@@ -858,6 +883,10 @@ module pmem_tb;
       fail($sformatf("APB read of 0x%03h failed with prdata %08h, not 0", address, rdata));
     if (write && rdata !== '0)
       fail($sformatf("APB write of 0x%03h completed with prdata %08h, not 0", address, rdata));
+
+    // An unmapped offset that the core served sets ERROR.access_error, unless a core reset came after it
+    if (!register_mapped(address) && apb_reached_core && core_resets == resets_before)
+      error_expect[ERR_ACCESS_ERROR] = 1'b1;
     if (!keep) begin
       @(negedge pclk);
       apb_psel = 1'b0;
@@ -1035,7 +1064,7 @@ module pmem_tb;
   endtask
 
   task automatic check_error(input string when);
-    apb_expect(REG_ERROR, {28'd0, error_expect}, {"ERROR after ", when});
+    apb_expect(REG_ERROR, {27'd0, error_expect}, {"ERROR after ", when});
   endtask
 
   task automatic check_error_cmd(input string when);
@@ -1046,8 +1075,8 @@ module pmem_tb;
     apb_expect(REG_LAYOUT, {30'd0, current[1][0], current[0][0]}, {"LAYOUT after ", when});
   endtask
 
-  task automatic clear_error(input bit [3:0] bits);
-    apb_write(REG_ERROR, {28'd0, bits});
+  task automatic clear_error(input bit [4:0] bits);
+    apb_write(REG_ERROR, {27'd0, bits});
     error_expect = error_expect & ~bits;
   endtask
 
@@ -1254,6 +1283,15 @@ module pmem_tb;
       end
     end
 
+  initial
+    forever begin
+      @(test_go);
+      if (test_name == "access_error") begin
+        test_access_error();
+        test_finished = 1'b1;
+      end
+    end
+
   // +test= names one test, or several separated by commas, which then run in turn
   string test_queue [$];
 
@@ -1291,7 +1329,7 @@ module pmem_tb;
     split_test_names();
     foreach (test_queue[i])
       if (!(test_queue[i] inside {"workload", "automorphism", "latency", "errors", "backpressure", "ordering", "resets",
-                                  "reset_ntt", "reset_sweep", "error_cmd"}))
+                                  "reset_ntt", "reset_sweep", "error_cmd", "access_error"}))
         fail($sformatf("no test named %s", test_queue[i]));
     if (errors == 0)
       foreach (test_queue[i]) begin

@@ -34,6 +34,7 @@ package pmem_tb_pkg;
   localparam int ERR_STRAY_WRITEBACK = 1;
   localparam int ERR_LAYOUT_REFUSED = 2;
   localparam int ERR_PAIR_OVERFLOW = 3;
+  localparam int ERR_ACCESS_ERROR = 4;
   localparam int STATUS_COMPUTE = 0;
   localparam int STATUS_FILL = 1;
   localparam int STATUS_DRAIN = 2;

@@ -457,7 +457,8 @@
       current[poly] = old_copy;
     end
     race_tag = -1;
-    if ({data[31:3], data[1:0]} !== {29'd0, error_expect[1:0]} || data[ERR_PAIR_OVERFLOW])
+    if ({data[31:5], data[ERR_ACCESS_ERROR], data[1:0]} !== {27'd0, error_expect[ERR_ACCESS_ERROR], error_expect[1:0]} ||
+        data[ERR_PAIR_OVERFLOW])
       fail($sformatf("ERROR %08h after a layout write at %0d cycles into the race", data, offset));
     if (refused)
       clear_error(4'b0100);
@@ -671,7 +672,7 @@
     void'(send(command_word(4'd0, 0)));
     stray_count = 1;
     wait_quiet();
-    error_expect = 4'b0011;
+    error_expect[3:0] = 4'b0011;
     check_error("two error causes");
     apb_write(REG_ERROR, 32'h0);
     check_error("writing zero to ERROR");
@@ -864,7 +865,7 @@
     apb_read(REG_ERROR, data);
     apb_read(REG_ERROR_CMD, value);
     kept = data[ERR_BAD_COMMAND];
-    if (data[31:1] !== '0 || kept && value !== word[31:0] || !kept && value !== old)
+    if (data[31:1] !== {27'd0, error_expect[4:1]} || kept && value !== word[31:0] || !kept && value !== old)
       fail($sformatf("a bad command %0d cycles into a clear: ERROR %08h, ERROR_CMD %08h, old %08h, new %08h",
                      offset, data, value, old, word[31:0]));
     error_expect[ERR_BAD_COMMAND] = kept;
@@ -1003,6 +1004,168 @@
     apb_expect(REG_ERROR_CMD, word[31:0], "ERROR_CMD after a bad command held through a core reset");
     clear_error(4'b0001);
     check_error("the last clear");
+  endtask
+
+  // ERROR as this test expects it, which the bench model must agree with
+  task automatic access_error_check(input logic [31:0] expected, input string what);
+    apb_expect(REG_ERROR, expected, {"ERROR after ", what});
+    if ({27'd0, error_expect} !== expected)
+      fail($sformatf("bench model holds ERROR %02h after %s, the test expects %08h", error_expect, what, expected));
+  endtask
+
+  // ERROR.access_error: set by an access that the core refuses for its offset, cleared by a one in bit 4 and by
+  // the core reset, and by nothing else
+  task automatic test_access_error();
+    logic [11:0] mapped [6];
+    logic [31:0] values [6];
+    logic [31:0] rdata;
+    bit slverr;
+    bit done;
+    int tag;
+    int refused;
+    int served;
+    string name;
+
+    program_moduli();
+    wait_quiet();
+    clear_error(5'b11111);
+    access_error_check(32'h00, "setup");
+
+    // Set from clear by an unmapped read, an unmapped write and unaligned offsets, with bits 3:0 as they were
+    apb_read(12'h018, rdata, 1'b1);
+    access_error_check(32'h10, "an unmapped read");
+    clear_error(5'b10000);
+    access_error_check(32'h00, "a clear of access_error");
+    tag = send(command_word(4'd9, 0));
+    wait_accepted(tag, 100);
+    clock_cycles(4);
+    access_error_check(32'h01, "a bad command");
+    apb_write(12'hFFC, 32'hFFFF_FFFF, 1'b1);
+    access_error_check(32'h11, "an unmapped write");
+    clear_error(5'b10000);
+    stray_count = 1;
+    clock_cycles(20);
+    error_expect[ERR_STRAY_WRITEBACK] = 1'b1;
+    access_error_check(32'h03, "a stray write-back");
+    apb_read(12'h012, rdata, 1'b1);
+    access_error_check(32'h13, "an unaligned read");
+    clear_error(5'b10000);
+    apb_write(12'h011, 32'hFFFF_FFFF, 1'b1);
+    access_error_check(32'h13, "an unaligned write of ones next to ERROR");
+    apb_expect(REG_ERROR_CMD, error_cmd_expect, "ERROR_CMD after access errors");
+
+    // Only bit 4 clears it
+    clear_error(5'b10000);
+    access_error_check(32'h03, "clearing access_error alone");
+    apb_read(12'h100, rdata, 1'b1);
+    access_error_check(32'h13, "an unmapped read with bits 1:0 set");
+    clear_error(5'b01111);
+    access_error_check(32'h10, "clearing bits 3:0");
+    apb_write(REG_ERROR, 32'hFFFF_FFE0);
+    access_error_check(32'h10, "a write of ones above bit 4");
+    apb_write(REG_ERROR, 32'h0);
+    access_error_check(32'h10, "a write of zero");
+    clear_error(5'b10000);
+    access_error_check(32'h00, "clearing access_error");
+
+    // No mapped offset sets it, read or written
+    mapped = '{REG_MOD0, REG_MOD1, REG_LAYOUT, REG_STATUS, REG_ERROR, REG_ERROR_CMD};
+    values = '{modulus[0], modulus[1], {30'd0, current[1][0], current[0][0]}, 32'hFFFF_FFFF, 32'h0, 32'hFFFF_FFFF};
+    foreach (mapped[i]) begin
+      apb_read(mapped[i], rdata);
+      access_error_check(32'h00, $sformatf("a read of 0x%03h", mapped[i]));
+      apb_write(mapped[i], values[i]);
+      access_error_check(32'h00, $sformatf("a write of 0x%03h", mapped[i]));
+    end
+    check_layout("writes to every register");
+    apb_expect(REG_ERROR_CMD, error_cmd_expect, "ERROR_CMD after writes to every register");
+
+    // An APB reset alone in mid-traffic leaves it, and the first access after it is served
+    apb_read(12'h018, rdata, 1'b1);
+    access_error_check(32'h10, "an unmapped read before an APB reset");
+    tag = forward(0, 1);
+    void'(drain(1));
+    wait_accepted(tag);
+    fork
+      apb_access(1'b1, REG_MOD1, modulus[1], rdata, slverr, done, 1'b1);
+      begin
+        @(negedge pclk);
+        #(25.0);
+        apb_reset_assert();
+      end
+    join
+    if (done)
+      fail("the APB write completed before the APB reset; the case was not exercised");
+    apb_reset_release_after(4);
+    apb_access(1'b0, REG_ERROR, '0, rdata, slverr, done, 1'b0, 1'b1);
+    if (!done || slverr || rdata !== 32'h10)
+      fail($sformatf("ERROR read in the first cycle after an APB reset: done %b pslverr %b ERROR %08h", done, slverr,
+                     rdata));
+    wait_quiet();
+    access_error_check(32'h10, "an APB reset alone");
+    clear_error(5'b10000);
+    apb_reset_assert();
+    apb_reset_release_after(4);
+    apb_access(1'b0, REG_MOD0, '0, rdata, slverr, done, 1'b0, 1'b1);
+    if (!done || slverr || rdata !== modulus[0])
+      fail($sformatf("MOD0 read in the first cycle after an APB reset: done %b pslverr %b MOD0 %08h", done, slverr,
+                     rdata));
+    access_error_check(32'h00, "a mapped read in the first cycle after an APB reset");
+    apb_reset_assert();
+    apb_reset_release_after(4);
+    apb_access(1'b0, 12'h018, '0, rdata, slverr, done, 1'b0, 1'b1);
+    if (!done || !slverr)
+      fail($sformatf("unmapped read in the first cycle after an APB reset: done %b pslverr %b", done, slverr));
+    access_error_check(32'h10, "an unmapped read in the first cycle after an APB reset");
+
+    // A core reset alone in mid-traffic clears it, and an unmapped access inside the reset leaves it clear
+    tag = forward(0, 2);
+    void'(drain(1));
+    wait_accepted(tag);
+    fork
+      core_reset(80);
+      begin
+        clock_cycles(30);
+        apb_read(12'h018, rdata, 1'b1);
+      end
+    join
+    wait_quiet();
+    access_error_check(32'h00, "a core reset in mid-traffic");
+    apb_expect(REG_ERROR_CMD, 32'h0, "ERROR_CMD after a core reset");
+
+    // Accesses moved one pclk cycle at a time across the release of a core reset. Those that the bridge still
+    // refuses for the reset set nothing, and the first that reaches the core is served exactly.
+    for (int kind = 0; kind < 2; kind++) begin
+      name = kind == 0 ? "unmapped read" : "MOD0 read";
+      refused = 0;
+      served = 0;
+      for (int offset = 0; offset < 6; offset++) begin
+        fork
+          core_reset(32);
+          begin
+            repeat (offset)
+              @(negedge pclk);
+            apb_access(1'b0, kind == 0 ? 12'h018 : REG_MOD0, '0, rdata, slverr, done);
+          end
+        join
+        if (apb_reached_core)
+          served++;
+        else
+          refused++;
+        if (!done || kind == 0 && !slverr || kind == 1 && (slverr == apb_reached_core || rdata !== 32'h0))
+          fail($sformatf("%s %0d pclk cycles into a core reset: done %b pslverr %b prdata %08h", name, offset, done,
+                         slverr, rdata));
+        access_error_check({27'd0, kind == 0 && apb_reached_core, 4'd0},
+                           $sformatf("%s %0d pclk cycles into a core reset", name, offset));
+        if (error_expect[ERR_ACCESS_ERROR])
+          clear_error(5'b10000);
+      end
+      if (refused == 0 || served == 0)
+        fail($sformatf("%s across a core reset release: %0d refused, %0d served", name, refused, served));
+      note($sformatf("%s across a core reset release: %0d refused for the reset, %0d served", name, refused, served));
+    end
+    program_moduli();
+    check_error("the last core reset");
   endtask
 
   // Drain held off for 2,000 cycles with a stage of the same polynomial behind it
