@@ -60,11 +60,11 @@
       "+test=latency",
       "+test=errors,error_cmd,access_error",
       "+test=backpressure",
-      "+test=ordering",
-      "+test=resets",
+      "+test=ordering,fill_pacing",
+      "+test=resets,reset_ports",
       "+test=reset_ntt",
       "+test=reset_sweep",
-      "+test=reset_ntt +seed=2 +verilator+rand+reset+2",
+      "+test=power_up,apb_request_reset,reset_ntt +seed=2 +verilator+rand+reset+2",
       "+test=workload +bf_latency=0 +seed=3",
       "+test=workload +bf_latency=24 +seed=4"
     ]

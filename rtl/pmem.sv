@@ -1,7 +1,8 @@
 // PMEM top level: eight bank partitions around the read and write crossbars, the command
 // and pass sequencer, the fill and drain engines and the APB registers. South and north port
-// registers sit next to their pins, and every output that starts a transfer is cleared by its
-// domain's reset synchronizer from the first moment of reset.
+// registers sit next to their pins, and every output that starts a transfer is masked by the
+// output of its domain's reset synchronizer, a register of that clock, from the cycle in which
+// the synchronized reset falls, one edge before the registers behind the port take it.
 module pmem (
   input  logic         clk,
   input  logic         rst_n,
@@ -415,6 +416,7 @@ module pmem (
     .start_poly    (fill_start_poly),
     .start_copy    (fill_start_copy),
     .beat_valid    (fill_beat_valid),
+    .fd_fill_valid (fd_fill_valid),
     .fd_fill_ready (fd_fill_ready),
     .bank_valid    (fill_valid),
     .bank_macro    (fill_macro),

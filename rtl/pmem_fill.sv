@@ -1,8 +1,9 @@
 // Fill engine. It takes 512 beats of four words from the north port into the copy it was
 // given at start, beat c going to row c/2 of the north or south bank row, and hands that copy
-// over as current once the last write is in the macros. fd_fill_ready is a register, so a
-// beat taken at the pins is seen here one cycle later, and ready is dropped early enough that
-// no beat beyond the 512th can be taken.
+// over as current once the last write is in the macros. fd_fill_ready is a register, and a
+// beat taken at the pins is seen here one cycle later through the input register. Its next
+// state counts the beat that the pins take in the current cycle (fd_fill_valid at the pin
+// with ready), so ready stays high until the 512th beat is taken and never longer.
 module pmem_fill (
   input  logic       clk,
   input  logic       rst_n,
@@ -10,6 +11,7 @@ module pmem_fill (
   input  logic       start_poly,
   input  logic       start_copy,
   input  logic       beat_valid,
+  input  logic       fd_fill_valid,
   output logic       fd_fill_ready,
   output logic [7:0] bank_valid,
   output logic [1:0] bank_macro,
@@ -28,12 +30,15 @@ module pmem_fill (
   logic [9:0] count;
   logic [9:0] count_next;
   logic       transfer;
+  logic       taking;
   logic       south;
   logic [2:0] finish;
 
   // A beat is taken when it was valid at the pins while ready was shown there
   assign transfer = active && beat_valid && ready_sent;
   assign count_next = count + 10'(transfer);
+  // A beat taken at the pins in this cycle
+  assign taking = ready_q && fd_fill_valid;
   assign south = count[0] ^ count[8];
 
   always_ff @(posedge clk) begin
@@ -58,7 +63,7 @@ module pmem_fill (
       end
       else begin
         count <= count_next;
-        ready_q <= active && !finish[2] && count_next + 10'(ready_q) < BEATS;
+        ready_q <= active && !finish[2] && count_next + 10'(taking) < BEATS;
         if (finish[2]) begin
           active <= 1'b0;
         end

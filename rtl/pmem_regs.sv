@@ -29,26 +29,33 @@ module pmem_regs (
   import pmem_pkg::*;
 
   // Request from pclk
+  // Only a request that rises after the core leaves reset is served. A request already high
+  // then was raised before the reset, or by a bridge that has seen no pclk edge since power-up,
+  // and the bridge answers it once it sees the core reset. The synchronizer has no reset, so
+  // that it shows such a request from the first cycle after the reset.
   logic request_sync;
+  logic request_armed;
   logic access;
   logic write_access;
 
   pmem_sync u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .data_in  (request),
     .data_out (request_sync)
   );
 
-  assign access = request_sync && !acknowledge;
+  assign access = request_sync && request_armed && !acknowledge;
   assign write_access = access && request_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      request_armed <= 1'b0;
       acknowledge <= 1'b0;
     end
     else begin
-      acknowledge <= request_sync;
+      request_armed <= request_armed || !request_sync;
+      acknowledge <= request_sync && (acknowledge || access);
     end
   end
 
@@ -191,23 +198,20 @@ module pmem_regs (
     end
   end
 
+  // The response has no reset and is written by accesses alone. The bridge sees a core reset
+  // a few pclk cycles late and may still take the response of an access whose acknowledge
+  // left before the reset, so the reset must not clear it under the bridge.
   pmem_clock_gate u_response_gate (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (1'b1),
     .enable    (access),
     .test_mode (test_mode),
     .gclk      (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (!rst_n) begin
-      response_data <= '0;
-      response_error <= 1'b0;
-    end
-    else begin
-      response_data <= read_value;
-      response_error <= !mapped;
-    end
+    response_data <= read_value;
+    response_error <= !mapped;
   end
 
 endmodule

@@ -1,4 +1,6 @@
-// Reset synchronizer: asserts at once, releases after two flops of its own clock
+// Reset synchronizer: two flops of its own clock, for the fall of the reset as for its rise.
+// The output is a register of that clock, so the synchronous resets and the output masks
+// behind it are timed paths and change only at its rising edge.
 module pmem_reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -7,15 +9,9 @@ module pmem_reset_sync (
 
   logic stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage <= 1'b0;
-      rst_sync_n <= 1'b0;
-    end
-    else begin
-      stage <= 1'b1;
-      rst_sync_n <= stage;
-    end
+  always_ff @(posedge clk) begin
+    stage <= rst_n;
+    rst_sync_n <= stage;
   end
 
 endmodule

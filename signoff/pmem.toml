@@ -48,7 +48,7 @@ reason = "the request data is held while the request is high, and the response w
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through two-flop synchronizers in clk and pclk"
+reason = "both resets are taken into clk and pclk through plain two-flop synchronizers, for the fall as for the rise"
 
 [[crossing]]
 scheme = "reset"
@@ -130,4 +130,50 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/error_cmd_unmapped.patch"
+fails = "bench"
+
+# Faults in ERROR.access_error
+[[fault]]
+patch = "tests/faults/access_error_no_set_on_unmapped_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/access_error_set_on_mapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/access_error_no_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/access_error_clear_by_bit3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/access_error_no_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/access_error_presetn_clears.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/access_error_read_as_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/access_error_not_sticky.patch"
+fails = "bench"
+
+# Faults in the last fill beat, the APB request after a core reset and the reset synchronizers
+[[fault]]
+patch = "tests/faults/fill_ready_assumes_beat.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/apb_request_unarmed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reset_sync_async_assert.patch"
 fails = "bench"

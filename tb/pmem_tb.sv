@@ -25,15 +25,34 @@ module pmem_tb;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
 
+  // Time of the latest rising edge of each clock, set before the edge
+  realtime clk_rise_at = -1.0;
+  realtime pclk_rise_at = -1.0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period / 2.0);
+      if (!clk)
+        clk_rise_at = $realtime;
+      clk = ~clk;
+    end
   end
 
-  // pclk starts at an odd offset, so its edges never meet those of clk
+  // pclk starts at an odd offset, so its edges never meet those of clk. Clearing pclk_run stops it low
+  // and keeps its phase.
+  bit pclk_run = 1'b1;
+
   initial begin
     #(3.3);
-    forever #(pclk_period / 2.0) pclk = ~pclk;
+    forever begin
+      #(pclk_period / 2.0);
+      if (pclk || pclk_run) begin
+        if (!pclk)
+          pclk_rise_at = $realtime;
+        pclk = ~pclk;
+      end
+    end
   end
 
   // Design ports
@@ -243,6 +262,21 @@ module pmem_tb;
   int fill_gap_left = 0;
   int fill_last_at [int];
 
+  // Paced fill sources: valid only in cycles equal to fill_phase modulo fill_period, or, with
+  // fill_reactive, for one cycle after each cycle in which fd_fill_ready was seen high. With
+  // fill_strict, a beat offered while the fill's ready is up must be taken in that cycle.
+  int fill_period = 0;
+  int fill_phase = 0;
+  bit fill_reactive = 1'b0;
+  bit fill_strict = 1'b0;
+  bit fill_ready_last = 1'b0;
+  bit fill_offered_last = 1'b0;
+  bit fill_ready_seen = 1'b0;
+  int fill_misses = 0;
+
+  // Transfers counted at the ports: command, read beat, fill beat, drain beat
+  int transfers [4] = '{0, 0, 0, 0};
+
   // Drains, in order of acceptance
   poly_t drain_expect [RING];
   bit drain_known [RING];
@@ -255,7 +289,7 @@ module pmem_tb;
   int drain_first_at [int];
   int drain_beats_seen = 0;
 
-  // Monitors are armed once the first reset has acted
+  // Monitors are armed once the first reset holds the ports
   bit judge_core = 1'b0;
   bit judge_apb = 1'b0;
 
@@ -412,18 +446,30 @@ module pmem_tb;
     end
   endfunction
 
-  // The pclk side sees the core out of reset from the second rising pclk edge after rst_n rises
+  // Reset timing at the ports
+  // Each reset reaches its domain through two flops of that clock, for the fall as for the rise. A
+  // domain's ports are held from the second rising edge after its reset input falls until the second
+  // rising edge after it rises, and the pclk side sees the core reset in the same way.
   int core_resets = 0;
-  int core_release_edges = 0;
+  bit core_stage = 1'b1;
+  bit core_live = 1'b1;
+  bit core_live_before = 1'b1;
+  bit apb_stage = 1'b1;
+  bit apb_live = 1'b1;
+  bit core_pclk_stage = 1'b1;
+  bit core_pclk_live = 1'b1;
 
-  always @(posedge pclk)
-    if (!rst_n)
-      core_release_edges = 0;
-    else if (core_release_edges < 2)
-      core_release_edges++;
+  always @(posedge clk) begin
+    core_live <= core_stage;
+    core_stage <= rst_n;
+  end
 
-  always @(negedge rst_n)
-    core_release_edges = 0;
+  always @(posedge pclk) begin
+    apb_live <= apb_stage;
+    apb_stage <= presetn;
+    core_pclk_live <= core_pclk_stage;
+    core_pclk_stage <= rst_n;
+  end
 
   function automatic bit register_mapped(input logic [11:0] address);
     return address inside {REG_MOD0, REG_MOD1, REG_LAYOUT, REG_STATUS, REG_ERROR, REG_ERROR_CMD};
@@ -440,6 +486,8 @@ module pmem_tb;
     fills_bound = 0;
     fill_beat = 0;
     fill_credit = 0;
+    fill_ready_seen = 1'b0;
+    fill_misses = 0;
     fill_pause_done = 1'b0;
     fill_pause_left = 0;
     for (int poly = 0; poly < 2; poly++) begin
@@ -488,6 +536,7 @@ module pmem_tb;
     end
 
     ring = pass_head % RING;
+    transfers[1]++;
     if (read_beat == 0 && pass_tag[ring] == race_tag)
       race_read = race_source(ring);
     if (read_beat == 0) begin
@@ -617,9 +666,12 @@ module pmem_tb;
         fill_pause_left--;
       else if (fill_gap_left > 0)
         fill_gap_left--;
+      else if (fill_reactive)
+        offer = fill_ready_last && !fill_offered_last;
       else
-        offer = 1'b1;
+        offer = fill_period == 0 || cycle % fill_period == fill_phase;
     end
+    fill_offered_last = offer;
     fd_fill_valid = offer;
     if (offer)
       for (int j = 0; j < 8; j++)
@@ -713,6 +765,7 @@ module pmem_tb;
       fail("seq_ready is high in two cycles in a row");
     ready_before = seq_ready === 1'b1;
     if (seq_valid && seq_ready === 1'b1) begin
+      transfers[0]++;
       command_busy = 1'b0;
       on_accept(command_now);
     end
@@ -720,8 +773,16 @@ module pmem_tb;
 
   function automatic void watch_fill_port();
     int ring;
+    fill_ready_last = fd_fill_ready === 1'b1;
     if (fd_fill_ready === 1'b1 && fill_credit == 0)
       fail("fd_fill_ready is high with no fill beat left to take");
+    if (fill_strict && fill_ready_seen && fill_credit > 0 && fd_fill_valid && fd_fill_ready !== 1'b1) begin
+      if (fill_misses == 0)
+        fail($sformatf("fill beat %0d was offered and not taken", fill_beat));
+      fill_misses++;
+    end
+    if (fd_fill_ready === 1'b1 && fill_credit > 0)
+      fill_ready_seen = 1'b1;
     if (!(fd_fill_valid && fd_fill_ready === 1'b1))
       return;
     ring = fill_head % RING;
@@ -729,11 +790,14 @@ module pmem_tb;
       fail("fill beat taken with no FILL accepted");
       return;
     end
+    transfers[2]++;
     fill_credit--;
     fill_beat++;
     if (fill_gap_percent > 0 && random_below(100) < fill_gap_percent)
       fill_gap_left = 1 + random_below(4);
     if (fill_beat == FILL_BEATS) begin
+      fill_ready_seen = 1'b0;
+      fill_misses = 0;
       fill_last_at[fill_job_tag[ring]] = cycle;
       if (copy_pending[fill_job_poly[ring]][fill_job_copy[ring]] > 0)
         copy_pending[fill_job_poly[ring]][fill_job_copy[ring]]--;
@@ -752,9 +816,9 @@ module pmem_tb;
   function automatic void watch_drain_port();
     int ring;
     int mismatches;
-    if (drain_offered && rst_n && (fd_drain_valid !== 1'b1 || fd_drain_data !== drain_offered_data))
+    if (drain_offered && core_live && (fd_drain_valid !== 1'b1 || fd_drain_data !== drain_offered_data))
       fail("a drain beat changed or left the port before it was handed over");
-    drain_offered = rst_n && fd_drain_valid === 1'b1 && !fd_drain_ready;
+    drain_offered = core_live && fd_drain_valid === 1'b1 && !fd_drain_ready;
     drain_offered_data = fd_drain_data;
     if (!(fd_drain_valid === 1'b1 && fd_drain_ready))
       return;
@@ -763,6 +827,7 @@ module pmem_tb;
       return;
     end
     ring = drain_head % RING;
+    transfers[3]++;
     if (drain_beat == 0)
       drain_first_at[drain_tag[ring]] = cycle;
     if (drain_beat == 0 && drain_tag[ring] == race_tag)
@@ -785,7 +850,7 @@ module pmem_tb;
     end
   endfunction
 
-  // No port may offer or take a transfer while its domain is in reset
+  // No port may offer or take a transfer while its domain is held in reset
   function automatic void check_core_quiet(string when);
     if ({seq_ready, fd_fill_ready, bf_rd_valid, fd_drain_valid} !== 4'b0000)
       fail($sformatf("%s: seq_ready %b fd_fill_ready %b bf_rd_valid %b fd_drain_valid %b", when, seq_ready,
@@ -797,37 +862,66 @@ module pmem_tb;
       fail($sformatf("%s: apb_pready is %b", when, apb_pready));
   endfunction
 
-  // Every core cycle, seen at the falling edge: outputs are those of the cycle, inputs are set for it
+  // Every core cycle, seen at the falling edge: outputs are those of the cycle, inputs are set for it.
+  // Transfers in the two cycles after rst_n falls are real, and the reset cuts their work at the next
+  // edge, so the model forgets the running transfers only once the ports are held. Outputs before the
+  // first reset has held the ports come from the start state and are not judged.
   always @(negedge clk) begin
     cycle++;
-    if (judge_core && !rst_n)
+    if (!core_live)
+      judge_core = 1'b1;
+    if (judge_core && !core_live && core_live_before)
+      on_core_reset();
+    core_live_before = core_live;
+    if (judge_core && !core_live)
       check_core_quiet("core reset");
-    if (judge_core && rst_n && $isunknown({seq_ready, fd_fill_ready, fd_drain_valid}))
+    if (judge_core && core_live && $isunknown({seq_ready, fd_fill_ready, fd_drain_valid}))
       fail("a core port handshake output is unknown");
-    watch_read_port();
-    watch_probes();
+    if (judge_core) begin
+      watch_read_port();
+      watch_probes();
+    end
     drive_command_port();
     drive_fill_port();
     drive_drain_port();
     drive_writeback_port();
-    watch_command_port();
-    watch_fill_port();
-    watch_drain_port();
+    if (judge_core) begin
+      watch_command_port();
+      watch_fill_port();
+      watch_drain_port();
+    end
     if (cycle > watchdog_cycles) begin
       $display("BENCH FAIL watchdog: test %s still running after %0d cycles", test_name, cycle);
       $finish;
     end
   end
 
-  always @(negedge pclk)
-    if (judge_apb && !presetn)
+  // While presetn is low and the bridge is held, a response taken at the edge that held it may stay on
+  // apb_prdata and apb_pslverr for one cycle, masked only at apb_pready.
+  always @(negedge pclk) begin
+    if (!apb_live)
+      judge_apb = 1'b1;
+    if (judge_apb && !apb_live)
       check_apb_quiet("APB reset");
-    else if (judge_apb && $isunknown(apb_pready))
-      fail("apb_pready is unknown");
-    else if (judge_apb && apb_pready === 1'b0 && apb_prdata !== '0)
-      fail($sformatf("apb_prdata is %08h outside a completing read", apb_prdata));
-    else if (judge_apb && apb_pready === 1'b0 && apb_pslverr !== 1'b0)
-      fail($sformatf("apb_pslverr is %b outside a completing access", apb_pslverr));
+    if (judge_apb && (presetn || apb_live)) begin
+      if ($isunknown(apb_pready))
+        fail("apb_pready is unknown");
+      else if (apb_pready === 1'b0 && apb_prdata !== '0)
+        fail($sformatf("apb_prdata is %08h outside a completing read", apb_prdata));
+      else if (apb_pready === 1'b0 && apb_pslverr !== 1'b0)
+        fail($sformatf("apb_pslverr is %b outside a completing access", apb_pslverr));
+    end
+  end
+
+  // Handshake outputs are registers of their clock and change only at its rising edge
+  always @(seq_ready or bf_rd_valid or fd_fill_ready or fd_drain_valid)
+    if (judge_core && $realtime != clk_rise_at)
+      fail($sformatf("seq_ready %b bf_rd_valid %b fd_fill_ready %b fd_drain_valid %b changed %0.3f ns after a clk edge",
+                     seq_ready, bf_rd_valid, fd_fill_ready, fd_drain_valid, $realtime - clk_rise_at));
+
+  always @(apb_pready)
+    if (judge_apb && $realtime != pclk_rise_at)
+      fail($sformatf("apb_pready %b changed %0.3f ns after a rising pclk edge", apb_pready, $realtime - pclk_rise_at));
 
   // APB master
   int apb_timeout = 300;
@@ -856,11 +950,12 @@ module pmem_tb;
     apb_reached_core = 1'b0;
     resets_before = core_resets;
     while (!done) begin
-      if (!presetn)
+      // The bridge still completes an access in the two pclk cycles after presetn falls
+      if (!presetn && !apb_live)
         return;
       // The bridge decides in the second access-phase cycle whether the core is out of reset
       if (waited == 1)
-        apb_reached_core = rst_n && core_release_edges == 2 && core_resets == resets_before;
+        apb_reached_core = rst_n && core_pclk_live && core_resets == resets_before;
       if (apb_pready === 1'b1) begin
         if ($isunknown(apb_pslverr) || !write && $isunknown(apb_prdata))
           fail($sformatf("APB access of 0x%03h ended with pslverr %b, prdata %08h", address, apb_pslverr,
@@ -1090,9 +1185,6 @@ module pmem_tb;
     @(posedge clk);
     #(0.25 * clk_period);
     rst_n = 1'b0;
-    on_core_reset();
-    #0.001;
-    check_core_quiet("first moment of core reset");
   endtask
 
   task automatic core_reset_release();
@@ -1111,8 +1203,6 @@ module pmem_tb;
 
   task automatic apb_reset_assert();
     presetn = 1'b0;
-    #0.001;
-    check_apb_quiet("first moment of APB reset");
   endtask
 
   // Release at a falling edge of pclk; the caller may start an access in the same instant
@@ -1127,12 +1217,6 @@ module pmem_tb;
     #(0.25 * clk_period);
     rst_n = 1'b0;
     presetn = 1'b0;
-    #0.001;
-    judge_core = 1'b1;
-    judge_apb = 1'b1;
-    check_core_quiet("first moment of core reset");
-    check_apb_quiet("first moment of APB reset");
-    on_core_reset();
     fork
       begin
         apb_reset_release_after(4);
@@ -1146,6 +1230,19 @@ module pmem_tb;
     repeat (4)
       @(posedge pclk);
     @(posedge clk);
+  endtask
+
+  // Power-up with pclk idle: both resets low from time 0 and the core released after 32 cycles. The
+  // APB side stays in reset until the test starts pclk.
+  task automatic start_power_up();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    pclk_run = 1'b0;
+    repeat (31)
+      @(posedge clk);
+    core_reset_release();
+    repeat (4)
+      @(posedge clk);
   endtask
 
   task automatic program_moduli();
@@ -1292,6 +1389,42 @@ module pmem_tb;
       end
     end
 
+  initial
+    forever begin
+      @(test_go);
+      if (test_name == "fill_pacing") begin
+        test_fill_pacing();
+        test_finished = 1'b1;
+      end
+    end
+
+  initial
+    forever begin
+      @(test_go);
+      if (test_name == "power_up") begin
+        test_power_up();
+        test_finished = 1'b1;
+      end
+    end
+
+  initial
+    forever begin
+      @(test_go);
+      if (test_name == "apb_request_reset") begin
+        test_apb_request_reset();
+        test_finished = 1'b1;
+      end
+    end
+
+  initial
+    forever begin
+      @(test_go);
+      if (test_name == "reset_ports") begin
+        test_reset_ports();
+        test_finished = 1'b1;
+      end
+    end
+
   // +test= names one test, or several separated by commas, which then run in turn
   string test_queue [$];
 
@@ -1325,11 +1458,16 @@ module pmem_tb;
       probe_active[ring] = 1'b0;
     note($sformatf("test %s, seed %0d, butterfly latency %0d", test_names, seed, bf_latency));
 
-    start_run();
+    // The power-up test sets up its own start and must come first
     split_test_names();
+    if (test_queue[0] == "power_up")
+      start_power_up();
+    else
+      start_run();
     foreach (test_queue[i])
       if (!(test_queue[i] inside {"workload", "automorphism", "latency", "errors", "backpressure", "ordering", "resets",
-                                  "reset_ntt", "reset_sweep", "error_cmd", "access_error"}))
+                                  "reset_ntt", "reset_sweep", "error_cmd", "access_error", "fill_pacing",
+                                  "apb_request_reset", "reset_ports"}) && !(i == 0 && test_queue[i] == "power_up"))
         fail($sformatf("no test named %s", test_queue[i]));
     if (errors == 0)
       foreach (test_queue[i]) begin

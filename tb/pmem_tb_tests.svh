@@ -1090,7 +1090,7 @@
       apb_access(1'b1, REG_MOD1, modulus[1], rdata, slverr, done, 1'b1);
       begin
         @(negedge pclk);
-        #(25.0);
+        #(27.5);
         apb_reset_assert();
       end
     join
@@ -1380,10 +1380,12 @@
     check_error({"passes after ", what});
   endtask
 
-  // Core traffic for the reset cases: a stage running, a drain and a fill of P1, and a command waiting.
-  // With aligned set, the waiting command is the next stage and the caller's reset comes in the cycle of
-  // its acceptance, when seq_ready is high; otherwise it is a drain of P1 behind the fill.
+  // Core traffic for the reset cases: a stage running, a drain and a fill of P1, and a drain of P1
+  // waiting behind the fill. With aligned set, the next stage is queued ahead of that drain and the
+  // caller's reset comes in the cycle of its acceptance, when seq_ready is high. The stage is then
+  // accepted in the reset's first cycle and cut, and the drain waits through the reset.
   int reset_target;
+  int reset_stage;
 
   task automatic start_reset_traffic(input bit aligned, output int waiting);
     int stage;
@@ -1393,7 +1395,8 @@
     void'(drain(1));
     void'(fill_random(1));
     stage = forward(0, 2);
-    waiting = aligned ? forward(0, 3) : drain(1);
+    reset_stage = aligned ? forward(0, 3) : -1;
+    waiting = drain(1);
     wait_accepted(stage);
     if (aligned)
       while (cycle < accepted_at[stage] + BEATS - 2 - 60)
@@ -1485,7 +1488,7 @@
       apb_access(1'b1, REG_MOD1, 32'h1234_5678, rdata, slverr, done, 1'b1);
       begin
         @(negedge pclk);
-        #(25.0);
+        #(27.5);
         apb_reset_assert();
       end
     join
@@ -1633,6 +1636,7 @@
     bit slverr;
     bit done;
     bit write;
+    bit completed;
 
     // The sweep spans a whole access, measured here with its idle cycles before and after
     program_moduli();
@@ -1717,6 +1721,7 @@
           apb_reset_assert();
         end
       join
+      completed = done;
       if (presetn)
         wait (!presetn);
       apb_reset_release_after(4);
@@ -1724,6 +1729,8 @@
       if (!done || slverr || rdata !== previous && !(write && rdata === value))
         fail($sformatf("first read after an APB reset %0d ns into a %s: done %b pslverr %b MOD0 %08h", delay,
                        write ? "write" : "read", done, slverr, rdata));
+      else if (write && completed && rdata !== value)
+        fail($sformatf("a write completed %0d ns into an APB reset, but MOD0 reads %08h", delay, rdata));
       previous = rdata;
     end
     apb_expect(REG_MOD1, Q1, "MOD1 after the APB reset sweep");
@@ -1775,4 +1782,227 @@
     void'(drain(0));
     wait_quiet();
     check_error("the reset sweep");
+  endtask
+
+  // Fills from paced sources: valid every second cycle in both phases, every fourth cycle in all four
+  // phases, and a source that offers one beat in the cycle after it saw fd_fill_ready high. Once a
+  // fill's ready is up, every beat offered must be taken at that edge, the 512th as well.
+  task automatic test_fill_pacing();
+    int periods [7] = '{2, 2, 4, 4, 4, 4, 0};
+    int phases [7] = '{0, 1, 0, 1, 2, 3, 0};
+    int tag;
+    int limit;
+    int waited;
+    string source;
+
+    program_moduli();
+    wait_quiet();
+    fill_strict = 1'b1;
+    foreach (periods[i]) begin
+      fill_period = periods[i];
+      fill_phase = phases[i];
+      fill_reactive = periods[i] == 0;
+      source = fill_reactive ? "a source that answers ready" :
+               $sformatf("valid every %0d cycles in phase %0d", periods[i], phases[i]);
+      tag = fill_random(0);
+      limit = (fill_reactive ? 2 : periods[i]) * FILL_BEATS + 100;
+      waited = 0;
+      while (!fill_last_at.exists(tag) && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      fill_period = 0;
+      fill_reactive = 1'b0;
+
+      // A fill that hangs is cleared by a core reset, so that the next source is still tried
+      if (!fill_last_at.exists(tag)) begin
+        fail($sformatf("a fill from %s took %0d of %0d beats in %0d cycles", source, fill_beat, FILL_BEATS, limit));
+        core_reset();
+        fill_head = fill_tail;
+        program_moduli();
+        continue;
+      end
+      void'(drain(0));
+      wait_quiet();
+      check_layout(source);
+      note($sformatf("fill from %s taken in %0d cycles", source, fill_last_at[tag] - accepted_at[tag]));
+    end
+    fill_strict = 1'b0;
+    check_error("paced fills");
+  endtask
+
+  // The bench's own traffic ends, with no APB read of STATUS
+  task automatic wait_traffic(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!bench_quiet() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!bench_quiet())
+      fail($sformatf("%s still running after %0d cycles", what, limit));
+    clock_cycles(20);
+  endtask
+
+  // Every register at its reset value, with the copy pointers at A
+  task automatic check_reset_values(input string what);
+    apb_expect(REG_MOD0, 32'h0, {"MOD0 after ", what});
+    apb_expect(REG_MOD1, 32'h0, {"MOD1 after ", what});
+    apb_expect(REG_LAYOUT, 32'h0, {"LAYOUT after ", what});
+    apb_expect(REG_STATUS, 32'h0, {"STATUS after ", what});
+    apb_expect(REG_ERROR, 32'h0, {"ERROR after ", what});
+    apb_expect(REG_ERROR_CMD, 32'h0, {"ERROR_CMD after ", what});
+    if (error_expect != 0 || modulus[0] != 0 || modulus[1] != 0 || current[0] != 0 || current[1] != 0)
+      fail($sformatf("bench model holds non-reset registers after %s", what));
+  endtask
+
+  // Power-up with pclk idle. The core leaves reset and works while the bridge has seen no pclk edge,
+  // then pclk starts with presetn held for four of its cycles. No access has been made, so every
+  // register must read its reset value.
+  task automatic test_power_up();
+    if (pclk_run) begin
+      fail("the power-up test must be the first of its run");
+      return;
+    end
+    void'(fill_random(0));
+    void'(fill_random(0));
+    void'(drain(0));
+    wait_traffic(5000, "core traffic with pclk idle");
+    pclk_run = 1'b1;
+    apb_reset_release_after(4);
+    check_reset_values("power-up with pclk idle");
+  endtask
+
+  // An access left in the bridge with its request high. pclk stops just after the bridge raises the
+  // request, presetn is asserted, and a core reset of 32 cycles starts and ends before pclk runs again.
+  // The core has performed the access before the reset and must not perform it again after it. The
+  // access is a write of MOD1 in one round and an unmapped read in the other.
+  task automatic test_apb_request_reset();
+    program_moduli();
+    wait_quiet();
+    check_error("setup");
+    for (int round = 0; round < 2; round++) begin
+      @(negedge pclk);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = round == 0;
+      apb_paddr = round == 0 ? REG_MOD1 : 12'h018;
+      apb_pwdata = 32'h2468_ACE1;
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      repeat (2)
+        @(posedge pclk);
+      pclk_run = 1'b0;
+      clock_cycles(20);
+      apb_reset_assert();
+      clock_cycles(10);
+      core_reset(32);
+      clock_cycles(40);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      pclk_run = 1'b1;
+      apb_reset_release_after(4);
+      check_reset_values(round == 0 ? "a MOD1 write left in the bridge across both resets" :
+                         "an unmapped read left in the bridge across both resets");
+      program_moduli();
+    end
+  endtask
+
+  // Handshakes around the assertion of each reset. rst_n falls a quarter cycle after the edge that
+  // raised seq_ready, with bf_rd_valid, fd_fill_ready and fd_drain_valid high and every transfer
+  // offered. The edges E1 and E2 after the fall take their transfers on both sides, the reset then cuts
+  // their work, no transfer happens until the core leaves reset, and the drain held at the port is
+  // accepted once after it. presetn then falls while apb_pready is high, for a write and a read.
+  task automatic test_reset_ports();
+    int waiting;
+    int asserted_at;
+    int released_at;
+    int counted_before [4];
+    int counted_first [4];
+    int counted_second [4];
+    int counted_held [4];
+    string names [4] = '{"command", "read beat", "fill beat", "drain beat"};
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit slverr;
+    bit done;
+    bit write;
+    int waited;
+
+    program_moduli();
+    prepare_p1_copy_a();
+    start_reset_traffic(1'b1, waiting);
+    wait_for_cycle(reset_target);
+    @(posedge clk);
+    #(0.25 * clk_period);
+    if ({seq_ready, bf_rd_valid, fd_fill_ready, fd_drain_valid} !== 4'b1111 || !seq_valid || !fd_fill_valid ||
+        !fd_drain_ready)
+      fail($sformatf("at the core reset seq_ready %b bf_rd_valid %b fd_fill_ready %b fd_drain_valid %b", seq_ready,
+                     bf_rd_valid, fd_fill_ready, fd_drain_valid));
+    rst_n = 1'b0;
+    asserted_at = cycle;
+    counted_before = transfers;
+    @(posedge clk);
+    counted_first = transfers;
+    @(posedge clk);
+    counted_second = transfers;
+    repeat (29)
+      @(posedge clk);
+    core_reset_release();
+    released_at = cycle;
+    repeat (2)
+      @(posedge clk);
+    counted_held = transfers;
+    for (int port = 0; port < 4; port++) begin
+      if (counted_first[port] - counted_before[port] != 1)
+        fail($sformatf("%0d transfers of %s at the first edge after rst_n fell, not 1",
+                       counted_first[port] - counted_before[port], names[port]));
+      if (counted_second[port] - counted_first[port] != (port == 0 ? 0 : 1))
+        fail($sformatf("%0d transfers of %s at the second edge after rst_n fell, not %0d",
+                       counted_second[port] - counted_first[port], names[port], port == 0 ? 0 : 1));
+      if (counted_held[port] != counted_second[port])
+        fail($sformatf("%0d transfers of %s while the core was held in reset",
+                       counted_held[port] - counted_second[port], names[port]));
+    end
+    if (!accepted_at.exists(reset_stage) || accepted_at[reset_stage] != asserted_at + 1)
+      fail("the stage offered as rst_n fell was not accepted at the first edge after it");
+    resume_after_core_reset(waiting);
+    if (accepted_at[waiting] < released_at + 6)
+      fail($sformatf("the drain held through the reset was accepted %0d cycles after rst_n rose",
+                     accepted_at[waiting] - released_at));
+    check_after_reset("a core reset with every handshake output high");
+
+    // APB reset a quarter cycle after the edge that raised apb_pready
+    for (int kind = 0; kind < 2; kind++) begin
+      write = kind == 0;
+      value = 32'h1357_2468 + kind;
+      fork
+        apb_access(write, write ? REG_MOD1 : REG_MOD0, value, rdata, slverr, done, 1'b1);
+        begin
+          waited = 0;
+          do begin
+            @(posedge pclk);
+            #(0.25 * pclk_period);
+            waited++;
+          end while (apb_pready !== 1'b1 && waited < 20);
+          apb_reset_assert();
+        end
+      join
+      if (!done || slverr || !write && rdata !== modulus[0])
+        fail($sformatf("%s completing as presetn fell: done %b pslverr %b prdata %08h", write ? "write" : "read",
+                       done, slverr, rdata));
+      @(negedge pclk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_reset_release_after(4);
+
+      // A write that completed has taken effect, and one abandoned may have
+      apb_read(REG_MOD1, rdata);
+      if (rdata !== (write && done ? value : modulus[1]) && !(write && rdata === value))
+        fail($sformatf("MOD1 %08h after a %s that %s as presetn fell", rdata, write ? "write" : "read",
+                       done ? "completed" : "was abandoned"));
+      modulus[1] = rdata;
+    end
+    program_moduli();
+    check_error("resets with every handshake output high");
   endtask

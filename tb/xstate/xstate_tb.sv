@@ -95,6 +95,16 @@ module xstate_tb;
   bit in_apb_reset = 1'b0;
   bit watching = 1'b0;
 
+  // Each reset holds its ports from the second rising edge of its clock after it falls
+  int core_reset_edges = 0;
+  int apb_reset_edges = 0;
+
+  always @(posedge clk)
+    core_reset_edges = in_core_reset ? core_reset_edges + 1 : 0;
+
+  always @(posedge pclk)
+    apb_reset_edges = in_apb_reset ? apb_reset_edges + 1 : 0;
+
   function automatic void fault(string text);
     faults++;
     if (faults <= 20) begin
@@ -107,7 +117,7 @@ module xstate_tb;
   // chain data only in shift mode. Every other output has a defined value
   // in every cycle once reset has ended.
   always @(negedge clk) begin
-    if (in_core_reset) begin
+    if (in_core_reset && core_reset_edges >= 2) begin
       if (seq_ready !== 1'b0 || bf_rd_valid !== 1'b0 || fd_fill_ready !== 1'b0 || fd_drain_valid !== 1'b0) begin
         fault($sformatf("handshake output not low in core reset: seq_ready %b bf_rd_valid %b fd_fill_ready %b fd_drain_valid %b",
                         seq_ready, bf_rd_valid, fd_fill_ready, fd_drain_valid));
@@ -128,7 +138,7 @@ module xstate_tb;
 
   // APB outputs, sampled at each falling edge of pclk
   always @(negedge pclk) begin
-    if (in_apb_reset && apb_pready !== 1'b0) begin
+    if (in_apb_reset && apb_reset_edges >= 2 && apb_pready !== 1'b0) begin
       fault($sformatf("apb_pready is %b in APB reset", apb_pready));
     end
     if (watching) begin

@@ -1,5 +1,5 @@
 #!/bin/sh
-# One build: make signoff-layouts on the stand-in flow runs every stage and ECO step once
+# One build: make signoff-layouts on the stand-in flow runs every stage once
 # Usage: check.sh OUT [EDIT], where EDIT is a sed script for the copy's
 # flow/stages.mk or a whole stages.mk to put in its place. OUT must lie
 # outside the working tree or in its build folder, which is not copied.
@@ -43,21 +43,13 @@ if [ $status != 0 ]; then
     exit 2
 fi
 
-# Each stage of each level and each step of ECO 2 exactly once
+# Each stage of each level exactly once
 expected=$out/expected.txt
 for level in pmem_bank pmem; do
     for stage in synthesis floorplan placement "clock tree" routing "timing ECO" finishing; do
         echo "$stage of $level"
     done
 done > "$expected"
-cat >> "$expected" <<EOF
-synthesis of the ECO 2 RTL
-ECO 2: spares connected
-ECO 2: detailed route
-ECO 2: timing
-ECO 2: antennas
-ECO 2: finishing
-EOF
 failed=0
 while read -r line; do
     runs=$(grep -cxF "$line" "$out/signoff.log" || true)
@@ -66,7 +58,7 @@ while read -r line; do
         failed=1
     fi
 done < "$expected"
-grep -n -x -E "(clock tree|routing|timing ECO|finishing) of pmem|ECO 2: .*|inputs of .* changed|make --no-print-directory .*" \
+grep -n -x -E "(clock tree|routing|timing ECO|finishing) of pmem|inputs of .* changed|make --no-print-directory .*" \
     "$out/signoff.log" | grep -v -- "-f $stub/flow/Makefile" > "$out/stages.txt" || true
 if [ $failed != 0 ]; then
     echo "stage lines of the run ($out/stages.txt):"

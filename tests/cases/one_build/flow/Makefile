@@ -74,29 +74,6 @@ define run_eco
 	@echo "$(DESIGN) $(ECO_RESULT_ODB) after the ECO" > $(RESULTS)/$(ECO_RESULT_ODB)
 	@echo "[INFO DRT-0199]   Number of violations = 0."
 endef
-# ECO 2: each stage writes its database and the lists that the next reads
-define run_connect
-	@mkdir -p $(dir $(ECO_RESULT_ODB))
-	@echo "$(DESIGN) ECO 2 connected" > $(ECO_RESULT_ODB)
-	@for list in cells nets spares_used gates; do echo "u_stand_in" > $(ECO_OUT)/$$list.txt; done
-	@echo "[INFO ECO-0201] stand-in"
-endef
-define run_route
-	@echo "$(DESIGN) ECO 2 routed" > $(ECO_RESULT_ODB)
-	@echo "u_stand_in" > $(ECO_OUT)/gates.txt
-	@echo "[INFO DRT-0199]   Number of violations = 0."
-endef
-define run_timing
-	@echo "$(DESIGN) ECO 2 timed" > $(ECO_RESULT_ODB)
-	@echo "setup slow through the ECO 1.0 ps" > $(ECO_OUT)/summary.txt
-endef
-define run_leaf_report
-	@echo "$(LEAF_LABEL) $(LEAF_NET) sinks 1" > $(LEAF_OUT)
-endef
-define run_antenna
-	@echo "$(DESIGN) ECO 2 antennas" > $(ECO_RESULT_ODB)
-	@echo "round 0: 0 nets in violation" > $(ECO_OUT)/summary.txt
-endef
 define run_handoff_sdc
 	@echo "create_clock -name clk -period 1.0 [get_ports clk]" > $(MODE_SDC_OUT)
 endef
