@@ -15,14 +15,11 @@ THREADS := 8
 export THREADS
 
 # Top that is handed off and checked
-# Release 2.1 delivers the top after ECO 2, made on the release 2.0 top
-# (the flow's base variant, from the RTL). Its layout files stand in
-# build/pmem_eco2/final, its databases under the flow variant eco2 of the
-# top's ORFS results, and its sign-off in build/signoff/pmem_eco2. The scan
-# and four-state runs read TOP_SIGNOFF as well, so it is set ahead of them.
-DELIVERED_TOP := pmem_eco2
-DELIVERED_TOP_VARIANT := eco2
-DELIVERED_TOP_DESIGN := build/eco2/design.json
+# The top is built from the RTL by the flow's base variant. The scan and
+# four-state runs read TOP_SIGNOFF as well, so it is set ahead of them.
+DELIVERED_TOP := pmem
+DELIVERED_TOP_VARIANT := base
+DELIVERED_TOP_DESIGN := design.json
 TOP_SIGNOFF ?= build/signoff/$(DELIVERED_TOP)
 
 include tools/tools.mk
@@ -35,7 +32,6 @@ include tools/tools.mk
 -include scripts/cell_classes.mk
 -include scripts/power.mk
 -include scripts/spares.mk
--include eco/eco2/source.mk
 
 LEVELS := pmem_bank pmem
 
@@ -182,20 +178,17 @@ check-%: $(BUILD)/%/place/place.def
 check_lefs_pmem := --lef $(bank_views)/pmem_bank.lef
 
 # Continuous integration
-# The bench with its coverage and mutants, the design and bench checks of
-# ECO 2 on its patched copy, the bank flow through placement with its checks
-# and the equivalence proof, and the early sign-off of both levels: the bank
-# on its placed DEF, the top on its synthesized netlist with the placed
-# bank's views. The project's own checks and simulations are each seen to
-# fail on their bad inputs in tests/cases.
+# The bench with its coverage and mutants, the bank flow through placement
+# with its checks and the equivalence proof, and the early sign-off of both
+# levels: the bank on its placed DEF, the top on its synthesized netlist
+# with the placed bank's views. The project's own checks and simulations
+# are each seen to fail on their bad inputs in tests/cases.
 SIGNOFF := signoff
 ci_function = build/signoff/ci
 ci: ci-function ci-flow ci-early ci-selftest
 ci-function:
 	$(SIGNOFF) run signoff/pmem.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(ci_function)/pmem
 	$(SIGNOFF) run signoff/pmem_bank.toml -j $(THREADS) --only lock,design --out $(ci_function)/pmem_bank
-	$(MAKE) --no-print-directory eco2-source
-	$(SIGNOFF) run signoff/pmem_eco2.toml -j $(THREADS) --only lock,design,bench --out $(ci_function)/pmem_eco2
 ci-flow: check-pmem_bank equivalence
 ci-early: $(BUILD)/pmem_bank/place/place.def $(BUILD)/pmem/synth/synth.v
 	$(SIGNOFF) run signoff/pmem_bank.toml -j $(THREADS) --early build/pmem_bank/place/place.def --out $(ci_function)/pmem_bank.early
@@ -205,7 +198,7 @@ ci-selftest: own-checks-selftest sims-selftest cell-classes-selftest one-build-s
 .PHONY: ci ci-function ci-flow ci-early ci-selftest
 
 # One build of the layouts
-# The sign-off's own build of the layouts, ECO 2 and the hand-off, run on a
+# The sign-off's own build of the layouts and the hand-off, run on a
 # stand-in flow in a copy of the tree, must run every stage exactly once. In
 # the self-test the timing ECO's stamp hashes the database that the ECO
 # rewrites in place, which must make the check fail.
@@ -271,4 +264,3 @@ clean-%:
 -include flow/stages.mk
 -include flow/handoff.mk
 -include flow/model_compare.mk
--include eco/eco2/layout.mk

@@ -80,9 +80,9 @@ set_output_delay {*}$apb -max 500 [get_ports {scan_out[1]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[1]}]
 
 # Resets
-# Both resets assert asynchronously and are released through synchronizers in their own domains, so they get no
-# input budget. Assertion is bounded to one clk period across the die, and hold is cut because only the
-# synchronizers see the raw edge.
+# Both resets are asynchronous at the pins and reach only the first flop of a two-flop synchronizer in each
+# domain that takes them. So they get no input budget, their paths are bounded to one clk period, and hold is cut.
+# Everything behind the synchronizer outputs is timed as ordinary paths of their clocks.
 # The timing views read the list and the limit to write these inputs' arcs without the clock latency.
 set latency_free_inputs {rst_n presetn}
 set latency_free_limit 1000

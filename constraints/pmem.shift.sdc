@@ -64,9 +64,9 @@ set_output_delay {*}$apb -max $outside $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Resets
-# Both resets assert asynchronously and are released through synchronizers in their own domains, so they get no
-# input budget. Assertion is bounded to 1 ns as in functional mode, and hold is cut because only the
-# synchronizers see the raw edge.
+# Both resets are asynchronous at the pins and reach only the first flop of a two-flop synchronizer in each
+# domain that takes them. So they get no input budget, their paths are bounded to 1 ns as in functional mode, and hold is cut.
+# Everything behind the synchronizer outputs is timed as ordinary paths of their clocks.
 # The timing views read the list and the limit to write these inputs' arcs without the clock latency.
 set latency_free_inputs {rst_n presetn}
 set latency_free_limit 1000

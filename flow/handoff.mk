@@ -153,7 +153,6 @@ run_name_pmem_bank := pmem_bank
 run_name_pmem := $(DELIVERED_TOP)
 run_label_pmem_bank := bank
 run_label_pmem := top
-run_label_pmem_eco2 := ECO 2
 
 # $(1): name in runs/runs.csv, $(2): final folder
 run_lookup = summary=$(2)/summary.txt; \
@@ -206,16 +205,13 @@ handoff-routed $(addprefix handoff-routed-,$(LEVELS)):
 .PHONY: handoff-routed $(addprefix handoff-routed-,$(LEVELS))
 
 # Sign-off of the whole design
-# The bank, the release 2.0 top and ECO 2 on it are built in order, since
-# the top's clock tree reads the routed bank's views and the ECO starts from
-# the top's final database. The sign-off runs of the bank and of the
-# delivered top and the own checks then go one at a time, the bank before
-# the top and both before the checks that read their outputs, and all of
-# them run even when an earlier one fails. The own checks are the scripts
-# of scripts/checks.mk, the scan and four-state simulations and the model
-# comparison, and their summary holds them to signoff/pending. The 2.0 top
-# keeps its configuration (signoff/pmem.toml) for the record of that
-# release.
+# The bank and the top are built in order, since the top's clock tree reads
+# the routed bank's views. The sign-off runs of the bank and of the top and
+# the own checks then go one at a time, the bank before the top and both
+# before the checks that read their outputs, and all of them run even when
+# an earlier one fails. The own checks are the scripts of scripts/checks.mk,
+# the scan and four-state simulations and the model comparison, and their
+# summary holds them to signoff/pending.
 signoff_checks = $(own_check_keys) $(simulation_keys) $(compare_keys)
 signoff_checks_run := $(BUILD)/checks/signoff
 signoff_names := pmem_bank $(DELIVERED_TOP)
@@ -232,7 +228,7 @@ signoff-own-checks:
 signoff-layouts:
 	$(MAKE) --no-print-directory final-pmem_bank views-final-pmem_bank
 	$(MAKE) --no-print-directory final-pmem $(BUILD)/pmem/floorplan/bumps.toml
-	$(MAKE) --no-print-directory eco2-final eco2-synth views-final-pmem
+	$(MAKE) --no-print-directory views-final-pmem
 	$(MAKE) --no-print-directory handoff
 
 # The runs record their figures in runs/signoff.csv, which is committed
@@ -252,13 +248,13 @@ signoff-verdicts:
 	@tail -n 1 $(signoff_checks_run)/summary.txt
 .PHONY: signoff signoff-layouts $(addprefix signoff-,$(sort $(LEVELS) $(signoff_names))) signoff-own-checks signoff-verdicts
 
-# Release runs of the partition and of each top
-# The runs go one at a time, bank first, because the tops' runs read the
-# bank's sign-off folder, which a run empties before it writes it again. The
-# delivered top comes before the 2.0 top. Every run goes ahead after a
-# failure. Each log is kept beside the run's folder rather than in it, so
-# that the next run of that level does not delete it.
-RELEASE_NAMES ?= pmem_bank $(DELIVERED_TOP) pmem
+# Release runs of the partition and the top
+# The runs go one at a time, bank first, because the top's run reads the
+# bank's sign-off folder, which a run empties before it writes it again.
+# Every run goes ahead after a failure. Each log is kept beside the run's
+# folder rather than in it, so that the next run of that level does not
+# delete it.
+RELEASE_NAMES ?= pmem_bank $(DELIVERED_TOP)
 release_names := $(RELEASE_NAMES)
 release_log = build/signoff/$(1).release.log
 

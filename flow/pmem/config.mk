@@ -35,6 +35,10 @@ export BANK_EAST_MARGIN      = 4.32
 export FOOTPRINT_TCL         = $(TOP_FLOW)/pins.tcl
 export PIN_SIDES             = bottom:bf_* top:fd_* top:scan_*[[][2-5]] bottom:scan_*[[][6-9]] left:*
 export POST_FLOORPLAN_TCL    = $(FLOW_COMMON)/scan_swap.tcl
+# The reset synchronizers and the core's APB request synchronizer are plain
+# flops. They stay off the scan chains, as the synchronizers of earlier
+# layouts did, so that in shift the resets still reach only theirs.
+export SCAN_EXCLUDE          = u_core_reset.* u_core_reset_apb.* u_apb_reset.* u_regs.u_request_sync.*
 export MACRO_PLACEMENT_TCL   = $(TOP_FLOW)/macros.tcl
 export MACRO_MASTERS         = pmem_bank
 export MACRO_COUNT           = 8
