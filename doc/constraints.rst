@@ -79,7 +79,7 @@ Two Tcl variables change what a file sets. Both are unset at sign-off.
 Top-level budgets
 -----------------
 
-The specification gives the outside share of every interface. The rest of the cycle, less the 30 ps setup uncertainty, is left for the path from the pin to its register or from the register to the pin. Every top port is registered next to its pin, so the inside share only has to cover a clock-to-output, a port buffer and a few microns of wire. On the kit's cells at SS (RVT, with the 5% derate) a flop's clock-to-output is 79 ps, and a ``BUFx4`` stage driving about 37 um of wire takes 57 ps.
+The specification gives the outside share of every interface. The rest of the cycle, less the 30 ps setup uncertainty, is left for the path from the pin to its register or from the register to the pin. Every top port is registered next to its pin, so the inside share only has to cover a clock-to-output, a port buffer and a few microns of wire. The exception is ``fd_fill_valid``, which also passes one or two gates into the ``fd_fill_ready`` register beside the pin, a small part of the north edge's 420 ps. On the kit's cells at SS (RVT, with the 5% derate) a flop's clock-to-output is 79 ps, and a ``BUFx4`` stage driving about 37 um of wire takes 57 ps.
 
 .. list-table::
    :header-rows: 1
@@ -212,10 +212,10 @@ Every exception in the four files has its reason written beside it. There is no 
      - shift selects the scan input of every flop and opens every clock gate
    * - ``set_max_delay -ignore_clock_latency 1000`` from ``rst_n`` and ``presetn``
      - top
-     - both resets assert asynchronously and are released through synchronizers, so their assertion is only bounded, to one ``clk`` period across the die
+     - both resets are asynchronous at the pins and reach only the first flop of each two-flop synchronizer that takes them into ``clk`` or ``pclk``, so they get no input budget and their paths are only bounded, to one ``clk`` period across the die. Everything behind the synchronizer outputs is timed as ordinary paths of their clocks
    * - ``set_false_path -hold`` from ``rst_n`` and ``presetn``
      - top
-     - only the synchronizers see the raw edge
+     - only the first flops of the synchronizers see the raw edge, where an early or late arrival only moves the reset by one edge
    * - ``set_max_delay -ignore_clock_latency 1000`` from ``pclk`` to ``clk`` and from ``clk`` to ``pclk``
      - top
      - the APB handshake holds its request data stable while the request is high, so one ``clk`` period lets the data settle before the synchronized request or acknowledge uses it
@@ -243,7 +243,7 @@ The sign-off configuration names the same crossings for the structural check.
      - ``rst_n``, ``presetn``
      - func, and a separate entry for shift
 
-The APB input registers double as the request data, since the APB master holds address, direction and write data until ``apb_pready``. The reset synchronizers are left off the scan chains and have no test bypass, so both resets reach only their synchronizers in shift as well. The shift entry stays separate so that it can change on its own if scan ever adds a bypass.
+The APB input registers double as the request data, since the APB master holds address, direction and write data until ``apb_pready``. The reset synchronizers are left off the scan chains and have no test bypass, so in shift as well both resets reach only the first flops of their synchronizers. The shift entry stays separate so that it can change on its own if scan ever adds a bypass.
 
 Hold margins
 ------------

@@ -134,10 +134,12 @@ shift  FF      222.1 ps           31.6 ps
 
 Inside PMEM every column's partition registers are clocked within 5.8 ps of the column's own registers (the clock report of the same run), so the same mean holds for the partitions' registers.
 
+``clk`` may stop while ``STATUS`` reads 0 and no APB access is in progress, and ``pclk`` between APB accesses.
+
 Resets
 ------
 
-Both resets are active low, assert asynchronously and may be released in any phase, since each is released through a two-flop synchronizer in its own domain. From the first moment of either reset, the ready and valid outputs of that domain are low, so no port accepts or offers a transfer. The PMEM specification (section Resets) gives the reasons for the lengths below, and the PMEM interface (section Resets at the ports) what each port shows.
+Both resets are active low and may fall and rise in any phase, since each enters its domain through a two-flop synchronizer of that domain's clock, in both directions. Transfers at the first two rising edges of its clock with the reset low still take place, and from then on the ready and valid outputs of that domain are 0, so no port accepts or offers a transfer. The PMEM specification (section Resets) gives the exact edges and the reasons for the lengths below, and the PMEM interface (section Resets at the ports) what each port shows.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +150,7 @@ Both resets are active low, assert asynchronously and may be released in any pha
      - what it does alone
    * - ``rst_n``
      - 32 ``clk`` cycles with ``clk`` running
-     - Clears all core state, the APB registers included, while the macros keep their contents. A pass cut off by the reset leaves its destination copy partly written. Write-backs that arrive during the reset are ignored, so the butterfly array need not be reset with PMEM as long as it returns every write-back within 24 cycles. The APB side answers every access with an error until it sees the core out of reset. The core leaves reset on the second rising ``clk`` edge after ``rst_n`` rises, and the banks one cycle later, and the core accepts a command no earlier than the fourth cycle after that.
+     - Clears all core state, the APB registers included, while the macros keep their contents. A pass cut off by the reset leaves its destination copy partly written. Write-backs that arrive during the reset are ignored, so the butterfly array need not be reset with PMEM as long as it returns every write-back within 24 cycles. The APB side answers every access with an error until it sees the core out of reset. The core leaves reset on the second rising ``clk`` edge after ``rst_n`` rises, and the banks one cycle later, and the core accepts a command in the fourth cycle after that edge.
    * - ``presetn``
      - 4 ``pclk`` cycles with ``pclk`` running
      - Clears only the APB bridge. An access in progress is abandoned, and a write in progress may or may not take effect. The core and every ``clk`` port carry on.
@@ -248,7 +250,7 @@ The flat report adds the line ``Inputs that switch together: delay -13.682, slew
 Reset inputs
 ~~~~~~~~~~~~
 
-``rst_n`` and ``presetn`` have no input budget: their constraint is ``set_max_delay -ignore_clock_latency 1000`` to the reset synchronizers (doc/constraints.rst). ``write_timing_model`` writes every setup arc as the data delay to the register, less the clock latency to it, plus the register's check, which is the requirement at the view's clock pin for a budget that counts from the clock edge. The parent's timer leaves the latency out of this budget too, so the top's view promised the whole internal latency of about 270 ps more setup on ``rst_n`` than the layout gives (283.1 ps at SS in top run 11, 272.7 ps in the clean build of commit 0d55811) and 40 to 42 ps on ``presetn``. The constraint files now name these inputs and their limit (``latency_free_inputs``, ``latency_free_limit``), and ``flow/common/view_latency.tcl`` writes their setup arcs again in each view: every entry becomes the largest data delay plus recovery check over the synchronizers of the arc's clock, at the entry's input transition, timed in the view's session with the budget's own exception. At SS that is 246 ps for ``rst_n`` to ``clk``.
+``rst_n`` and ``presetn`` have no input budget: their constraint is ``set_max_delay -ignore_clock_latency 1000`` to the first flops of the reset synchronizers (doc/constraints.rst). ``write_timing_model`` writes every setup arc as the data delay to the register, less the clock latency to it, plus the register's check, which is the requirement at the view's clock pin for a budget that counts from the clock edge. The parent's timer leaves the latency out of this budget too, so the top's view promised the whole internal latency of about 270 ps more setup on ``rst_n`` than the layout gives (283.1 ps at SS in top run 11, 272.7 ps in the clean build of commit 0d55811) and 40 to 42 ps on ``presetn``. The constraint files now name these inputs and their limit (``latency_free_inputs``, ``latency_free_limit``), and ``flow/common/view_latency.tcl`` writes their setup arcs again in each view: every entry becomes the largest data delay plus setup check over the registers of the arc's clock that the input reaches, at the entry's input transition, timed in the view's session with the budget's own exception.
 
 Input buffers at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -32,7 +32,7 @@ The budget is the part of the period that the neighbour uses, given as input or 
      - async
      - west
      -
-     - core reset, active low, asserted asynchronously
+     - core reset, active low, asynchronous to ``clk`` and synchronized inside
    * - ``pclk``
      - in
      - 1
@@ -46,7 +46,7 @@ The budget is the part of the period that the neighbour uses, given as input or 
      - async
      - west
      -
-     - APB reset, active low, asserted asynchronously
+     - APB reset, active low, asynchronous to ``pclk`` and synchronized inside
    * - ``seq_cmd``
      - in
      - 64
@@ -102,7 +102,7 @@ The budget is the part of the period that the neighbour uses, given as input or 
      - clk
      - north
      - 550 ps
-     - fill beat, coefficient 8c+q in bits 32q+31:32q
+     - fill beat, coefficient 8i+q in bits 32q+31:32q
    * - ``fd_fill_valid``
      - in
      - 1
@@ -209,7 +209,7 @@ The budget is the part of the period that the neighbour uses, given as input or 
      - 500 ps
      - test enable of every clock gate, 0 in functional mode
 
-Every input is captured in a register next to its pin, and each output comes straight from a register. The outputs that start a transfer (``seq_ready``, ``bf_rd_valid``, ``fd_fill_ready``, ``fd_drain_valid``, ``apb_pready``) are ANDed after their register with the output of their domain's reset synchronizer, so they are low at any edge at which that domain is in reset.
+Every input is captured in a register next to its pin, and each output comes straight from a register. ``fd_fill_valid`` also feeds the next state of the ``fd_fill_ready`` register through one or two gates beside the pin, so that the ready register counts the beat that the pins take in the current cycle. The outputs that start a transfer (``seq_ready``, ``bf_rd_valid``, ``fd_fill_ready``, ``fd_drain_valid``, ``apb_pready``) are ANDed after their register with the output of their domain's reset synchronizer, a register of the same clock, so they are 0 from the second rising edge of their clock after the reset input falls until the release (Resets at the ports).
 
 Partition ports
 ---------------
@@ -455,23 +455,24 @@ Throughput: NTT stages on one polynomial run back to back without a gap as long 
 Fill port
 ~~~~~~~~~
 
-A beat is taken at the edge at which ``fd_fill_valid`` and ``fd_fill_ready`` are both high. ``fd_fill_ready`` is high only while a fill is active and beats remain, and a fill takes exactly 512 beats, beat c carrying coefficients 8c to 8c+7 with coefficient 8c+q in bits 32q+31:32q. With ``fd_fill_valid`` held high a fill takes one beat per cycle. The sender may lower ``fd_fill_valid`` between beats at any time. ``fd_fill_valid`` outside a fill has no effect.
+A beat is taken at the edge at which ``fd_fill_valid`` and ``fd_fill_ready`` are both high. A fill takes exactly 512 beats, beat i carrying coefficients 8i to 8i+7 with coefficient 8i+q in bits 32q+31:32q. For a fill accepted in cycle c, ``fd_fill_ready`` is first high in cycle c+3. It stays high until the 512th beat is taken, at the first edge at which ``fd_fill_valid`` is high as for every other beat, and it is low at all other times. With ``fd_fill_valid`` held high a fill takes one beat per cycle. The sender may lower ``fd_fill_valid`` between beats at any time. ``fd_fill_valid`` outside a fill has no effect.
 
 Drain port
 ~~~~~~~~~~
 
-A beat is handed over at the edge at which ``fd_drain_valid`` and ``fd_drain_ready`` are both high. A drain offers exactly 512 beats in the fill layout and order. Once ``fd_drain_valid`` is high, PMEM keeps it high and ``fd_drain_data`` stable until the beat is handed over. ``fd_drain_ready`` may be low for any number of cycles, and no beat is lost or repeated. With ``fd_drain_ready`` held high a drain delivers one beat per cycle after a start-up of a few cycles.
+A beat is handed over at the edge at which ``fd_drain_valid`` and ``fd_drain_ready`` are both high. A drain offers exactly 512 beats in the fill layout and order. Once ``fd_drain_valid`` is high, PMEM keeps it high and ``fd_drain_data`` stable until the beat is handed over. ``fd_drain_ready`` may be low for any number of cycles, and no beat is lost or repeated. For a drain accepted in cycle c, with ``fd_drain_ready`` high, the first beat is offered in cycle c+9, and the drain then delivers one beat per cycle.
 
 APB port
 ~~~~~~~~
 
-The APB port follows APB3, with a setup phase (``apb_psel`` high, ``apb_penable`` low) and an access phase that lasts until ``apb_pready`` is high. The master holds address, direction and write data until then. ``apb_pready`` is high for one cycle per access, and ``apb_prdata`` and ``apb_pslverr`` are valid only in that cycle. Both are 0 in every other cycle, and ``apb_prdata`` is also 0 for writes. PMEM starts an access from its access phase (``apb_psel`` and ``apb_penable`` both high), so a setup phase alone starts nothing.
+The APB port follows APB3, with a setup phase (``apb_psel`` high, ``apb_penable`` low) and an access phase that lasts until ``apb_pready`` is high. The master holds address, direction and write data until then. ``apb_pready`` is high for one cycle per access, and ``apb_prdata`` and ``apb_pslverr`` are valid only in that cycle. Both are 0 in every other cycle while ``presetn`` is high, and ``apb_prdata`` is also 0 for writes. PMEM starts an access from its access phase (``apb_psel`` and ``apb_penable`` both high), so a setup phase alone starts nothing.
 
 Each access crosses into ``clk`` as a four-phase handshake, and the registers live in the core:
 
 * Every access completes after exactly 5 wait states (``apb_pready`` in the sixth access-phase cycle), whether the handshake was idle or the access follows another one directly. The first access-phase cycle is registered, the next raises the request, the acknowledge returns from the core within about 3 ns, two cycles carry it through its synchronizer, and one more registers ``apb_pready``.
 * The count holds with ``clk`` at ten times ``pclk``. Each handshake edge then returns at least 5 ns before the ``pclk`` edge that samples it, so a late resolution in the core's request synchronizer costs one ``clk`` cycle and never a wait state, and the previous access's acknowledge has fallen before the next access raises its request.
-* While the ``pclk`` side sees the core in reset, an access completes after 2 wait states with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. An access that is waiting for its acknowledge when the core goes into reset completes in the same way, in the ``pclk`` cycle after the one in which ``rst_n`` falls.
+* While the ``pclk`` side sees the core in reset, an access completes after 2 wait states with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect.
+* An access whose ``apb_pready`` has not yet risen when the core goes into reset, its acknowledge on the way back included, completes with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect if the core had not performed it, with ``apb_pready`` rising at the third rising ``pclk`` edge after ``rst_n`` falls. One that the core performed before its registers took the reset completes with its own response or with that error, whichever reaches the bridge first.
 
 The core acts on a write in one ``clk`` cycle while the access is in its wait states, and a read returns the register value of that cycle.
 
@@ -520,15 +521,17 @@ Registers are 32 bits wide at byte offsets from 0. Unused bits read as 0 and ign
      - 0
      - 31:0 bits 31:0 of the bad command that last set ``ERROR.bad_command`` from clear (release 1.3).
 
+``STATUS`` bit 0 falls in the cycle before the one in which a command that waits for the compute pass is accepted (Where requests meet). Bit 1 falls in cycle F+5, where F is the cycle in which the fill's 512th beat is taken, and ``LAYOUT`` shows the filled copy as current from the same cycle. Bit 2 falls in the cycle after the drain's last beat is handed over.
+
 ``ERROR_CMD`` tells firmware which command went wrong. It takes bits 31:0 of a bad command in the cycle in which that command sets ``ERROR.bad_command``, provided the bit is clear at the start of that cycle or is cleared by an ``ERROR`` write in the same cycle (the bit then stays set). While the bit stays set, later bad commands leave ``ERROR_CMD`` as it is, so it always shows the first bad command since the last clear. Good commands never load it, and a clear of the bit leaves it too, so it keeps the old command until the next bad one. Bits 63:32 of the command are not kept. The core reset sets it to 0, and ``presetn`` alone leaves it. A read takes the usual 5 wait states.
 
 For example, with ``ERROR.bad_command`` clear, an automorphism of P1 with the even g = 6 arrives as ``seq_cmd`` = 0x0000_0000_0006_0013. ``ERROR`` then reads 0x1 and ``ERROR_CMD`` reads 0x0006_0013. A stage 13 sent next (0x0000_0000_0000_0D01) leaves ``ERROR_CMD`` at 0x0006_0013. After a write of 0x1 to ``ERROR``, the next bad command replaces it.
 
-``ERROR.access_error`` lets firmware see that an access was refused when it sits behind a bus bridge that does not pass ``apb_pslverr`` on. The bit is set by every read or write that the core answers with ``apb_pslverr`` = 1 because its offset is unmapped or unaligned. It is set in the ``clk`` cycle in which the core performs the access, during the wait states, so a read of ``ERROR`` that follows the access already shows it. Writing 1 to bit 4 clears it, and writes to bits 3:0 alone leave it. Only one APB access is in flight at a time, so a set and a clear of this bit never fall in one cycle. The core reset sets it to 0, and ``presetn`` alone leaves it. An access that completes with ``apb_pslverr`` only because the core is in reset does not set it. While ``rst_n`` is low the reset holds the bit at 0, and while the ``pclk`` side still sees the core in reset (see Resets at the ports) the bridge answers the access itself and never passes it to the core.
+``ERROR.access_error`` lets firmware see that an access was refused when it sits behind a bus bridge that does not pass ``apb_pslverr`` on. The bit is set by every read or write that the core answers with ``apb_pslverr`` = 1 because its offset is unmapped or unaligned. It is set in the ``clk`` cycle in which the core performs the access, during the wait states, so a read of ``ERROR`` that follows the access already shows it. Writing 1 to bit 4 clears it, and writes to bits 3:0 alone leave it. Only one APB access is in flight at a time, so a set and a clear of this bit never fall in one cycle. The core reset sets it to 0, and ``presetn`` alone leaves it. An access that completes with ``apb_pslverr`` only because the core is in reset does not set it. While the core is in reset the reset holds the bit at 0, and while the ``pclk`` side still sees the core in reset (see Resets at the ports) the bridge answers the access itself and never passes it to the core.
 
 For example, firmware behind such a bridge clears ``ERROR`` with a write of 0x1F and then programs PMEM, writing ``MOD0`` at 0x000 and ``MOD1`` at 0x006 by mistake instead of 0x004. Both writes look complete at the bridge. A read of ``ERROR`` after the sequence gives 0x10, which tells the firmware that an access was refused, and ``MOD1`` has kept its old value. A write of 0x10 then clears the bit, and bits 3:0 keep whatever they held.
 
-A polynomial is idle when it has no compute pass running or with writes pending, no active fill or drain, and no command accepted in the current cycle. A command that waits at the port does not make its polynomial busy.
+A polynomial is idle when it has no compute pass running or with writes pending, no active fill or drain (a drain is active until it has issued its last read), and no command accepted in the current cycle. A command that waits at the port does not make its polynomial busy.
 
 PMEM uses the modulus only to negate wrapped coefficients in automorphism passes (x to q-x, with 0 kept), so NTT stages don't depend on it. Coefficients must be below q, and PMEM does not check this. ``ERROR.pair_overflow`` is set when a bank first raises its own sticky ``pair_overflow``, and it must never be seen set. No write-back stream can set it, stray, missing and extra write-backs included. Every write-back is matched to the oldest read outstanding, and the gate counts the reads that are still owed a write-back, so a bank never holds more late write-backs than the gate allowed.
 
@@ -541,16 +544,16 @@ The effect of each reset on the core and the minimum lengths (``rst_n`` at least
    :header-rows: 1
    :widths: 30 70
 
-   * - while
+   * - when
      - the ports show
-   * - ``rst_n`` is low
-     - ``seq_ready``, ``bf_rd_valid``, ``fd_fill_ready`` and ``fd_drain_valid`` are low at each edge. ``seq_valid``, ``bf_wb_valid``, ``fd_fill_valid`` and ``fd_drain_ready`` are ignored. APB accesses complete with an error.
+   * - ``rst_n`` falls
+     - Transfers at the first two rising ``clk`` edges with ``rst_n`` low (E1 and E2 in doc/specification.rst, Resets) take place as usual, and the reset then cuts their work. After E2, ``seq_ready``, ``bf_rd_valid``, ``fd_fill_ready`` and ``fd_drain_valid`` are 0 until the core leaves reset, and from the next edge on ``seq_valid``, ``bf_wb_valid``, ``fd_fill_valid`` and ``fd_drain_ready`` are ignored. APB accesses complete with an error while the ``pclk`` side sees the core in reset.
    * - the core leaves reset
-     - on the second rising ``clk`` edge after ``rst_n`` rises. Inputs up to that edge are still ignored, so write-backs in the two cycles after ``rst_n`` rises set no flag, and one in the next cycle is a stray. A command held at the port is accepted once, no earlier than the fourth cycle after that edge. The copy pointers are A and all registers hold their reset values.
-   * - the ``pclk`` side still sees the core in reset
-     - until the second rising ``pclk`` edge after ``rst_n`` rises. An APB access whose second access-phase cycle falls in this time completes with an error.
-   * - ``presetn`` is low
-     - ``apb_pready`` is low, and the APB inputs are ignored. The bridge leaves reset on the second rising ``pclk`` edge after ``presetn`` rises. An access phase held after that edge is served normally, even when the master held it through the reset. All ``clk`` ports carry on.
+     - on the second rising ``clk`` edge after ``rst_n`` rises. Inputs up to that edge are still ignored, so write-backs in the two cycles after ``rst_n`` rises set no flag, and one in the next cycle is a stray. A command held at the port is accepted once, in the fourth cycle after that edge. The copy pointers are A and all registers hold their reset values.
+   * - the ``pclk`` side sees the core in reset
+     - from the second rising ``pclk`` edge after ``rst_n`` falls until the second rising ``pclk`` edge after ``rst_n`` rises. An APB access whose second access-phase cycle falls in this time completes with an error.
+   * - ``presetn`` falls
+     - An access whose ``apb_pready`` is high at one of the first two rising ``pclk`` edges with ``presetn`` low (P1 and P2 in doc/specification.rst, Resets) completes as usual, and ``apb_pready`` is 0 after P2. The bridge's registers, its request to the core among them, take the reset at P3, and the APB inputs are ignored. The bridge leaves reset on the second rising ``pclk`` edge after ``presetn`` rises. An access phase held after that edge is served normally, even when the master held it through the reset. All ``clk`` ports carry on.
 
 Where requests meet
 -------------------
@@ -578,7 +581,7 @@ The outcome is fixed wherever two requests meet on one address, copy or resource
    * - drain of P reading copy X, then a fill of P whose destination is X
      - The fill waits until the drain has issued its last read. This arises when an earlier fill of P made the other copy current while the drain was running.
    * - two fills, or two drains
-     - In command order. The second waits for the engine, which for a drain is free once its last read is issued, while its skid buffer still empties.
+     - In command order. The second waits for the engine, which for a drain is free once its last read is issued, while its skid buffer still empties, and for a fill once its 512th write is in the macros and its copy is current, so a second fill of the same polynomial writes the other copy.
    * - compute pass on P and a fill or drain of the other polynomial
      - Run alongside each other, with no effect on each other's timing or data.
    * - two compute passes on different polynomials
@@ -612,14 +615,33 @@ The outcome is fixed wherever two requests meet on one address, copy or resource
    * - a compute read of a row whose only buffer entry is incomplete
      - The read returns the macro's old data, and the entry waits for its partner. The passes never produce this case.
    * - write-back arriving during reset
-     - Ignored, with no flag.
+     - Ignored from E3 on, with no flag. One at E1 or E2 is taken and then cut off with its pass.
    * - write-back after reset with no read outstanding
      - Dropped and ``ERROR.stray_writeback`` set. This happens when ``rst_n`` was shorter than its minimum, or when the butterfly array returns more beats than it was sent.
    * - command offered during reset
-     - Not accepted. The sender keeps it, and PMEM accepts it once after reset.
+     - A command accepted at E1 or E2 counts as accepted and is cut off by the reset. After E2 none is accepted. The sender keeps its command, and PMEM accepts it once after reset.
    * - APB access during a core reset
      - Completes with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. An unmapped offset does not set ``ERROR.access_error`` in this case (release 2.1).
    * - ``presetn`` during an APB access
-     - The access is abandoned, and a write may or may not have taken effect. An abandoned access to an unmapped offset may or may not have set ``ERROR.access_error`` (release 2.1). A master that still holds the access phase when the bridge leaves reset has it served from the start, as a new access. Otherwise the access never completes.
+     - The access is abandoned unless it completes at P1 or P2, and a write may or may not have taken effect. An abandoned access to an unmapped offset may or may not have set ``ERROR.access_error`` (release 2.1). A master that still holds the access phase when the bridge leaves reset has it served from the start, as a new access. Otherwise the access never completes.
    * - ``rst_n`` during a pass, fill or drain
-     - All of it stops at once. The copy pointers return to A, and the destination copy keeps whatever was written before the reset.
+     - All of it stops at E3, the transfers at E1 and E2 included. The copy pointers return to A, and the destination copy keeps whatever was written before the reset.
+
+A command that waits for an earlier pass, fill or drain, and for nothing else, is accepted in a fixed cycle after it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - the command waits for
+     - and is accepted in cycle
+   * - an NTT stage whose last write-back is on the port in cycle W
+     - W+9
+   * - an automorphism pass accepted in cycle c
+     - c+285, or c+284 when g is 1 modulo 2048
+   * - a fill whose 512th beat is taken in cycle F
+     - F+6
+   * - a drain accepted in cycle c
+     - the fifth after the drain's last read, c+518 with ``fd_drain_ready`` high
+
+The last halves of an automorphism pass reach the banks in cycle c+278. When g is 1 modulo 2048, both halves of every destination word arrive in one beat and go straight to the macro, and for every other g a bank's last two halves can complete two held entries, which take the next two cycles to write. A drain under back-pressure issues its last read later, but the command is still accepted at least two cycles before the last beat is handed over, because that beat needs seven cycles from its read to the port.

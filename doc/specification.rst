@@ -187,9 +187,32 @@ Take ``L_bf`` = 6 and the first stage accepted in cycle 0. Its write-backs arriv
 Resets
 ------
 
-Each reset asserts asynchronously and is released through a two-flop synchronizer in its own domain. The synchronizer flops are the only flops with an asynchronous reset. All others reset synchronously, because the ASAP7 scan flops have none. Every clock gate is enabled while its domain is in reset, which gives each synchronously reset flop clock edges during reset.
+Each reset input enters its domain through a two-flop synchronizer of that domain's clock, for the fall as for the rise, so the synchronizer output is an ordinary register of the clock. Every other flop resets synchronously from that output, because the ASAP7 scan flops have no asynchronous reset. The only flops with an asynchronous reset are the two of the APB acknowledge synchronizer in ``pclk``, which the bridge's synchronized reset clears through it. The core's APB request synchronizer has no reset at all (below). Every clock gate in front of registers with a reset is enabled while its domain is in reset, which gives each synchronously reset flop clock edges during reset.
 
-Every output that starts a transfer (``seq_ready``, ``bf_rd_valid``, ``fd_fill_ready``, ``fd_drain_valid``, ``apb_pready``) comes from a register next to its pin and is then ANDed with the output of its domain's reset synchronizer. That output goes low at the first moment of reset, so no port accepts or offers a transfer at any clock edge at which the logic behind it is in reset. Inputs that start a transfer are ignored during that time.
+Every output that starts a transfer (``seq_ready``, ``bf_rd_valid``, ``fd_fill_ready``, ``fd_drain_valid``, ``apb_pready``) comes from a register next to its pin and is then ANDed with the output of its domain's reset synchronizer. Because that output is a register of the clock, the mask acts one edge before the registers behind the port take their reset.
+
+Take a core reset, and let E1 be the first rising ``clk`` edge at which the synchronizer's first flop takes ``rst_n`` low. A fall of ``rst_n`` inside the setup and hold window of an edge may be taken at that edge or at the next one. The edges from E1 on are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - what happens
+   * - E1
+     - The first flop goes low. Transfers at this edge take place on both sides as in normal operation.
+   * - E2
+     - The synchronizer output goes low. Transfers at this edge still take place. After it ``seq_ready``, ``bf_rd_valid``, ``fd_fill_ready`` and ``fd_drain_valid`` are 0.
+   * - E3
+     - Every top register takes its reset, which cuts the work of the transfers at E1 and E2 like that of any running pass. Inputs are ignored from this edge on. Nothing has been offered to the inputs that start a transfer since E2, and a write-back at E3 or later sets no flag.
+   * - E4
+     - The banks take the reset through their column reset registers (below).
+
+The APB side goes through the same steps in ``pclk``. With P1 the first rising ``pclk`` edge at which its synchronizer's first flop takes ``presetn`` low, ``apb_pready`` is 0 from P2 on, and the bridge's registers take their reset at P3.
+
+The bridge's request to the core is one of those registers. The core serves only a request that rises after it leaves its own reset. Its request synchronizer has no reset, and a request that it shows high when the core leaves reset is served only after it has fallen once. Such a request was raised before the core reset, or comes from a bridge register that has seen no ``pclk`` edge since power-up, and the bridge drops it when it answers the access or takes its own reset. The bridge sees the core's reset through a synchronizer of the same kind, which takes ``rst_n`` into ``pclk``. It sees the core in reset from the second rising ``pclk`` edge after ``rst_n`` falls until the second rising ``pclk`` edge after it rises, and answers the accesses that it takes in that time with an error.
+
+Every synchronizer releases its domain on the second rising edge of its clock after the reset input rises.
 
 .. list-table::
    :header-rows: 1
@@ -198,25 +221,27 @@ Every output that starts a transfer (``seq_ready``, ``bf_rd_valid``, ``fd_fill_r
    * - reset
      - effect
    * - ``rst_n`` alone
-     - Clears all core state: the registers (``MOD0``, ``MOD1``, ``LAYOUT``, ``ERROR`` with, from release 2.1, its ``access_error`` bit and, from release 1.3, ``ERROR_CMD``), the copy pointers, running passes and the command held at the port (the sender still offers it), fill and drain, the pairing buffers, the skid buffer, flags and counts. Write-backs that arrive during reset are ignored. The pclk side sees the core in reset through a synchronizer clocked by ``pclk`` and asserted by ``rst_n``, and answers all APB accesses in that time with an error and no effect. Such an access sets no ``ERROR`` bit, not even ``access_error`` for an unmapped offset, because the core is held in reset or never sees it. The macros keep whatever was written last, and a pass cut off by reset leaves its destination copy partly written.
+     - Clears all core state: the registers (``MOD0``, ``MOD1``, ``LAYOUT``, ``ERROR`` with, from release 2.1, its ``access_error`` bit and, from release 1.3, ``ERROR_CMD``), the copy pointers, running passes and the command held at the port (the sender still offers it), fill and drain, the pairing buffers, the skid buffer, flags and counts. Write-backs that arrive during reset are ignored. The ``pclk`` side answers all APB accesses with an error and no effect while it sees the core in reset. Such an access sets no ``ERROR`` bit, not even ``access_error`` for an unmapped offset, because the core is held in reset or never sees it. The macros keep whatever was written last, and a pass cut off by reset leaves its destination copy partly written.
    * - ``presetn`` alone
      - Clears only the APB bridge. An access in progress is abandoned, and a write in progress may or may not take effect, as may the ``access_error`` of an abandoned access to an unmapped offset. The core, its registers and all core ports carry on, and ``ERROR.access_error`` keeps its value.
    * - both
      - Clears everything. The two domains leave reset independently, and the APB side keeps answering with errors until it sees the core out of reset.
 
+The core's APB response registers (read data and error) have no reset and are written by accesses alone. The bridge sees a core reset a few ``pclk`` cycles late and may still take the response of an access whose acknowledge left the core before the reset, so the reset must not clear that response under it. The PMEM interface (APB port) gives the outcome of such an access.
+
+``pclk`` may start after ``rst_n`` is released. ``presetn`` then stays low until ``pclk`` has run 4 cycles, and the core sees no APB access before that.
+
 Minimum lengths:
 
-* ``rst_n`` must stay low for at least 32 ``clk`` cycles. The butterfly array is not reset with PMEM and returns the write-back of the last beat that PMEM offered up to 24 cycles later (the largest supported ``L_bf``). All of these must arrive while PMEM is still in reset, because a stale write-back that arrives after the next pass's first read would be taken as that pass's write-back. 32 cycles cover the 24 with 8 to spare. They also cover the bridge's withdrawal of an APB request that the core might still act on, which takes one ``pclk`` cycle (10 ``clk`` cycles) plus the core's two-flop request synchronizer. After a shorter reset, a stale write-back that arrives with no read outstanding is dropped and sets ``ERROR.stray_writeback``, but one that arrives after the next pass has started can't be told apart from a real one.
-* ``presetn`` must stay low for at least 4 ``pclk`` cycles. The bridge drops its request at the first edge in reset, the core drops its acknowledge within three ``clk`` cycles, and the acknowledge crosses back through two ``pclk`` flops. After three edges both sides of the handshake are idle, and the fourth is margin for the release.
+* ``rst_n`` must stay low for at least 32 ``clk`` cycles. The butterfly array is not reset with PMEM and returns the write-back of the last beat that PMEM offered up to 24 cycles later (the largest supported ``L_bf``). All of these must arrive while PMEM still ignores its inputs, because a stale write-back that arrives after the next pass's first read would be taken as that pass's write-back. The last beat is offered at E2 at the latest, so its write-back comes by E2+24. A reset of 32 cycles keeps the inputs ignored up to the edge at which the synchronizer output rises, E2+31 or later, which leaves 7 cycles to spare. After a shorter reset, a stale write-back that arrives with no read outstanding is dropped and sets ``ERROR.stray_writeback``, but one that arrives after the next pass has started can't be told apart from a real one. With ``pclk`` running, the 32 cycles also let the ``pclk`` side see the reset while the core is still in it. The bridge sees it from the second ``pclk`` edge after ``rst_n`` falls, at most 20 ``clk`` cycles later, and may raise a request up to that edge. The core leaves reset at least 33 cycles after ``rst_n`` fell, so such a request reaches it while it is in reset and is not served, and the bridge answers it with an error. A reset too short for the ``pclk`` side to see would leave an access that waits for its acknowledge without an answer.
+* ``presetn`` must stay low for at least 4 ``pclk`` cycles, so that the handshake is cleared while it is still low. The bridge's registers, its request to the core among them, take the reset at P3, the third ``pclk`` edge in reset, or the fourth when ``presetn`` falls inside the setup and hold window of the first. The core drops its acknowledge within three ``clk`` cycles after the request falls, long before the bridge's acknowledge synchronizer, which is held clear from P2 until the release, samples it again.
 
-Both synchronizers release on the second rising edge of their clock after the reset input rises.
-
-The banks take the core reset from one register for each column, placed in the band next to the column and loaded from the core synchronizer, so they enter and leave reset one ``clk`` cycle after the top. In the first cycle of a core reset the banks still complete the writes that their input registers hold, and these land in a copy that a pass or a fill was writing. At the release nothing reaches a bank in the cycle in which it is still held, because the top accepts a command no earlier than the fourth cycle after it leaves reset, and a write-back then finds no read outstanding.
+The banks take the core reset from one register for each column, placed in the band next to the column and loaded from the core synchronizer, so they enter and leave reset one ``clk`` cycle after the top. Writes that reach a bank's input registers up to E2 still go into the macros (doc/interface.rst, Reset of the partition), so the copy that a pass or a fill was writing ends up partly written. At the release nothing reaches a bank in the cycle in which it is still held, because the top accepts a command in the fourth cycle after it leaves reset, and a write-back then finds no read outstanding.
 
 Clocks and modes
 ----------------
 
-``clk`` runs at 1.0 GHz and is timed at SS, 0.63 V and 100 C with 30 ps setup and 10 ps hold uncertainty and 5% OCV. ``pclk`` runs at 100 MHz and is asynchronous to ``clk``. The only crossings are the APB handshake (a four-phase request and acknowledge, each through a two-flop synchronizer, with the request data held stable while the request is high) and the reset synchronizers. The crossing paths are bounded to one ``clk`` period, as doc/constraints.rst gives with its reasons.
+``clk`` runs at 1.0 GHz and is timed at SS, 0.63 V and 100 C with 30 ps setup and 10 ps hold uncertainty and 5% OCV. ``pclk`` runs at 100 MHz and is asynchronous to ``clk``. The only crossings are the APB handshake (a four-phase request and acknowledge, each through a two-flop synchronizer, with the request data held stable while the request is high), and the reset synchronizers. The crossing paths are bounded to one ``clk`` period, as doc/constraints.rst gives with its reasons.
 
 ======  =====================  =====================  ===========  ===========
 mode    ``clk``                ``pclk``               ``scan_en``  ``test_mode``
@@ -230,11 +255,11 @@ Scan and clock gating
 
 Both levels have full scan with mux-D scan flops (ASAP7 ``SDFH``). These have only an inverted output, and the chains invert at each flop. Chains are stitched by location after the first global placement and never mix clock domains, since a ``pclk`` launch into a ``clk`` capture would race in shift once the ``clk`` tree is balanced to the partitions. There are ten chains: chain 0 holds the top's ``clk`` flops, chain 1 the top's ``pclk`` flops, and chain 2+b bank b's flops, which the top passes from its pins to the partition and back. The ten synchronizer flops (those of the two reset synchronizers, of the synchronizer that shows the core's reset to the ``pclk`` side, and of the APB request and acknowledge) are not on a chain, and ``rst_n`` and ``presetn`` are held high during shift. The top pins of chain 2+b sit in the middle of bank b's column, on the north edge for banks 0 to 3 and on the south edge for banks 4 to 7, across the edge strip from the bank's own scan pins. Chains 0 and 1 have their pins on the west edge.
 
-Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``pmem_clock_gate`` wrapper in the RTL, at both levels, and the layout sizes every gate up to ``ICGx4_ASAP7_75t_SL`` ahead of the clock tree. The wrapper's enable is ``enable | ~rst_n``, so gated registers are clocked during reset and their synchronous reset acts, and ``test_mode`` drives the gate's test enable so that every gate is open in shift.
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``pmem_clock_gate`` wrapper in the RTL, at both levels, and the layout sizes every gate up to ``ICGx4_ASAP7_75t_SL`` ahead of the clock tree. The wrapper's enable is ``enable | ~rst_n``, so gated registers are clocked during reset and their synchronous reset acts, and ``test_mode`` drives the gate's test enable so that every gate is open in shift. The gate of the core's APB response registers, which have no reset, takes a constant high in place of ``rst_n``.
 
 In the partition, each SRAM sits behind a gate of its own inside its wrapper (``pmem_sram``), enabled by the macro's ``ce``. The macro's clock pin draws 1.345 pJ on each edge whether ``ce`` is high or not, 2.69 mW at 1 GHz, and on the workload ``ce`` is high in 40 to 73% of the cycles. The address registers of each macro port load only in a cycle with an access and the write data registers only for a write, behind two more gates for each port, since the macro ignores both otherwise. The partition thus has 90 gates, 12 of them for its macros and their ports.
 
-The synchronizer flops are off the chains, so no pattern loads them, but both resets stay under the tester's control in test. The synchronizers assert at once, so ``rst_n`` pulled low in a capture cycle resets every top register at that edge through the core synchronizer's output, and ``presetn`` does the same for the ``pclk`` side. The banks take their reset from the four column reset registers, which are plain scan flops on chain 0, so a pattern sets or clears each column's bank reset directly. Both reset pins are held high during shift, which leaves the synchronizers released after their first two edges. The reset terms of the top's registers are thus tested by patterns that pull a reset pin low in capture, and those of the banks by the column registers' shifted value, so the synchronizers need no ``test_mode`` bypass.
+The synchronizer flops are off the chains, so no pattern loads them. Both reset pins are held high during shift, which leaves every synchronizer output high after the first two shift edges. A reset pin pulled low in capture passes the two flops of its synchronizer like any other input, and reaches the synchronous reset terms of its domain's top registers at the third capture edge. These terms are therefore tested only by patterns with at least three capture cycles. The banks take their reset from the four column reset registers, which are plain scan flops on chain 0, so a pattern sets or clears each column's bank reset directly. The synchronizers have no ``test_mode`` bypass.
 
 Floorplan
 ---------
@@ -469,15 +494,17 @@ Testbench
    * - ``latency``
      - Accept to data across every kind of boundary (back to back, after an automorphism, a fill, a drain and a pass on the other polynomial) and at butterfly latencies 6 and 24, every kind of command accepted in the fourth cycle it is offered to an idle PMEM, twelve stages at latency 17 with a butterfly hold-up moved across each stage boundary (one of them fills all 26 buffer entries), and passes with hold-ups in a fifth of the cycles.
    * - ``errors``
-     - Every bad command, stray write-backs, refused and accepted ``LAYOUT`` changes, a ``LAYOUT`` write moved across the accept of a stage, a fill and a drain, a ``LAYOUT`` change while a command of that polynomial waits, ``ERROR`` clears bit by bit, unused register bits, and unmapped, unaligned and aliased addresses. The run is ``errors,error_cmd`` and goes on with the ``ERROR_CMD`` test: every kind of bad command read back whole with random unused bits, a second bad command and a clear that leave it, good commands of every opcode that never load it, a core reset in mid-traffic that clears it and an APB reset that leaves it, writes to 0x014 without error, errors from 0x018 up and at unaligned offsets, and a bad command moved cycle by cycle across a clear. In the ECO 2 copy the run is ``errors,error_cmd,access_error``, and the ``access_error`` test checks the set, the clear and both resets of ``ERROR.access_error`` as the PMEM testbench document (Runs) describes.
+     - Every bad command, stray write-backs, refused and accepted ``LAYOUT`` changes, a ``LAYOUT`` write moved across the accept of a stage, a fill and a drain, a ``LAYOUT`` change while a command of that polynomial waits, ``ERROR`` clears bit by bit, unused register bits, and unmapped, unaligned and aliased addresses. The run is ``errors,error_cmd,access_error`` and goes on with the ``ERROR_CMD`` test: every kind of bad command read back whole with random unused bits, a second bad command and a clear that leave it, good commands of every opcode that never load it, a core reset in mid-traffic that clears it and an APB reset that leaves it, writes to 0x014 without error, errors from 0x018 up and at unaligned offsets, and a bad command moved cycle by cycle across a clear. The ``access_error`` test then checks the set, the clear and both resets of ``ERROR.access_error`` as the PMEM testbench document (Runs) describes.
    * - ``backpressure``
      - A drain held off for 2,000 cycles while passes on the other polynomial run and a stage on its own waits, then drains under random ready.
-   * - ``ordering``
-     - The ownership rules: a stage behind a running drain, drains behind each kind of pass, drains behind fills with 0 and 200 cycles of pause, two fills, a fill overlapping a drain, a stage behind a fill, a held drain whose copy becomes the next fill's target, and ``STATUS`` during a fill and a stage.
-   * - ``resets``
-     - Each reset alone in mid-traffic with every valid held high, and both together in either order, then a command and an APB access in the first cycle after reset, and a stage that loses its last write-back, whose polynomial's drain then waits for ``rst_n``.
+   * - ``ordering,fill_pacing``
+     - The ownership rules: a stage behind a running drain, drains behind each kind of pass, drains behind fills with 0 and 200 cycles of pause, two fills, a fill overlapping a drain, a stage behind a fill, a held drain whose copy becomes the next fill's target, and ``STATUS`` during a fill and a stage. Then fills from sources that offer a beat every second or fourth cycle in every phase, each of whose beats must be taken at the first edge it is offered, the 512th included.
+   * - ``resets,reset_ports``
+     - Each reset alone in mid-traffic with every valid held high, and both together in either order, then a command and an APB access in the first cycle after reset, and a stage that loses its last write-back, whose polynomial's drain then waits for ``rst_n``. Then each reset falling just after the edge that raised every handshake output of its domain, with the transfers at E1 and E2 (P1 for APB) checked on both sides.
    * - ``reset_ntt``
-     - A core reset of the minimum length in mid-transform while the butterfly model keeps returning beats, at latencies 6 and 24. With ``+seed=2 +verilator+rand+reset+2`` it starts from random register values.
+     - A core reset of the minimum length in mid-transform while the butterfly model keeps returning beats, at latencies 6 and 24. It runs again, from random register values, behind the two tests below.
+   * - ``power_up,apb_request_reset`` (with ``+seed=2 +verilator+rand+reset+2``)
+     - The core released and used while ``pclk`` is still stopped at power-up, then ``pclk`` started with 4 cycles of ``presetn``, after which every register must read its reset value. Then a core reset of 32 cycles while ``pclk`` is stopped with the bridge's request high, after which the core must not perform that access again.
    * - ``reset_sweep``
      - Each reset asserted in every ``clk`` cycle of an APB access, then an access in the first cycle after it, and accesses during a 400-cycle core reset, which must end with ``pslverr``.
 
