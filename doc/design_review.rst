@@ -40,8 +40,8 @@ The plan was reviewed before any design work by working concrete cases through i
    * - L2
      - ``seq_ready`` comes from a synchronously reset register and stays high for one cycle after ``rst_n`` falls, so a command counts as accepted and is lost. ``fd_fill_ready`` and ``apb_pready`` fail the same way.
      - serious
-     - Every ready and valid output is ANDed after its port register with its domain's reset synchronizer output, which falls at the first moment of reset.
-     - ``+test=resets`` (each reset alone in mid-traffic with every valid held high)
+     - Every ready and valid output is ANDed after its port register with its domain's reset synchronizer output. That output is a register of the clock, taken through two flops for the fall as for the rise, so the mask acts at the edge before the registers behind the port take the reset, and both sides agree on every handshake.
+     - ``+test=resets,reset_ports`` (each reset alone in mid-traffic with every valid held high, and falling just after the edge that raised each handshake output), and the check in every run that a handshake output changes only at a rising edge of its clock
    * - L3
      - The butterfly array is not reset with PMEM. After a core-only reset, write-backs still in flight are taken as beats 0 to 3 of the next pass, and every write of that pass lands four beats off.
      - serious
@@ -51,7 +51,7 @@ The plan was reviewed before any design work by working concrete cases through i
      - A modulus register behind a clock gate that only its write strobe enables sees no clock edge during reset, so its synchronous reset never acts and ``apb_prdata`` is unknown after release.
      - serious
      - The clock-gate wrapper's enable includes the domain's reset.
-     - ``+test=reset_ntt +seed=2 +verilator+rand+reset+2`` (random start state), the bench in a four-state simulator (no control output unknown after reset)
+     - ``+test=power_up,apb_request_reset,reset_ntt +seed=2 +verilator+rand+reset+2`` (random start state), the bench in a four-state simulator (no control output unknown after reset)
    * - L5
      - Forward stage 13 after stage 12 is neither rejected nor safe. Every word then pairs with itself and four banks are named twice.
      - minor

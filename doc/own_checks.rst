@@ -106,7 +106,7 @@ Unused spare registers are the exception. Their clock pin is on their cluster's 
 
 The check prints the mean arrival of the top's registers and of each placement at each corner, so the balance between the levels can be read off directly.
 
-``make flat-paths`` is no check of ``make signoff``. It reads the same folders and hand-off constraints in functional mode at SS and FF and prints the worst setup and hold path from and to one register (``FLAT_PATHS_REGISTER``, by default ``spare_57_dffhqn_1``, the register of ECO 2), with the full paths in ``build/checks/flat_paths/``. It fails when the register has no timed path of one of the four kinds, as it does for an unused spare register (``spare_56_dffhqn_1``). In the clean build of release 2.1 the ECO's register left 635 spare registers out at every mode and corner, one fewer than in release 2.0.
+``make flat-paths`` is no check of ``make signoff``. It reads the same folders and hand-off constraints in functional mode at SS and FF and prints the worst setup and hold path from and to one register (``FLAT_PATHS_REGISTER``, by default ``u_core_reset.rst_sync_n$_DFF_P_``, the core reset synchronizer's output, which masks the transfer outputs and resets every top register), with the full paths in ``build/checks/flat_paths/``. It fails when the register has no timed path of one of the four kinds, as it does for an unused spare register (``spare_56_dffhqn_1``).
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~

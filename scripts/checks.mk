@@ -36,9 +36,10 @@ check-flat-timing:
 	$(own_check) flat-timing $(check_inputs) $(timing_options) $(FLAT_TOP_SDC) --out $(checks_dir)/flat_timing
 
 # Paths to and from one register in flat timing (not a check)
-# The ECO's register by default, at SS and FF in functional mode, from the
-# sign-off folders and hand-off constraints that flat timing reads.
-FLAT_PATHS_REGISTER ?= spare_57_dffhqn_1
+# The core reset synchronizer's output by default, which masks the transfer
+# outputs and resets every top register, at SS and FF in functional mode,
+# from the sign-off folders and hand-off constraints that flat timing reads.
+FLAT_PATHS_REGISTER ?= u_core_reset.rst_sync_n$$_DFF_P_
 FLAT_PATHS_SDC ?= build/handoff/pmem/pmem.func.sdc
 flat_paths_dir := $(checks_dir)/flat_paths
 flat_paths_libraries = $(sort $(wildcard $(foreach family,AO INVBUF OA SEQ SIMPLE,\
@@ -49,9 +50,9 @@ define flat_paths_corner
 	env STA_LIBERTY="$(call flat_paths_libraries,$(1))" STA_TOP=pmem STA_BLOCK=pmem_bank \
 	  STA_NETLISTS="$(TOP_SIGNOFF)/layout/final.v $(BANK_SIGNOFF)/layout/final.v" \
 	  STA_SPEF=$(TOP_SIGNOFF)/parasitics/$(1).spef STA_BLOCK_SPEF=$(BANK_SIGNOFF)/parasitics/$(1).spef \
-	  STA_SDC=$(FLAT_PATHS_SDC) STA_REGISTER=$(FLAT_PATHS_REGISTER) STA_OUT=$(flat_paths_dir)/func_$(1) \
+	  STA_SDC=$(FLAT_PATHS_SDC) STA_REGISTER='$(FLAT_PATHS_REGISTER)' STA_OUT=$(flat_paths_dir)/func_$(1) \
 	  $(check_session) scripts/flat_paths.tcl > $(flat_paths_dir)/func_$(1).log 2>&1 \
-	  || { tail -20 $(flat_paths_dir)/func_$(1).log; echo "flat paths of $(FLAT_PATHS_REGISTER) at $(1) could not run"; exit 2; }
+	  || { tail -20 $(flat_paths_dir)/func_$(1).log; echo 'flat paths of $(FLAT_PATHS_REGISTER) at $(1) could not run'; exit 2; }
 	@awk '{printf "func $(1) %-5s %-4s %8.1f ps  %s -> %s\n", $$1, $$2, $$3, $$4, $$5}' $(flat_paths_dir)/func_$(1).tsv
 endef
 
