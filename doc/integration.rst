@@ -3,7 +3,31 @@ PMEM integration notes
 
 PMEM is the coefficient store of one NTT cluster, so the accelerator places it sixteen times. It is a hard block of about 412 by 273 um (top run 11) with one supply, two clocks and all its ports on three edges. Inside it the top level ``pmem`` places one hardened partition, ``pmem_bank``, eight times (``u_bank0`` to ``u_bank3`` in the north row at R0, ``u_bank4`` to ``u_bank7`` in the south row mirrored). What the ports and registers do is given in the PMEM interface, and the floorplan and clocking in the PMEM specification.
 
-The design is not signed off yet. The README's table of targets gives the status of every target with the run that measured it. The notes below give release 2.1's figures where ECO 2 moved them and release 2.0's elsewhere.
+The design is not signed off yet. The README's table of targets gives the status of every target with the run that measured it. The notes below give release 2.2's figures where its new top layout moved them and release 2.0's elsewhere.
+
+Release 2.2
+-----------
+
+Release 2.2 lays the top out again from the RTL (top run 27) on the partition of releases 2.0 and 2.1, whose layout is unchanged. The RTL holds ``ERROR.access_error`` and three mends (runs/pmem_27.rst). For the integrator they change the following:
+
+* Resets take two ``clk`` edges to act. Transfers at the first two rising edges after ``rst_n`` falls take place on both sides, the handshake outputs are 0 after the second, and the registers take the reset at the third (PMEM specification, Resets). ``presetn`` works the same way in ``pclk``. Every handshake output now changes only at a rising edge of its clock, so a neighbour's register never sees it fall between edges.
+* ``fd_fill_valid`` also reaches the register behind ``fd_fill_ready`` through one gate beside the pin. Its input budget is unchanged.
+* ``pclk`` may start after ``rst_n`` is released, with ``presetn`` low until ``pclk`` has run 4 cycles.
+
+The ports, the pins, the south pin order, the outline, the supply bumps and the partition are those of release 2.0. The top is placed and routed anew, so it is no metal-only change of release 2.1. The chains keep their structure, with chain 0 two flops longer (5,899).
+
+The top's sign-off figures:
+
+==========================  ==================  ==================
+sign-off, top               release 2.1         release 2.2
+==========================  ==================  ==================
+setup, worst (SS)           +51.4 ps            +28.9 ps
+hold, worst (FF)            +4.83 ps            +5.60 ps
+port skew                   45.3 ps             38.4 ps
+power on the workload (TT)  211.15 mW           211.24 mW
+==========================  ==================  ==================
+
+The worst setup path runs from ``fd_drain_ready`` into the drain's skid buffer, and the worst hold end is ``bf_wb_data[202]`` into its port register. The release 2.2 figures come from the clean ``make signoff`` of commit ade1402 (runs/release_2_2.rst).
 
 Release 2.1
 -----------

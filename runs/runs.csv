@@ -105,3 +105,7 @@ pmem_eco2,10,signoff,51.4,0.0,4.5,0,0,4931.4,33072,"nine spares of clusters 54 a
 pmem_eco2,11,signoff,51.4,0.0,4.8,0,0,4931.4,33072,"register on leaf 17 (ERROR bits 2 and 3): slack check on the routed ECO, hold +4.83 ps at fd_fill_data[239] as in release 2.0"
 pmem_eco2,11,signoff-clean,51.4,0.0,4.8,0,0,4931.4,33072,"release 2.1: clean make signoff of 3e1ef3c with --record: SIGNOFF OPEN on mutants alone (31 pass: frozen 9 of 9 with 0 cells added/removed/moved/resized and 21 nets rerouted, equivalence with the ECO 2 RTL, 8 of 8 ECO 2 faults); 211.15 mW; spares used 9 in clusters 54 and 57, share 1.999% in 130 complete clusters, worst reach 25.52 um; flat +18.3/+4.7 ps, budgets 32 of 32 (least +5.3 ps); own checks pass but the model comparison (1.47/1.31/1.03 ps)"
 pmem_bank,15,signoff-clean,18.4,0.0,6.9,0,0,2271.4,13384,"release 2.1: clean make signoff of 3e1ef3c with --record, the same bank as release 2.0 (same DEF and checksum): SIGNOFF PASS 28 checks; 23.714 mW"
+pmem,27,place,81.9,0.0,-5.5,,,4884.0,31170,"release 2.2 RTL: ERROR.access_error in the RTL, fill ready counting the beat at the pins, request served only once it rises after the core reset, plain two-flop reset synchronizers; 8 synchronizer flops off the chains (5982 swapped)"
+pmem,27,final,11.2,0.0,5.0,0,0,4975.8,33400,"on bank run 15; route -25.2 ps (132 ends, south write-back inputs behind hold buffers), timing ECO to 0.0/+3.0 ps; sign-off: setup +28.9 ps (fd_drain_ready into u_drain.stored[3]), hold +5.60 ps, port skew 38.4 ps; flat +18.3/+5.0 ps; budgets 32 of 32, least +7.6 ps; clock balance -6.9/+6.1 ps; 2887 hold buffers"
+pmem_bank,15,signoff-clean,18.4,0.0,6.9,0,0,2271.4,13384,"release 2.2: clean make signoff of ade1402 with --record, the same bank as releases 2.0 and 2.1 (same DEF and checksum 0c849443): SIGNOFF PASS 28 checks; 23.714 mW"
+pmem,27,signoff-clean,28.9,0.0,5.6,0,0,4975.8,33400,"release 2.2: clean make signoff of ade1402 with --record (same top database as the development run, sha256 dbb311ba): SIGNOFF OPEN on mutants alone (30 pass, 19 of 19 planted faults); 211.24 mW; port skew 38.4 ps; 132 spare clusters, share 2.011%, worst reach 17.47 um; flat +18.3/+5.0 ps, budgets 32 of 32 (least +7.6 ps); own checks pass but the model comparison (1.25/1.16 ps, top scan_out[8] 1.62 ps)"
