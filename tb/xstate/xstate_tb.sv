@@ -230,13 +230,18 @@ module xstate_tb;
     fd_drain_ready = 1'b0;
   endtask
 
-  // Resets at the specification's minimum lengths, asserted together
+  // Resets at the specification's minimum lengths, the core reset once the bridge has taken its own
+  // The core's request synchronizer has no reset, so it shows an unknown request until the bridge
+  // is reset. An unknown gate enable at the core reset's first edge would clock every gated
+  // register into its reset and hide a gate that stays shut during reset.
   initial begin
     #0.25;
-    rst_n = 1'b0;
     presetn = 1'b0;
-    in_core_reset = 1'b1;
     in_apb_reset = 1'b1;
+    repeat (APB_RESET_CYCLES) @(posedge pclk);
+    #0.25;
+    rst_n = 1'b0;
+    in_core_reset = 1'b1;
     fork
       begin
         repeat (CORE_RESET_CYCLES) @(posedge clk);
@@ -245,7 +250,6 @@ module xstate_tb;
         in_core_reset = 1'b0;
       end
       begin
-        repeat (APB_RESET_CYCLES) @(posedge pclk);
         @(negedge pclk);
         presetn = 1'b1;
         in_apb_reset = 1'b0;
