@@ -74,7 +74,8 @@ Layouts
 Two layouts were made, each from synthesis to GDS in about 20 minutes. The
 first, from the version with the ``presetn`` gate, met sign-off's timing
 (setup +52.5 ps, hold +4.83 ps) and passed crossings, equivalence, the RTL
-match, routing, LVS and DRC in runs with those checks alone. Top run 27 is
+match, routing and LVS in runs with those checks alone. Its DRC run was not
+counted, since the second layout replaced the first's files while it ran. Top run 27 is
 the second, from the RTL as committed. Its stage reports, in the flow's view
 (the final stage on sign-off's extraction):
 
@@ -89,9 +90,9 @@ final       +11.2        +5.0        0          33,400    2,887
 ==========  ===========  ==========  =========  ========  ================
 
 After routing, the worst setup paths run from the south write-back inputs
-(``bf_wb_data``, 650 ps input budget) into their port registers, which the
-routing stage's hold repair had lengthened; the timing ECO took them back to
-zero with its hold pruning, as in run 26.
+(``bf_wb_data``, 650 ps input budget) into their port registers, with 5,175
+hold buffers in the layout. The timing ECO, which also removes hold buffers
+that no hold check needs, left 2,887 and no setup or hold miss.
 
 Sign-off
 --------
