@@ -64,7 +64,7 @@
       "+test=resets,reset_ports",
       "+test=reset_ntt",
       "+test=reset_sweep",
-      "+test=power_up,apb_request_reset,reset_ntt +seed=2 +verilator+rand+reset+2",
+      "+test=power_up,apb_request_reset,reset_ntt +seed=2 +verilator+rand+reset+2 +verilator+seed+86",
       "+test=workload +bf_latency=0 +seed=3",
       "+test=workload +bf_latency=24 +seed=4"
     ]

@@ -212,7 +212,7 @@ Every exception in the four files has its reason written beside it. There is no 
      - shift selects the scan input of every flop and opens every clock gate
    * - ``set_max_delay -ignore_clock_latency 1000`` from ``rst_n`` and ``presetn``
      - top
-     - both resets are asynchronous at the pins and reach only the first flop of each two-flop synchronizer that takes them into ``clk`` or ``pclk``, so they get no input budget and their paths are only bounded, to one ``clk`` period across the die. Everything behind the synchronizer outputs is timed as ordinary paths of their clocks
+     - both resets are asynchronous at the pins and reach only the first flop of each two-flop synchronizer that takes them into ``clk`` or ``pclk``, and ``presetn`` also the first flop of the core's APB request synchronizer, through the gate by which it masks the request, so they get no input budget and their paths are only bounded, to one ``clk`` period across the die. Everything behind the synchronizer outputs is timed as ordinary paths of their clocks
    * - ``set_false_path -hold`` from ``rst_n`` and ``presetn``
      - top
      - only the first flops of the synchronizers see the raw edge, where an early or late arrival only moves the reset by one edge
@@ -243,7 +243,7 @@ The sign-off configuration names the same crossings for the structural check.
      - ``rst_n``, ``presetn``
      - func, and a separate entry for shift
 
-The APB input registers double as the request data, since the APB master holds address, direction and write data until ``apb_pready``. The reset synchronizers are left off the scan chains and have no test bypass, so in shift as well both resets reach only the first flops of their synchronizers. The shift entry stays separate so that it can change on its own if scan ever adds a bypass.
+The APB input registers double as the request data, since the APB master holds address, direction and write data until ``apb_pready``. The reset synchronizers are left off the scan chains and have no test bypass, so in shift as well both resets reach only the first flops of synchronizers. The shift entry stays separate so that it can change on its own if scan ever adds a bypass.
 
 Hold margins
 ------------

@@ -51,7 +51,7 @@ The plan was reviewed before any design work by working concrete cases through i
      - A modulus register behind a clock gate that only its write strobe enables sees no clock edge during reset, so its synchronous reset never acts and ``apb_prdata`` is unknown after release.
      - serious
      - The clock-gate wrapper's enable includes the domain's reset.
-     - ``+test=power_up,apb_request_reset,reset_ntt +seed=2 +verilator+rand+reset+2`` (random start state), the bench in a four-state simulator (no control output unknown after reset)
+     - ``+test=power_up,apb_request_reset,reset_ntt +seed=2 +verilator+rand+reset+2 +verilator+seed+86`` (random start state), the bench in a four-state simulator (no control output unknown after reset)
    * - L5
      - Forward stage 13 after stage 12 is neither rejected nor safe. Every word then pairs with itself and four banks are named twice.
      - minor

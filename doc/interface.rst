@@ -46,7 +46,7 @@ The budget is the part of the period that the neighbour uses, given as input or 
      - async
      - west
      -
-     - APB reset, active low, asynchronous to ``pclk`` and synchronized inside
+     - APB reset, active low, asynchronous to ``pclk`` and synchronized inside. While it is low the core takes no request from the bridge.
    * - ``seq_cmd``
      - in
      - 64
@@ -553,7 +553,7 @@ The effect of each reset on the core and the minimum lengths (``rst_n`` at least
    * - the ``pclk`` side sees the core in reset
      - from the second rising ``pclk`` edge after ``rst_n`` falls until the second rising ``pclk`` edge after ``rst_n`` rises. An APB access whose second access-phase cycle falls in this time completes with an error.
    * - ``presetn`` falls
-     - An access whose ``apb_pready`` is high at one of the first two rising ``pclk`` edges with ``presetn`` low (P1 and P2 in doc/specification.rst, Resets) completes as usual, and ``apb_pready`` is 0 after P2. The bridge's registers, its request to the core among them, take the reset at P3, and the APB inputs are ignored. The bridge leaves reset on the second rising ``pclk`` edge after ``presetn`` rises. An access phase held after that edge is served normally, even when the master held it through the reset. All ``clk`` ports carry on.
+     - An access whose ``apb_pready`` is high at one of the first two rising ``pclk`` edges with ``presetn`` low (P1 and P2 in doc/specification.rst, Resets) completes as usual, and ``apb_pready`` is 0 after P2. The core takes no request from the bridge from the instant ``presetn`` falls. The bridge's registers, its request to the core among them, take the reset at P3, and the APB inputs are ignored. The bridge leaves reset on the second rising ``pclk`` edge after ``presetn`` rises. An access phase held after that edge is served normally, even when the master held it through the reset. All ``clk`` ports carry on.
 
 Where requests meet
 -------------------
@@ -623,7 +623,7 @@ The outcome is fixed wherever two requests meet on one address, copy or resource
    * - APB access during a core reset
      - Completes with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. An unmapped offset does not set ``ERROR.access_error`` in this case (release 2.1).
    * - ``presetn`` during an APB access
-     - The access is abandoned unless it completes at P1 or P2, and a write may or may not have taken effect. An abandoned access to an unmapped offset may or may not have set ``ERROR.access_error`` (release 2.1). A master that still holds the access phase when the bridge leaves reset has it served from the start, as a new access. Otherwise the access never completes.
+     - The access is abandoned unless it completes at P1 or P2, and a write may or may not have taken effect. It has none if its request had not reached the core when ``presetn`` fell. An abandoned access to an unmapped offset may or may not have set ``ERROR.access_error`` (release 2.1). A master that still holds the access phase when the bridge leaves reset has it served from the start, as a new access. Otherwise the access never completes.
    * - ``rst_n`` during a pass, fill or drain
      - All of it stops at E3, the transfers at E1 and E2 included. The copy pointers return to A, and the destination copy keeps whatever was written before the reset.
 

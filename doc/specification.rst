@@ -210,7 +210,7 @@ Take a core reset, and let E1 be the first rising ``clk`` edge at which the sync
 
 The APB side goes through the same steps in ``pclk``. With P1 the first rising ``pclk`` edge at which its synchronizer's first flop takes ``presetn`` low, ``apb_pready`` is 0 from P2 on, and the bridge's registers take their reset at P3.
 
-The bridge's request to the core is one of those registers. The core serves only a request that rises after it leaves its own reset. Its request synchronizer has no reset, and a request that it shows high when the core leaves reset is served only after it has fallen once. Such a request was raised before the core reset, or comes from a bridge register that has seen no ``pclk`` edge since power-up, and the bridge drops it when it answers the access or takes its own reset. The bridge sees the core's reset through a synchronizer of the same kind, which takes ``rst_n`` into ``pclk``. It sees the core in reset from the second rising ``pclk`` edge after ``rst_n`` falls until the second rising ``pclk`` edge after it rises, and answers the accesses that it takes in that time with an error.
+The bridge's request to the core is one of those registers. Until P3 the bridge runs on from the state that it held, which after power-up is any state, so a request that it raises then is no access of a master. The core's request synchronizer therefore takes the request ANDed with the ``presetn`` pin: from the instant ``presetn`` falls until it rises the core sees no request, and the bridge has taken its reset before the pin can rise. The core also serves only a request that rises after it leaves its own reset. Its request synchronizer has no reset, and a request that it shows high when the core leaves reset is served only after it has fallen once. Such a request was raised before the core reset, and the bridge drops it when it answers the access or takes its own reset. The bridge sees the core's reset through a synchronizer of the same kind, which takes ``rst_n`` into ``pclk``. It sees the core in reset from the second rising ``pclk`` edge after ``rst_n`` falls until the second rising ``pclk`` edge after it rises, and answers the accesses that it takes in that time with an error.
 
 Every synchronizer releases its domain on the second rising edge of its clock after the reset input rises.
 
@@ -223,7 +223,7 @@ Every synchronizer releases its domain on the second rising edge of its clock af
    * - ``rst_n`` alone
      - Clears all core state: the registers (``MOD0``, ``MOD1``, ``LAYOUT``, ``ERROR`` with, from release 2.1, its ``access_error`` bit and, from release 1.3, ``ERROR_CMD``), the copy pointers, running passes and the command held at the port (the sender still offers it), fill and drain, the pairing buffers, the skid buffer, flags and counts. Write-backs that arrive during reset are ignored. The ``pclk`` side answers all APB accesses with an error and no effect while it sees the core in reset. Such an access sets no ``ERROR`` bit, not even ``access_error`` for an unmapped offset, because the core is held in reset or never sees it. The macros keep whatever was written last, and a pass cut off by reset leaves its destination copy partly written.
    * - ``presetn`` alone
-     - Clears only the APB bridge. An access in progress is abandoned, and a write in progress may or may not take effect, as may the ``access_error`` of an abandoned access to an unmapped offset. The core, its registers and all core ports carry on, and ``ERROR.access_error`` keeps its value.
+     - Clears only the APB bridge. An access in progress is abandoned, and a write in progress may or may not take effect, as may the ``access_error`` of an abandoned access to an unmapped offset. Only an access whose request reached the core before ``presetn`` fell can take effect. The core, its registers and all core ports carry on, and ``ERROR.access_error`` keeps its value.
    * - both
      - Clears everything. The two domains leave reset independently, and the APB side keeps answering with errors until it sees the core out of reset.
 
@@ -234,7 +234,7 @@ The core's APB response registers (read data and error) have no reset and are wr
 Minimum lengths:
 
 * ``rst_n`` must stay low for at least 32 ``clk`` cycles. The butterfly array is not reset with PMEM and returns the write-back of the last beat that PMEM offered up to 24 cycles later (the largest supported ``L_bf``). All of these must arrive while PMEM still ignores its inputs, because a stale write-back that arrives after the next pass's first read would be taken as that pass's write-back. The last beat is offered at E2 at the latest, so its write-back comes by E2+24. A reset of 32 cycles keeps the inputs ignored up to the edge at which the synchronizer output rises, E2+31 or later, which leaves 7 cycles to spare. After a shorter reset, a stale write-back that arrives with no read outstanding is dropped and sets ``ERROR.stray_writeback``, but one that arrives after the next pass has started can't be told apart from a real one. With ``pclk`` running, the 32 cycles also let the ``pclk`` side see the reset while the core is still in it. The bridge sees it from the second ``pclk`` edge after ``rst_n`` falls, at most 20 ``clk`` cycles later, and may raise a request up to that edge. The core leaves reset at least 33 cycles after ``rst_n`` fell, so such a request reaches it while it is in reset and is not served, and the bridge answers it with an error. A reset too short for the ``pclk`` side to see would leave an access that waits for its acknowledge without an answer.
-* ``presetn`` must stay low for at least 4 ``pclk`` cycles, so that the handshake is cleared while it is still low. The bridge's registers, its request to the core among them, take the reset at P3, the third ``pclk`` edge in reset, or the fourth when ``presetn`` falls inside the setup and hold window of the first. The core drops its acknowledge within three ``clk`` cycles after the request falls, long before the bridge's acknowledge synchronizer, which is held clear from P2 until the release, samples it again.
+* ``presetn`` must stay low for at least 4 ``pclk`` cycles, so that the handshake is cleared, and the bridge has taken its reset, while the pin still masks the request. The bridge's registers, its request to the core among them, take the reset at P3, the third ``pclk`` edge in reset, or the fourth when ``presetn`` falls inside the setup and hold window of the first. The core drops its acknowledge within three ``clk`` cycles after the request falls, long before the bridge's acknowledge synchronizer, which is held clear from P2 until the release, samples it again.
 
 The banks take the core reset from one register for each column, placed in the band next to the column and loaded from the core synchronizer, so they enter and leave reset one ``clk`` cycle after the top. Writes that reach a bank's input registers up to E2 still go into the macros (doc/interface.rst, Reset of the partition), so the copy that a pass or a fill was writing ends up partly written. At the release nothing reaches a bank in the cycle in which it is still held, because the top accepts a command in the fourth cycle after it leaves reset, and a write-back then finds no read outstanding.
 
@@ -503,8 +503,8 @@ Testbench
      - Each reset alone in mid-traffic with every valid held high, and both together in either order, then a command and an APB access in the first cycle after reset, and a stage that loses its last write-back, whose polynomial's drain then waits for ``rst_n``. Then each reset falling just after the edge that raised every handshake output of its domain, with the transfers at E1 and E2 (P1 for APB) checked on both sides.
    * - ``reset_ntt``
      - A core reset of the minimum length in mid-transform while the butterfly model keeps returning beats, at latencies 6 and 24. It runs again, from random register values, behind the two tests below.
-   * - ``power_up,apb_request_reset`` (with ``+seed=2 +verilator+rand+reset+2``)
-     - The core released and used while ``pclk`` is still stopped at power-up, then ``pclk`` started with 4 cycles of ``presetn``, after which every register must read its reset value. Then a core reset of 32 cycles while ``pclk`` is stopped with the bridge's request high, after which the core must not perform that access again.
+   * - ``power_up,apb_request_reset`` (with ``+seed=2 +verilator+rand+reset+2 +verilator+seed+86``)
+     - The core released and used while ``pclk`` is still stopped at power-up and the APB master leaves a ``MOD1`` write on the bus with ``apb_psel`` low, then ``pclk`` started with 4 cycles of ``presetn``, after which every register must read its reset value. The simulator's seed gives a start state in which the bridge raises its request at the first ``pclk`` edge. Then a core reset of 32 cycles while ``pclk`` is stopped with the bridge's request high, with ``presetn`` asserted before it or after it, after which the core must not perform that access again.
    * - ``reset_sweep``
      - Each reset asserted in every ``clk`` cycle of an APB access, then an access in the first cycle after it, and accesses during a 400-cycle core reset, which must end with ``pslverr``.
 

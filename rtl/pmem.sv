@@ -117,6 +117,7 @@ module pmem (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
+    .presetn         (presetn),
     .request         (request),
     .request_write   (request_write),
     .request_address (request_address),

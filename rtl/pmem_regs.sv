@@ -6,6 +6,7 @@ module pmem_regs (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        presetn,
   input  logic        request,
   input  logic        request_write,
   input  logic [11:0] request_address,
@@ -29,10 +30,14 @@ module pmem_regs (
   import pmem_pkg::*;
 
   // Request from pclk
-  // Only a request that rises after the core leaves reset is served. A request already high
-  // then was raised before the reset, or by a bridge that has seen no pclk edge since power-up,
-  // and the bridge answers it once it sees the core reset. The synchronizer has no reset, so
-  // that it shows such a request from the first cycle after the reset.
+  // The request counts only while the presetn pin is high. The bridge's registers take presetn
+  // at the third pclk edge with it low, and until then run from the state they held, which after
+  // power-up is any state, so a request that they raise then is no access of a master. The pin
+  // masks it from the instant it falls, and the bridge has taken its reset before the pin can
+  // rise. Only a request that rises after the core leaves reset is served. A request already high
+  // then was raised before the reset, and the bridge answers it once it sees the core reset. The
+  // synchronizer has no reset, so that it shows such a request from the first cycle after the
+  // reset.
   logic request_sync;
   logic request_armed;
   logic access;
@@ -41,7 +46,7 @@ module pmem_regs (
   pmem_sync u_request_sync (
     .clk      (clk),
     .rst_n    (1'b1),
-    .data_in  (request),
+    .data_in  (request && presetn),
     .data_out (request_sync)
   );
 

@@ -36,7 +36,7 @@ sdc = ["constraints/pmem.shift.sdc"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request", "u_regs.acknowledge"]
-reason = "request and acknowledge of the four-phase APB handshake, each through a two-flop synchronizer"
+reason = "request and acknowledge of the four-phase APB handshake, each through a two-flop synchronizer; the request enters its synchronizer ANDed with the presetn pin, a reset of design.json"
 
 [[crossing]]
 scheme = "qualified"
@@ -176,4 +176,9 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/reset_sync_async_assert.patch"
+fails = "bench"
+
+# Fault in the APB request's mask while presetn is low
+[[fault]]
+patch = "tests/faults/request_presetn_mask.patch"
 fails = "bench"

@@ -193,6 +193,9 @@ module pmem_tb;
   int presented_at [int];
   int accepted_at [int];
 
+  // Write data that the APB master leaves on the bus during power-up
+  localparam logic [31:0] POWER_UP_BUS_DATA = 32'h1357_9BDF;
+
   // Compute passes with south data, in read order
   localparam int RING = 8;
   poly_t pass_source [RING];
@@ -1233,11 +1236,17 @@ module pmem_tb;
   endtask
 
   // Power-up with pclk idle: both resets low from time 0 and the core released after 32 cycles. The
-  // APB side stays in reset until the test starts pclk.
+  // APB side stays in reset until the test starts pclk. The master in reset holds apb_psel low, as
+  // APB asks, and leaves a write of MOD1 on the other bus lines, which APB lets it hold then.
   task automatic start_power_up();
     rst_n = 1'b0;
     presetn = 1'b0;
     pclk_run = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = REG_MOD1;
+    apb_pwdata = POWER_UP_BUS_DATA;
     repeat (31)
       @(posedge clk);
     core_reset_release();

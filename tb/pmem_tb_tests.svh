@@ -1874,19 +1874,22 @@
   endtask
 
   // An access left in the bridge with its request high. pclk stops just after the bridge raises the
-  // request, presetn is asserted, and a core reset of 32 cycles starts and ends before pclk runs again.
-  // The core has performed the access before the reset and must not perform it again after it. The
-  // access is a write of MOD1 in one round and an unmapped read in the other.
+  // request, and a core reset of 32 cycles starts and ends before pclk runs again. presetn is asserted
+  // before the core reset in the first two rounds, and after it in the last two, so that the request
+  // is still high when the core leaves reset. pclk then restarts with 4 cycles of presetn. The core
+  // has performed the access before the reset and must not perform it again after it. The access is
+  // a write of MOD1 in the even rounds and an unmapped read in the odd ones.
   task automatic test_apb_request_reset();
+    string what;
     program_moduli();
     wait_quiet();
     check_error("setup");
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 4; round++) begin
       @(negedge pclk);
       apb_psel = 1'b1;
       apb_penable = 1'b0;
-      apb_pwrite = round == 0;
-      apb_paddr = round == 0 ? REG_MOD1 : 12'h018;
+      apb_pwrite = round % 2 == 0;
+      apb_paddr = round % 2 == 0 ? REG_MOD1 : 12'h018;
       apb_pwdata = 32'h2468_ACE1;
       @(negedge pclk);
       apb_penable = 1'b1;
@@ -1894,16 +1897,23 @@
         @(posedge pclk);
       pclk_run = 1'b0;
       clock_cycles(20);
-      apb_reset_assert();
-      clock_cycles(10);
+      if (round < 2) begin
+        apb_reset_assert();
+        clock_cycles(10);
+      end
       core_reset(32);
       clock_cycles(40);
+      if (round >= 2) begin
+        apb_reset_assert();
+        clock_cycles(10);
+      end
       apb_psel = 1'b0;
       apb_penable = 1'b0;
       pclk_run = 1'b1;
       apb_reset_release_after(4);
-      check_reset_values(round == 0 ? "a MOD1 write left in the bridge across both resets" :
-                         "an unmapped read left in the bridge across both resets");
+      what = round % 2 == 0 ? "a MOD1 write left in the bridge across both resets" :
+             "an unmapped read left in the bridge across both resets";
+      check_reset_values({what, round < 2 ? ", presetn first" : ", the core reset first"});
       program_moduli();
     end
   endtask
