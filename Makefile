@@ -86,6 +86,7 @@ FORCE:
 
 floorplan_scripts := $(addprefix flow/common/,pin_row.tcl scan_swap.tcl stage_report.tcl)
 place_scripts := $(addprefix flow/common/,spares.tcl scan_stitch.tcl place_repair.tcl port_buffers.tcl stage_report.tcl)
+place_scripts_pmem := flow/pmem/place_repair.tcl flow/common/block_output_buffers.tcl
 
 # Synthesis
 $(BUILD)/pmem/synth/inputs.sha: $(bank_views)/pmem_bank_SS.lib
@@ -114,7 +115,7 @@ $(BUILD)/%/floorplan/floorplan.def: $(BUILD)/%/floorplan/inputs.sha
 
 # Placement: global placement, scan stitch, repair and legal placement
 $(BUILD)/%/place/inputs.sha: $(BUILD)/%/floorplan/floorplan.def FORCE
-	$(call write_stamp,$(call results,$*)/2_floorplan.odb $(sdc_$*) $(macro_libs_$*) $(place_scripts) \
+	$(call write_stamp,$(call results,$*)/2_floorplan.odb $(sdc_$*) $(macro_libs_$*) $(place_scripts) $(place_scripts_$*) \
 	  $(call config_part,$*,Placement),$(call orfs_settings,$*))
 
 $(BUILD)/%/place/place.def: $(BUILD)/%/place/inputs.sha

@@ -72,4 +72,12 @@ export SCAN_CHAINS           = {clk scan_in[0] scan_out[0]} {pclk scan_in[1] sca
 export SCAN_BAND_UM          = 2.16
 export SCAN_BLOCKS           = pmem_bank
 export SCAN_PASSES           = {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]} {scan_in[4] scan_out[4]} {scan_in[5] scan_out[5]} {scan_in[6] scan_out[6]} {scan_in[7] scan_out[7]} {scan_in[8] scan_out[8]} {scan_in[9] scan_out[9]}
-export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
+# Each bank's scan output drives its chain's top pin across the bank: a
+# buffer beside the bank's pin takes that wire, ahead of the common repair
+# (flow/common/block_output_buffers.tcl). It is a strong SLVT buffer, since
+# it drives 110 to 160 um of wire on a path whose budget is the scan
+# output's: with the port buffers' BUFx2 (RVT), which repair left as it
+# was, top run 28 missed that budget by 23.7 ps at scan_out[2] and [6].
+export POST_DETAIL_PLACE_TCL    = $(TOP_FLOW)/place_repair.tcl
+export BLOCK_OUTPUT_BUFFERS     = scan_out
+export BLOCK_OUTPUT_BUFFER_CELL = BUFx6f_ASAP7_75t_SL
