@@ -109,3 +109,9 @@ pmem,27,place,81.9,0.0,-5.5,,,4884.0,31170,"release 2.2 RTL: ERROR.access_error 
 pmem,27,final,11.2,0.0,5.0,0,0,4975.8,33400,"on bank run 15; route -25.2 ps (132 ends, south write-back inputs behind hold buffers), timing ECO to 0.0/+3.0 ps; sign-off: setup +28.9 ps (fd_drain_ready into u_drain.stored[3]), hold +5.60 ps, port skew 38.4 ps; flat +18.3/+5.0 ps; budgets 32 of 32, least +7.6 ps; clock balance -6.9/+6.1 ps; 2887 hold buffers"
 pmem_bank,15,signoff-clean,18.4,0.0,6.9,0,0,2271.4,13384,"release 2.2: clean make signoff of ade1402 with --record, the same bank as releases 2.0 and 2.1 (same DEF and checksum 0c849443): SIGNOFF PASS 28 checks; 23.714 mW"
 pmem,27,signoff-clean,28.9,0.0,5.6,0,0,4975.8,33400,"release 2.2: clean make signoff of ade1402 with --record (same top database as the development run, sha256 dbb311ba): SIGNOFF OPEN on mutants alone (30 pass, 19 of 19 planted faults); 211.24 mW; port skew 38.4 ps; 132 spare clusters, share 2.011%, worst reach 17.47 um; flat +18.3/+5.0 ps, budgets 32 of 32 (least +7.6 ps); own checks pass but the model comparison (1.25/1.16 ps, top scan_out[8] 1.62 ps)"
+pmem,28,place,95.0,0.0,-5.7,,,4897.7,31262,"release 2.3 RTL: the core's APB request synchronizer takes the request ANDed with the presetn pin; a BUFx2 (RVT) beside each bank's scan output pin, fixed, stub kept from repair"
+pmem,28,final,-23.7,-41.7,-3.1,0,0,4985.3,33158,"on bank run 15; clock tree -80.4 ps (62 ends), route -29.3 ps (76); the timing ECO could not mend scan_out[2] and [6] behind the BUFx2 and the BUFx12f that repair strung after it (-23.7 ps against the scan outputs' budget); hold -3.1 ps at scan_in[4]/[5] into banks 2 and 3 (budget views); replaced by run 29"
+pmem,29,place,95.0,0.0,-5.7,,,4897.0,31254,"as run 28 with BUFx6f (SLVT) beside each bank's scan output pin"
+pmem,29,final,22.1,0.0,-0.5,0,0,4836.9,32474,"on bank run 15; clock tree -16.2 ps (2 ends), route +23.1/-1.2 ps, timing ECO +24.7/-0.2 ps; flow's hold view -0.5 ps at scan_in[4] into u_bank2 (budget view's 84.5 ps hold at the pin); sign-off: setup +61.6 ps (fd_fill_valid into u_fill.ready_q), hold +5.75 ps (fd_fill_data[21]); top view within 0.39 ps at every port"
+pmem_bank,15,signoff-clean,18.4,0.0,6.9,0,0,2271.4,13384,"release 2.3: clean make signoff of c159e2d with --record, the same bank as releases 2.0 to 2.2 (same DEF and checksum 0c849443): SIGNOFF PASS 28 checks; 23.714 mW"
+pmem,29,signoff-clean,61.6,0.0,5.75,0,0,4836.9,32474,"release 2.3: clean make signoff of c159e2d with --record (same top database as the development run, sha256 5f301071): SIGNOFF OPEN on mutants alone (30 pass, 20 of 20 planted faults); 210.49 mW; port skew 34.1 ps; 132 spare clusters, share 2.069%, worst reach 17.44 um; flat +18.3/+4.8 ps, budgets 32 of 32 (least +7.0 ps); own checks pass but the model comparison (partition 1.17/1.18 ps; top ports within 0.39 ps)"

@@ -2,19 +2,19 @@ name,figure,value
 pmem,bench_ntt_cycles,3072
 pmem,bench_read_latency,8
 pmem,bench_read_latency_spread,0
-pmem,cell_area_um2,4975.79
+pmem,cell_area_um2,4836.93
 pmem,core_area_um2,111485
 pmem,die_area_um2,112610
-pmem,excepted_endpoints,584
+pmem,excepted_endpoints,588
 pmem,exceptions,16
-pmem,hold_slack_ns,0.005599
+pmem,hold_slack_ns,0.005752
 pmem,max_delays_ns,1
 pmem,period_ns,1
-pmem,power_mw,211.235
-pmem,setup_slack_ns,0.028882
-pmem,synth_cells,18743
+pmem,power_mw,210.487
+pmem,setup_slack_ns,0.061551
+pmem,synth_cells,19061
 pmem,timed_endpoints,29528
-pmem,wire_length_um,686245
+pmem,wire_length_um,680616
 pmem_bank,bench_cycles,3072
 pmem_bank,cell_area_um2,2271.43
 pmem_bank,core_area_um2,9035.87
