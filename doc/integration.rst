@@ -3,7 +3,30 @@ PMEM integration notes
 
 PMEM is the coefficient store of one NTT cluster, so the accelerator places it sixteen times. It is a hard block of about 412 by 273 um (top run 11) with one supply, two clocks and all its ports on three edges. Inside it the top level ``pmem`` places one hardened partition, ``pmem_bank``, eight times (``u_bank0`` to ``u_bank3`` in the north row at R0, ``u_bank4`` to ``u_bank7`` in the south row mirrored). What the ports and registers do is given in the PMEM interface, and the floorplan and clocking in the PMEM specification.
 
-The design is not signed off yet. The README's table of targets gives the status of every target with the run that measured it. The notes below give release 2.2's figures where its new top layout moved them and release 2.0's elsewhere.
+The design is not signed off yet. The README's table of targets gives the status of every target with the run that measured it. The notes below give each release's figures where its layout moved them, and release 2.0's elsewhere.
+
+Release 2.3
+-----------
+
+Release 2.3 lays the top out again from the RTL (top run 29) on the partition of releases 2.0 to 2.2, whose layout is unchanged (runs/pmem_29.rst). For the integrator it changes the following:
+
+* While ``presetn`` is low the core takes no APB request from the bridge. The pin reaches, besides the first flop of the APB reset synchronizer, the first flop of the core's request synchronizer in ``clk``, through the gate that ANDs it with the bridge's request. Like the reset pins it has no input budget there and is bounded to one ``clk`` period (doc/constraints.rst). ``pclk`` may start after ``rst_n`` is released, and no APB access reaches the core before the bridge has taken ``presetn`` (PMEM specification, Resets).
+* Each bank's scan output drives a ``BUFx6f`` (SLVT) beside its pin at the top, placed and fixed before the placement repair, so that the long wire to the scan port hangs on that buffer and not on the bank's output. Scan chain lengths are unchanged (chain 0 5,899 flops).
+
+The ports, the pins, the south pin order, the outline, the supply bumps and the partition are those of release 2.0. The top is placed and routed anew.
+
+The top's sign-off figures:
+
+==========================  ==================  ==================
+sign-off, top               release 2.2         release 2.3
+==========================  ==================  ==================
+setup, worst (SS)           +28.9 ps            +61.6 ps
+hold, worst (FF)            +5.60 ps            +5.75 ps
+port skew                   38.4 ps             34.1 ps
+power on the workload (TT)  211.24 mW           210.49 mW
+==========================  ==================  ==================
+
+The worst setup path runs from ``fd_fill_valid`` into the register behind ``fd_fill_ready``, and the worst hold end is ``fd_fill_data[21]`` into its port register. The top's own timing view is within 0.39 ps of the flat layout at every port and corner (release 2.2: 1.62 ps at ``scan_out[8]``); the partition's view stays up to 1.17 ps (SS) and 1.18 ps (TT) optimistic at single early outputs, none beyond 1 ps at FF. The release 2.3 figures come from the clean ``make signoff`` of commit c159e2d (runs/release_2_3.rst).
 
 Release 2.2
 -----------
