@@ -54,7 +54,7 @@ The two ``model_compare`` lines are the partition's sessions at SS and TT;
 the worst of the five arcs at SS is ``u_bank6/rd_data[20]`` at 1.17 ps. The
 sessions at the top's ports printed no such line at any corner: the top's
 own view is within 0.39 ps of the flat layout everywhere (``scan_in[0]``
-hold at SS), and ``scan_out[8]`` within 0.01 ps. The pending reason that
+hold at SS), and ``scan_out[8]``'s early output within 0.02 ps, on the pessimistic side. The pending reason that
 the run printed for ``model_compare`` was still release 2.2's text, and the
 manifest marks the top's run as not yet recorded, since
 ``signoff/pending`` and runs/runs.csv were brought up to date after
